@@ -154,7 +154,7 @@ def test_group_rows_and_phases():
 
 
 @against("wrong_blend_level")
-def test_blend_level_and_entry_bit(tdl):
+def test_blend_arithmetic(tdl):
     assert tdl.blend_level(15, 0, 4) == 180
     assert tdl.blend_level(0, 15, 15) == 225
     assert tdl.blend_level(15, 15, 9) == 240
@@ -166,7 +166,7 @@ def test_blend_level_and_entry_bit(tdl):
 
 
 @against("wrong_blend_level")
-def test_segment_blanking_rules(tdl):
+def test_segment_blanking(tdl):
     bits, underflow = tdl.segment_bits([15] * 32, tdl.OUTSIDE, 4, [0] * 32, 120)
     assert bits == [1] * 32 and not underflow
 
@@ -182,7 +182,7 @@ def test_segment_blanking_rules(tdl):
 
 
 @against("wrong_stall_rule")
-def test_presence_and_stall_arithmetic(tdl):
+def test_presence_arithmetic(tdl):
     assert tdl.row_present(9, 10)
     assert not tdl.row_present(10, 10)
     assert tdl.row_present(88, 600)
@@ -249,7 +249,7 @@ def test_ring_round_trip():
                       "framing": 0, "refused": 1}
 
 
-def test_ring_register_serial_order():
+def test_ring_serial_order():
     ring = reference.RingRegister()
     vector = reference.pack_ring(reference.Config(enable=1, start_row=3, slope=-1))
     for bit in reference.serial_bits(vector):
@@ -282,7 +282,7 @@ def edge_bench(tdl, image_rows, threshold, dither):
 
 
 @against("wrong_blend_level")
-def test_blanking_last_image_row(tdl):
+def test_blanking_last_row(tdl):
     bench = edge_bench(tdl, image_rows=4, threshold=120, dither=0)
     bench.run_to(4100)
     assert bench.entries[3948].entry_segment == 0
@@ -294,7 +294,7 @@ def test_blanking_last_image_row(tdl):
     assert bench.sim.ring_capture() & 0b00110 == 0
 
 
-def test_blanking_wholly_outside_with_dither():
+def test_blanking_outside_dither():
     bench = edge_bench(reference, image_rows=4, threshold=10, dither=12)
     bench.run_to(4000)
     assert bench.entries[3868].entry_row == ALL_ONES
@@ -305,7 +305,7 @@ def test_blanking_wholly_outside_with_dither():
     assert bench.sim.ring_capture() & 0b00110 == 0
 
 
-def test_blanking_missing_inside_row():
+def test_blanking_missing_row():
     bench = edge_bench(reference, image_rows=8, threshold=120, dither=0)
     bench.run_to(3960)
     assert (bench.flags[3946] >> UNDERFLOW) & 1 == 0
@@ -327,7 +327,7 @@ LEAD_IN_SLOPES = [
 
 # A fraction of 3 makes every group phase 0 at each of these slopes.
 @pytest.mark.parametrize("slope, offsets", LEAD_IN_SLOPES)
-def test_lead_in_reads_every_row_in_every_segment(slope, offsets):
+def test_lead_in(slope, offsets):
     config = reference.Config(enable=1, start_row=1000, image_rows=4, slope=slope,
                               thresholds=[100] * 16)
     rows = [[5 + k] * 128 for k in range(4)]
@@ -352,7 +352,7 @@ def test_lead_in_reads_every_row_in_every_segment(slope, offsets):
         assert 1003 not in rows_from(log[:-1], 3, 15)
 
 
-def test_first_shift_at_largest_slope_reads_row_zero():
+def test_first_shift_row_zero():
     config = reference.Config(enable=1, start_row=1000, image_rows=4, slope=0x3FFFF)
     bench = Bench(reference, config, [[9] * 128] * 4, stepping_stage(800, fraction=3))
     bench.run_to(200)
@@ -373,7 +373,7 @@ def parked_bench(tdl=reference, image_rows=0):
     return bench
 
 
-def test_catch_up_sends_own_rows_with_latest_phase():
+def test_catch_up():
     bench = parked_bench(image_rows=16)
     bench.run_to(30)
     bench.step(stage=(101 << 12) | 0x800)
@@ -396,7 +396,7 @@ def test_catch_up_sends_own_rows_with_latest_phase():
 
 
 @pytest.mark.parametrize("late_cycle, phase", [(14, 8), (20, 8), (21, 2)])
-def test_queued_shift_takes_latest_registered_phase(late_cycle, phase):
+def test_queued_shift_phase(late_cycle, phase):
     bench = parked_bench()
     samples = {0: 101 << 12, 7: (101 << 12) | 0x200, late_cycle: (101 << 12) | 0x800}
     for n in range(60):
@@ -407,7 +407,7 @@ def test_queued_shift_takes_latest_registered_phase(late_cycle, phase):
     assert (second.row, second.phase[0]) == (101, phase)
 
 
-def test_stage_moving_back_starts_nothing():
+def test_stage_moving_back():
     bench = parked_bench()
     samples = {0: 100 << 12, 30: 90 << 12, 60: (100 << 12) | 0x800, 90: 101 << 12}
     for n in range(120):
@@ -422,7 +422,7 @@ def test_stage_moving_back_starts_nothing():
 # ----------------------------------------------------------------------------
 
 @against("wrong_stall_rule")
-def test_stall_rule_protects_read_window(tdl):
+def test_stall_window(tdl):
     config = tdl.Config(enable=1, start_row=1000, image_rows=1000, slope=-262144)
     rows = [[k % 16] * 128 for k in range(1000)]
     bench = Bench(tdl, config, rows, stage=lambda n: 800 << 12)
@@ -455,7 +455,7 @@ def test_stall_rule_protects_read_window(tdl):
 # Updates and flags
 # ----------------------------------------------------------------------------
 
-def test_update_clearing_enable_needs_no_shift():
+def test_update_clearing_enable():
     sim = reference.Simulator()
     configure(reference, sim, reference.Config(enable=1, start_row=1000, image_rows=4))
     assert sim.ring_update(reference.pack_ring(reference.Config(enable=0)))
@@ -475,7 +475,7 @@ def test_update_clearing_enable_needs_no_shift():
 
 
 @against("wrong_flag_clear")
-def test_flag_set_in_cycle_of_clear_stays_set(tdl):
+def test_flag_set_during_clear(tdl):
     bench = parked_bench(tdl)
     config = tdl.Config(enable=1, start_row=293)
     for n in range(60):
@@ -493,7 +493,7 @@ def test_flag_set_in_cycle_of_clear_stays_set(tdl):
     assert (bench.flags[51] >> OVERRUN) & 1 == 0
 
 
-def test_update_during_shift_keeps_its_configuration():
+def test_update_during_shift():
     old = reference.Config(enable=1, start_row=1000, image_rows=64,
                            thresholds=[255] * 16)
     new = reference.Config(enable=1, start_row=1000, image_rows=64, slope=40960,
@@ -523,7 +523,7 @@ def schedule_bench(stage):
     return Bench(reference, config, stage=stage)
 
 
-def test_schedule_at_twenty_cycles_a_row():
+def test_schedule_20_cycles():
     bench = schedule_bench(lambda n: n * 4096 // 20)
     bench.run_to(20 * 250 + 10)
     log = bench.sim.shift_log
@@ -535,7 +535,7 @@ def test_schedule_at_twenty_cycles_a_row():
 # Row k is seen from cycle 19.9 k on, and shifts run every 20 cycles from
 # edge 22, so shift k starts at edge 20 k + 2. The sample of cycle 20 k shows
 # row floor(200 k / 199), which first reaches k + 1 at k = 199.
-def test_schedule_at_nineteen_point_nine_cycles_a_row():
+def test_schedule_19_9_cycles():
     bench = schedule_bench(lambda n: n * 40960 // 199)
     bench.run_to(3990)
     log = bench.sim.shift_log
@@ -550,7 +550,7 @@ def test_schedule_at_nineteen_point_nine_cycles_a_row():
 # Row assembler
 # ----------------------------------------------------------------------------
 
-def test_framing_missing_last_completes_row():
+def test_framing_missing_last():
     beats = [(j, 0) for j in range(8)]
     bench = Bench(reference, reference.Config(enable=1, start_row=1000, image_rows=8),
                   beats=beats)
@@ -559,7 +559,7 @@ def test_framing_missing_last_completes_row():
     assert (bench.sim.ring_capture() >> FRAMING) & 1 == 1
 
 
-def test_framing_early_last_drops_partial_row():
+def test_framing_early_last():
     pixels = list(range(16)) * 8
     beats = [(0xFFFF, 0), (0xFFFF, 0), (0xFFFF, 1)]
     beats += [(data, int(j == 7)) for j, data in enumerate(reference.row_to_beats(pixels))]
@@ -572,7 +572,7 @@ def test_framing_early_last_drops_partial_row():
     assert (bench.sim.ring_capture() >> FRAMING) & 1 == 1
 
 
-def test_framing_clean_rows_set_no_flag():
+def test_framing_clean_rows():
     rows = [[(c + k) % 16 for c in range(128)] for k in range(3)]
     bench = Bench(reference, reference.Config(enable=1, start_row=1000, image_rows=8), rows)
     bench.run_to(40)
@@ -587,7 +587,7 @@ def test_framing_clean_rows_set_no_flag():
 # ----------------------------------------------------------------------------
 
 @pytest.mark.parametrize("sample_cycle, first_start", [(1, None), (2, 4)])
-def test_core_reset_ignores_two_edges_after_release(sample_cycle, first_start):
+def test_core_reset_release(sample_cycle, first_start):
     sim = reference.Simulator()
     configure(reference, sim, reference.Config(enable=1, start_row=293, image_rows=4))
     assert sim.outputs.pixel_ready == 1
@@ -604,3 +604,22 @@ def test_core_reset_ignores_two_edges_after_release(sample_cycle, first_start):
     assert starts == ([] if first_start is None else [first_start])
     assert sim.enable == 1
     assert flag(sim, PENDING) == 0
+
+
+def test_reload_refuses_update():
+    sim = reference.Simulator()
+    held = reference.Config(enable=1, start_row=293, image_rows=4, slope=40960)
+    configure(reference, sim, held)
+    sim.assert_core_reset()
+    for _ in range(4):
+        sim.step()
+    sim.release_core_reset()
+    assert flag(sim, PENDING) == 1
+
+    other = reference.Config(enable=1, start_row=500, image_rows=4)
+    assert not sim.ring_update(reference.pack_ring(other))
+    assert flag(sim, REFUSED) == 1
+    while flag(sim, PENDING):
+        sim.step()
+    assert (sim.enable, sim.start_row, sim.slope) == (1, 293, 40960)
+    assert reference.unpack_ring(sim.holding)[0] == held
