@@ -1,0 +1,221 @@
+.. ============================================================================
+.. integration.rst    Canoas-TDL notes for chip integration
+.. ============================================================================
+
+==========================================
+Canoas-TDL Integration Notes
+==========================================
+
+1 Design
+========
+
+Canoas-TDL is one of the 32 pattern loader slices of the pattern-data ASIC.
+A slice takes image rows of 4-bit gray pixels from the decompressor on its
+west edge and stage-position samples from the stage synchronizer on its
+south edge. It drives 128 columns of the pattern generator through the
+serializer on its east edge. A configuration ring on the north edge holds
+its thresholds, dither, skew slope and image window. The ports, ring fields
+and ordering rules are defined in the Canoas-TDL Interface Specification,
+and the behaviour in the block specification, Canoas-TDL Pattern Loader
+Slice. These notes give what the chip must provide around the block.
+
+2 Clocks and Modes
+==================
+
+The clocks and their sources are given in the following table.
+
+============  ============  ===============  ==========  ==================================
+Clock         Pin edge      ``func``         ``shift``   Source
+============  ============  ===============  ==========  ==================================
+``clk``       south centre  941 ps           10 ns       chip core clock, common with the
+                            (1.0625 GHz)                 decompressor, the stage
+                                                         synchronizer and the serializer
+``ring_clk``  north         10 ns (100 MHz)  10 ns       clock of the configuration ring
+                                                         master
+============  ============  ===============  ==========  ==================================
+
+The two clocks are asynchronous, and no phase relation between them is
+needed. The pixel, stage and entry-row ports are timed as synchronous
+transfers on ``clk``, so the decompressor, the stage synchronizer and the
+serializer must run on the same clock. The port budgets of Section 6 are
+external delays relative to ``clk`` at the block pin. The chip clock tree
+must therefore balance that pin with the registers of the neighbouring
+blocks, or the difference must come out of the budgets.
+
+In ``shift`` mode (``scan_en`` = 1) both clocks come from the tester at
+100 MHz. Scan is full, in 16 chains on ``scan_in[15:0]`` and
+``scan_out[15:0]`` on the north edge. Each chain lies in one clock domain,
+so both clocks must run during shift. The chain lengths and order are
+fixed in layout.
+
+3 Resets
+========
+
+The resets are given in the following table. Both are active low, are
+asserted asynchronously and are released through a two-stage synchronizer
+in their own domain.
+
+================  ============  ====================================
+Reset             Domain        Minimum length
+================  ============  ====================================
+``rst_n``         ``clk``       4 ``clk`` cycles
+``ring_rst_n``    ``ring_clk``  4 ``ring_clk`` cycles (40 ns)
+================  ============  ====================================
+
+Each reset may be asserted alone, at any time. No port accepts a transfer
+while its logic is in reset or at the first two ``clk`` edges after
+``rst_n`` rises, and inputs are taken again from the third edge.
+``pixel_ready`` and ``entry_valid`` fall in the cycle in which ``rst_n`` is
+asserted. This is a path from the ``rst_n`` pin through the reset
+synchronizer to two outputs, and chip timing must treat it as asynchronous.
+
+After ``rst_n`` alone the slice asks the ring for its held configuration
+again and needs no ring update. When that configuration has ``enable``
+set, the reload starts a new exposure (block specification, Section 5.3).
+The decompressor must then send the image again from image row 0, and the
+stage must be run up again as in Section 5. After ``ring_rst_n`` the
+holding register is marked empty. The core keeps running with the
+configuration it holds, but a later ``rst_n``, or both resets together,
+leave the slice waiting for the next ring update.
+
+The ring register and the holding register are not reset, so ``ring_out``
+is unknown after power-up until a capture or 705 shifts.
+
+4 Configuration Ring
+====================
+
+The ring is 705 bits long. A configuration is loaded and checked in the
+following steps, all on ``ring_clk``.
+
+1. Shift the 705 bits in on ``ring_in`` with ``ring_shift`` high, bit 0
+   first. Bits 4 to 1 carry the flag clears, and bit 0 is ignored.
+2. Pulse ``ring_update`` for one cycle. The holding register takes the ring
+   as it was before that edge, and the update is pending.
+3. Pulse ``ring_capture``. This loads bits 4 to 0 with the flags and the
+   pending state, so ``ring_out`` shows pending at once and the underflow,
+   overrun, framing and refused flags after one to four further shifts.
+4. Repeat step 3 until pending reads 0. While the core is out of reset,
+   pending clears within 12 ``ring_clk`` cycles of the update.
+
+An update made while one is pending is refused. It sets the refused flag
+and leaves the holding register as it was, so the host must repeat the
+update once pending is clear. A capture overwrites bits 4 to 0, and reading
+the status shifts the ring, so the whole configuration must be shifted in
+again before the next update. A flag is cleared by a 1 in its bit of an
+accepted update and stays set if it sets again in the same cycle.
+
+The slices can be chained, with ``ring_out`` of one slice driving
+``ring_in`` of the next and the three controls shared. The configuration of
+the slice at the far end of the chain is then shifted in first. A status
+poll of the whole chain needs a capture and a shift through every slice,
+because each slice shows its status in its own bits 4 to 0. A chain of all
+32 slices is 22,560 bits long and takes 225.6 us to load at 100 MHz. The
+in and out budgets of 5 ns add up to the full ring period, so the chain
+must be timed flat at chip level with the real wire between slices.
+
+5 Exposure Start and Stage Run-up
+=================================
+
+An exposure starts when an update raises ``enable``. The slice then takes
+``start_row`` and ``image_rows`` from that update and expects image rows
+from image row 0. An update that leaves ``enable`` at 1 does not change the
+image window, so a new exposure needs an update that clears ``enable``
+first.
+
+The first shift is for stage row ``start_row`` - 193, which gives 193
+lead-in shifts before group 0 reaches the image. At the full rate of one
+row each 20 cycles the lead-in takes 3,860 cycles (3.63 us). The following
+steps start an exposure.
+
+1. Bring the stage to stage row ``start_row`` - 194 or earlier.
+2. Raise ``enable`` with an update that carries ``start_row`` and
+   ``image_rows``, and have the decompressor offer image row 0 at once.
+3. Move the stage forward at no more than one row each 20 ``clk`` cycles.
+   Stage samples may arrive in every cycle.
+4. Once the stage has passed stage row ``start_row`` + ``image_rows`` +
+   206, every image row has been read by every segment of every group.
+   Clear ``enable`` with an update.
+
+The specification allows the stage to stand at ``start_row`` - 193 when
+``enable`` rises. At the largest slopes, where group 3 lies 192 rows
+ahead, the first shift then starts within two cycles and reads image row 0
+before it can have been written. Group 3 is blanked in that segment and the
+underflow flag sets. One more row of run-up, as in step 1, avoids this.
+
+A stage that is further on when ``enable`` rises starts catch-up shifts,
+one each 20 cycles, with the overrun flag. A stage moving back starts
+nothing until it passes the last shifted row again. The decompressor must
+stay ahead of the rows that the group furthest forward reads, which at a
+slope of s rows a group is about 3s + 1 rows beyond the row being shifted.
+The skew buffer holds 111 rows beyond the largest read window, and the
+pixel port carries up to 2.5 rows a shift, so lookahead lost to a gap in the
+pixel stream is regained.
+
+6 Port Budgets and Edges
+========================
+
+The ports, their edges and their budgets are given in the following table.
+The budget is the external delay outside the block, and the part inside is
+what is left of the period after the budget and the 28 ps setup
+uncertainty.
+
+=============  ==========================================  ===============  ============  =========  =======
+Interface      Ports                                       Edge             Clock         Budget     Inside
+=============  ==========================================  ===============  ============  =========  =======
+Pixel          ``pixel_valid``, ``pixel_ready``,           west             ``clk``       425 ps     488 ps
+               ``pixel_data[63:0]``, ``pixel_last``
+Stage          ``stage_valid``, ``stage_position[31:0]``   south            ``clk``       515 ps     398 ps
+Entry row      ``entry_valid``, ``entry_segment[3:0]``,    east, south of   ``clk``       375 ps     538 ps
+               ``entry_row[127:0]``                        the keep-out
+Ring           ``ring_shift``, ``ring_capture``,           north, west of   ``ring_clk``  5 ns       4.97 ns
+               ``ring_update``, ``ring_in``, ``ring_out``  the keep-out
+Core clock     ``clk``, ``rst_n``                          south centre
+Ring clock     ``ring_clk``, ``ring_rst_n``                north
+Scan           ``scan_en``, ``scan_in[15:0]``,             north            both, in
+               ``scan_out[15:0]``                                           ``shift``
+=============  ==========================================  ===============  ============  =========  =======
+
+Every data input is registered at the pins, and every output comes from a
+register apart from the reset gating of Section 3. The entry-row port has
+no backpressure, and at the full rate ``entry_valid`` is high for 16 cycles
+in 20. The exact pin positions are in the LEF view of the block.
+
+The keep-out is a square at the north-east corner, one fifth of the block
+height on a side. It holds no cells and no M1 to M4 of the block and is
+left for the process and thermal monitor of the chip.
+
+7 Power and Bump Sites
+======================
+
+The block has two rails, ``VDD`` and ``VSS``, with its supply pins on
+vertical M9 straps. Static IR drop is limited to 3% on each rail, with
+3.5 mW for each of the eight macros. The limit covers the drop from the
+bump sites to the cells. Drop in the package and in the bumps themselves is
+outside it and must be budgeted at chip level.
+
+The block is analysed with assumed flip-chip bump sites, placed by the
+following rule from the lower-left corner of the die.
+
+1. ``VDD`` bumps lie on a 50 um grid with centres at (25 + 50i, 25 + 50j) um.
+2. ``VSS`` bumps lie on the same grid offset by half a pitch in both
+   directions, with centres at (50 + 50i, 50 + 50j) um.
+3. Each pad is taken as a 25 um square on its centre, and a site is used
+   only where the pad lies wholly inside the die.
+4. Every M9 strap of the bump's rail that passes under its pad gets one
+   feed point, on the strap centre line at the height of the pad centre.
+   A bump whose pad covers no strap of its rail feeds nothing and must be
+   listed in the analysis.
+
+The sites follow from the die outline, which the floorplan fixes. The
+following table is to be filled when the outline is fixed.
+
+========  ==========  ================  =================  ==============
+Rail      Die (um)    Columns of sites  Rows of sites      Sites
+========  ==========  ================  =================  ==============
+``VDD``   to be set   to be filled      to be filled       to be filled
+``VSS``   to be set   to be filled      to be filled       to be filled
+========  ==========  ================  =================  ==============
+
+These sites stand in for the bump map of the chip, which will differ. The
+static drop must be checked again with the real sites when the chip bump
+map is known.
