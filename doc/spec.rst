@@ -200,7 +200,9 @@ that starts at edge X takes for all its 16 segments:
 
 with o_g and the phase formed from that sample and the slope in force at
 edge X. Row and phase do not change during the shift. A later sample only
-affects later shifts.
+affects later shifts. A sample taken before ``enable`` rises counts as the latest
+sample. A core reset clears it, so no shift is due until a new sample
+arrives.
 
 The pipeline is given in the following table for a sample in cycle 0 and a
 shift that starts at edge 2.
@@ -296,7 +298,8 @@ slot when both are complete.
 
 The stall rule protects every row that a shift can still read. With
 K = L + 1 - ``start_row``, the image row of the next shift, row W may be
-written only while W < K + 305 (signed, 21 bits). The rows K - 207 to
+written only while W < K + 305, compared as signed 21-bit numbers.
+``image_rows`` is at most 2^19, so the compare never wraps. The rows K - 207 to
 K + 193 are then never overwritten, and up to 111 rows of further
 lookahead are held. A row that is held back by the rule stays in its row
 buffer, and ``pixel_ready`` falls once both row buffers are full.
@@ -312,8 +315,10 @@ buffers. ``start_row`` and ``image_rows`` of an update that leaves
 
 The first shift is for stage row ``start_row`` - 193. Group 3 at the
 largest positive slope then reads image row 0, as row r + 1 of segment 0,
-so every group reads every image row in all 16 segments. The stage must therefore be at or behind stage row
-``start_row`` - 193 when ``enable`` rises and move forward from there. A
+so every group reads every image row in all 16 segments. The stage must therefore be behind stage row
+``start_row`` - 193 when ``enable`` rises, and the first image rows must
+be written before it gets there, because at the largest slope that shift
+already reads image row 0. A
 stage that is already further on starts catch-up shifts, one every 20
 cycles, with the overrun flag. Every image row is read by all 16 segments
 of every group once the stage has passed stage row
