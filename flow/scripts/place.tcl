@@ -1,0 +1,40 @@
+# ============================================================================
+# place.tcl    Global and detailed placement with timing repair
+# ============================================================================
+
+source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
+load_design 3_pdn.odb
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# The standard cells fill about a quarter of the free rows, since the macros
+# take most of the 52%. A target of 0.55 keeps each group beside its pair.
+global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+
+report_design_area
+write_db $::env(BUILD)/4_place.odb
