@@ -1,0 +1,159 @@
+# ============================================================================
+# Makefile    Canoas-TDL flow from RTL to hand-off views
+# ============================================================================
+
+BUILD       ?= build/flow
+THREADS     ?= 8
+DESIGN_JSON ?= design.json
+FLOW_ROOT   := $(CURDIR)
+
+include flow/config.mk
+
+PYTHON      ?= python3
+YOSYS       ?= yosys
+OPENROAD    ?= openroad
+SIGNOFF     ?= signoff
+
+export BUILD THREADS FLOW_ROOT
+export TMPDIR = /tmp
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+scripts     := flow/scripts
+stamps      := $(BUILD)/stamps
+logs        := $(BUILD)/logs
+tech        := $(BUILD)/tech/files.tcl
+
+.PHONY: all tech synth early signoff clean FORCE
+all: finish
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the digest of a stage's input files and settings, and is
+# rewritten only when the digest changes. A stage therefore reruns when the
+# content of an input changes and not its date, so that a fresh checkout
+# reuses an old build folder.
+define stamp
+	@mkdir -p $(stamps) $(logs) $(BUILD)/reports
+	@for file in $(1); do test -f $$file || { echo "$@: $$file is missing" >&2; exit 1; }; done
+	@{ printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); sha256sum $(1); } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+settings = $(sort $(filter $(1)_%,$(.VARIABLES)))
+
+yosys_version = $(shell $(YOSYS) -V)
+openroad_version = $(shell $(OPENROAD) -version)
+
+# ----------------------------------------------------------------------------
+# Technology set-up and cell lists
+# ----------------------------------------------------------------------------
+
+kit_files = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+            $(foreach macro,$(TECH_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef $(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
+            $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_nldm_2*) \
+            $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl
+
+$(stamps)/tech: FORCE
+	$(call stamp,$(scripts)/tech.py $(scripts)/cell_lists.py $(kit_files),$(call settings,TECH) PLATFORM_DIR)
+
+$(tech): $(stamps)/tech
+	$(PYTHON) $(scripts)/tech.py $(BUILD)/tech 2>&1 | tee $(logs)/tech.log
+	$(PYTHON) $(scripts)/cell_lists.py $(BUILD)/tech 2>&1 | tee -a $(logs)/tech.log
+
+tech: $(tech)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+design_key = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))' 2>/dev/null)
+
+export SYNTH_TOP      := $(DESIGN)
+export SYNTH_FILES    := $(call design_key,files)
+export SYNTH_INCLUDES := $(call design_key,inc)
+export SYNTH_DEFINES  := $(call design_key,defines)
+
+$(stamps)/synth: $(tech) FORCE
+	$(call stamp,$(DESIGN_JSON) $(SYNTH_FILES) $(scripts)/synth.tcl $(stamps)/tech,$(call settings,SYNTH) yosys_version)
+
+$(BUILD)/1_synth.v: $(stamps)/synth
+	$(YOSYS) -q -l $(logs)/synth.log -c $(scripts)/synth.tcl
+	test -s $@
+
+synth: $(BUILD)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# OpenROAD stages
+# ----------------------------------------------------------------------------
+
+openroad_common = $(scripts)/setup.tcl $(scripts)/report_timing.tcl $(FLOW_SDC)
+
+# Each stage reads the checkpoint before it and writes its own. Arguments:
+# stage, checkpoint, previous checkpoint, settings prefix, scripts.
+define openroad_stage
+$(stamps)/$(1): $(BUILD)/$(3) $(tech) FORCE
+	@for script in $(5); do test -f $(scripts)/$$$$script || { echo "$(1): $(scripts)/$$$$script is not written yet" >&2; exit 1; }; done
+	$$(call stamp,$(BUILD)/$(3) $(stamps)/tech $(addprefix $(scripts)/,$(5)) $$(openroad_common),$$(call settings,FLOW) $$(call settings,$(4)) THREADS openroad_version)
+
+$(BUILD)/$(2): $(stamps)/$(1)
+	$(OPENROAD) -exit -no_init -threads $(THREADS) $(scripts)/$(1).tcl 2>&1 | tee $(logs)/$(1).log
+	test -s $$@
+
+.PHONY: $(1)
+$(1): $(BUILD)/$(2)
+endef
+
+# Timing in each sign-off mode, one session a mode. Arguments: stage,
+# checkpoint.
+define timing_report
+$(stamps)/$(1)_timing: $(BUILD)/$(2) FORCE
+	$$(call stamp,$(BUILD)/$(2) $(stamps)/tech $$(openroad_common),$$(call settings,FLOW) $(call upper,$(1))_SETUP_MARGIN report_modes openroad_version)
+
+$(BUILD)/reports/$(1)_timing.rpt: $(stamps)/$(1)_timing
+	rm -f $$@
+	for mode in $(report_modes); do \
+	  REPORT_STAGE=$(1) REPORT_CHECKPOINT=$(2) SIGNOFF_MODE=$$$$mode \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) $(scripts)/report_timing.tcl 2>&1 | tee -a $(logs)/$(1)_timing.log; \
+	done
+	test -s $$@
+
+$(1): $(BUILD)/reports/$(1)_timing.rpt
+endef
+
+report_modes = func shift
+upper = $(shell echo $(1) | tr a-z A-Z)
+
+$(eval $(call openroad_stage,floorplan,2_floorplan.odb,1_synth.v,FLOORPLAN,floorplan.tcl macros.tcl pins.tcl scan_swap.tcl))
+$(eval $(call openroad_stage,pdn,3_pdn.odb,2_floorplan.odb,PDN,pdn.tcl))
+$(eval $(call openroad_stage,place,4_place.odb,3_pdn.odb,PLACE,place.tcl))
+$(eval $(call openroad_stage,cts,5_cts.odb,4_place.odb,CTS,cts.tcl))
+$(eval $(call openroad_stage,grt,6_grt.odb,5_cts.odb,GRT,grt.tcl))
+$(eval $(call openroad_stage,route,7_route.odb,6_grt.odb,ROUTE,route.tcl))
+$(eval $(call openroad_stage,finish,final.odb,7_route.odb,FINISH,finish.tcl))
+$(eval $(call openroad_stage,views,views/canoas_tdl.lef,final.odb,VIEWS,views.tcl))
+
+$(eval $(call timing_report,place,4_place.odb))
+$(eval $(call timing_report,cts,5_cts.odb))
+$(eval $(call timing_report,grt,6_grt.odb))
+$(eval $(call timing_report,route,7_route.odb))
+$(eval $(call timing_report,finish,final.odb))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+early: $(BUILD)/4_place.odb
+	$(SIGNOFF) run signoff/canoas_tdl.toml --early $< --out $(BUILD)/signoff-early
+
+signoff: finish views
+	$(SIGNOFF) run signoff/canoas_tdl.toml
+
+clean:
+	rm -rf $(BUILD)
