@@ -44,7 +44,8 @@ A beat is taken at a rising edge of ``clk`` at which ``pixel_valid`` and
 ``pixel_ready`` are both high. A stage sample is taken at every edge at
 which ``stage_valid`` is high, and there is no ready. ``entry_row`` has no
 backpressure: the serializer takes every row while ``entry_valid`` is high.
-While ``entry_valid`` is low, ``entry_row`` and ``entry_segment`` are 0.
+While ``entry_valid`` is low, ``entry_row`` and ``entry_segment`` are 0,
+except in the cycle in which ``rst_n`` is asserted.
 
 2 Transfers
 ===========

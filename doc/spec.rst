@@ -226,7 +226,8 @@ X + 6 + s with ``entry_segment`` = s and ``entry_valid`` high. Segment 0 of
 a sample that arrives while the sequencer is free is therefore on the port
 in cycle 8, one cycle inside the limit of 9. At the full rate
 ``entry_valid`` is high for 16 cycles and low for 4. While ``entry_valid``
-is low, ``entry_row`` and ``entry_segment`` are 0.
+is low, ``entry_row`` and ``entry_segment`` are 0, except in the cycle in
+which ``rst_n`` is asserted, where they clear at the next edge.
 
 4.3 Sixty-four lanes
 --------------------
