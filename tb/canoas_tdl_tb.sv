@@ -991,6 +991,7 @@ module canoas_tdl_tb;
   longint   ring_n        = 0;
   int       since_release = 0;
   bit       reset_edge    = 1'b1;
+  bit       rst_seen_high = 1'b1;
   int       ring_since    = 0;
   bit       ring_reset_edge = 1'b1;
   int       most_states   = 1;
@@ -1050,11 +1051,16 @@ module canoas_tdl_tb;
     end
     judge = edge_n > 3;
 
-    // Gating by the reset synchronizer
+    // Gating by the reset synchronizer. The entry registers clear at the
+    // first edge in reset, so only the cycle of the assertion may hold a row.
     if (judge && reset_edge) begin
       if (smp_ready) fail($sformatf("cycle %0d: pixel_ready high in reset", edge_n - 1));
       if (smp_entry) fail($sformatf("cycle %0d: entry_valid high in reset", edge_n - 1));
+      if (!(!smp_rst_n && rst_seen_high) && (smp_segment != 0 || smp_row != 0)) begin
+        fail($sformatf("cycle %0d: entry_row or entry_segment not 0 in reset", edge_n - 1));
+      end
     end
+    rst_seen_high = smp_rst_n;
     if (smp_entry) begin
       entry_rows_seen++;
       if (smp_row != 0) entry_rows_lit++;
