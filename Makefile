@@ -27,7 +27,7 @@ stamps      := $(BUILD)/stamps
 logs        := $(BUILD)/logs
 tech        := $(BUILD)/tech/files.tcl
 
-.PHONY: all tech synth early signoff clean FORCE
+.PHONY: all tech synth check-floorplan test-cases early ci signoff clean FORCE
 all: finish
 
 # ----------------------------------------------------------------------------
@@ -93,7 +93,7 @@ synth: $(BUILD)/1_synth.v
 # OpenROAD stages
 # ----------------------------------------------------------------------------
 
-openroad_common = $(scripts)/setup.tcl $(scripts)/report_timing.tcl $(FLOW_SDC)
+openroad_common = $(scripts)/setup.tcl $(FLOW_SDC)
 
 # Each stage reads the checkpoint before it and writes its own. Arguments:
 # stage, checkpoint, previous checkpoint, settings prefix, scripts.
@@ -114,7 +114,7 @@ endef
 # checkpoint.
 define timing_report
 $(stamps)/$(1)_timing: $(BUILD)/$(2) FORCE
-	$$(call stamp,$(BUILD)/$(2) $(stamps)/tech $$(openroad_common),$$(call settings,FLOW) $(call upper,$(1))_SETUP_MARGIN report_modes openroad_version)
+	$$(call stamp,$(BUILD)/$(2) $(stamps)/tech $(scripts)/report_timing.tcl $$(openroad_common),$$(call settings,FLOW) $(call upper,$(1))_SETUP_MARGIN report_modes openroad_version)
 
 $(BUILD)/reports/$(1)_timing.rpt: $(stamps)/$(1)_timing
 	rm -f $$@
@@ -146,11 +146,22 @@ $(eval $(call timing_report,route,7_route.odb))
 $(eval $(call timing_report,finish,final.odb))
 
 # ----------------------------------------------------------------------------
-# Sign-off
+# Checks and sign-off
 # ----------------------------------------------------------------------------
+
+check-floorplan: $(BUILD)/4_place.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $< flow/config.mk | tee $(BUILD)/reports/check_floorplan.txt
+
+test-cases: $(BUILD)/4_place.odb
+	BUILD=$(BUILD) sh tests/cases/tech_bad.sh
+	BUILD=$(BUILD) sh tests/cases/floorplan_bad.sh
 
 early: $(BUILD)/4_place.odb
 	$(SIGNOFF) run signoff/canoas_tdl.toml --early $< --out $(BUILD)/signoff-early
+
+ci: place
+	$(SIGNOFF) run signoff/canoas_tdl.toml --only lock,design,bench --out $(BUILD)/signoff-ci
+	$(MAKE) early check-floorplan test-cases
 
 signoff: finish views
 	$(SIGNOFF) run signoff/canoas_tdl.toml

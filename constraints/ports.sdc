@@ -65,7 +65,7 @@ set ring_chains {13 14 15}
 set core_budget [expr {[get_property [get_clocks clk] period] / 2}]
 set ring_budget [expr {[get_property [get_clocks ring_clk] period] / 2}]
 
-set core_scan_inputs {scan_en}
+set core_scan_inputs {}
 set core_scan_outputs {}
 set ring_scan_inputs {}
 set ring_scan_outputs {}
@@ -87,3 +87,9 @@ set_input_delay {*}$ring_clock -max $ring_budget [get_ports $ring_scan_inputs]
 set_input_delay {*}$ring_clock -min 0 [get_ports $ring_scan_inputs]
 set_output_delay {*}$ring_clock -max $ring_budget [get_ports $ring_scan_outputs]
 set_output_delay {*}$ring_clock -min 0 [get_ports $ring_scan_outputs]
+
+# scan_en changes only between shift and capture, many tester cycles apart,
+# so it is timed with no outside delay. Only the flow times it, because
+# both sign-off modes hold it constant.
+set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]

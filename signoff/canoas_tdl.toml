@@ -79,7 +79,7 @@ reason = "four-phase update handshake, reload request and sticky error flags, on
 
 [[crossing]]
 scheme = "qualified"
-from   = ["hold_fields", "hold_clears"]
+from   = ["hold_fields", "hold_clears", "u_assembler.hold_enable"]
 reason = "ring holding register, stable while the request is up and copied by the core once the synchronized request is seen"
 
 # ----------------------------------------------------------------------------

@@ -64,6 +64,10 @@ if {$margin ne ""} {
   set verdict [expr {$setup_ss >= $margin ? "met" : "missed by [format %.1f [expr {$margin - $setup_ss}]] ps"}]
   puts $report [format "%-28s %10s ps, %s" "stage setup margin" $margin $verdict]
 }
+if {$::SIGNOFF_MODE eq "shift"} {
+  puts $report "OpenSTA passes no clock through an ICG whose SE is held at 1, so the"
+  puts $report "registers behind clock gates are unclocked in this mode. Sign-off times them."
+}
 puts $report ""
 close $report
 
