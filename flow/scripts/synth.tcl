@@ -26,6 +26,9 @@ foreach directory $::env(SYNTH_INCLUDES) {
 foreach define $::env(SYNTH_DEFINES) {
   lappend slang_options -D $define
 }
+foreach parameter $::env(SYNTH_PARAMETERS) {
+  lappend slang_options -G $parameter
+}
 read_slang {*}$slang_options {*}$::env(SYNTH_FILES)
 
 hierarchy -check -top $top
