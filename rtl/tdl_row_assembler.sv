@@ -25,6 +25,9 @@ module tdl_row_assembler (
 );
 
   logic        ready_register;
+  logic        port_valid;
+  logic        port_last;
+  logic [63:0] port_data;
   logic [2:0]  beat_count;
   logic        fill_odd;
   logic        even_full;
@@ -34,50 +37,63 @@ module tdl_row_assembler (
   logic        row_end;
   logic        row_done;
   logic        row_cut;
+  logic [2:0]  beat_count_next;
   logic        even_full_next;
   logic        odd_full_next;
+  logic        closing;
+  logic        room_left;
   logic        rows_left;
   logic        ready_running;
   logic        ready_next;
-  logic        load_valid;
-  logic        load_odd;
-  logic [2:0]  load_beat;
-  logic [63:0] pixel_word;
 
-  // Beat handshake
+  // Pixel port registers
   assign pixel_ready = ready_register & reset_n;
-  assign beat_taken  = pixel_valid & pixel_ready;
-  assign row_end     = beat_count == 3'd7;
-  assign row_done    = beat_taken & row_end;
-  assign row_cut     = beat_taken & pixel_last & ~row_end;
 
-  assign framing_error = (row_done & ~pixel_last) | row_cut;
+  always_ff @(posedge clk) begin
+    port_data <= pixel_data;
+    port_last <= pixel_last;
+  end
 
-  // Beat count and row buffer state, dropped while the exposure is off
-  assign even_full_next = (even_full & ~write_even) | (row_done & ~fill_odd);
-  assign odd_full_next  = (odd_full & ~write_odd) | (row_done & fill_odd);
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= pixel_valid & pixel_ready;
+    end
+  end
+
+  // Beat from the port registers, dropped once the exposure is off
+  assign beat_taken = port_valid & enable;
+  assign row_end    = beat_count == 3'd7;
+  assign row_done   = beat_taken & row_end;
+  assign row_cut    = beat_taken & port_last & ~row_end;
+
+  assign framing_error = (row_done & ~port_last) | row_cut;
+
+  // Beat count and row buffer state
+  assign beat_count_next = beat_taken ? ((row_end | port_last) ? 3'd0 : beat_count + 3'd1) : beat_count;
+  assign even_full_next  = (even_full & ~write_even) | (row_done & ~fill_odd);
+  assign odd_full_next   = (odd_full & ~write_odd) | (row_done & fill_odd);
 
   always_ff @(posedge clk) begin
     if (!reset_n || !enable) begin
-      beat_count  <= 3'd0;
-      fill_odd    <= 1'b0;
-      even_full   <= 1'b0;
-      odd_full    <= 1'b0;
-      even_loaded <= 1'b0;
-      odd_loaded  <= 1'b0;
+      beat_count <= 3'd0;
+      fill_odd   <= 1'b0;
+      even_full  <= 1'b0;
+      odd_full   <= 1'b0;
     end else begin
-      if (beat_taken) begin
-        beat_count <= (row_end | pixel_last) ? 3'd0 : beat_count + 3'd1;
-      end
+      beat_count <= beat_count_next;
       if (row_done) begin
         fill_odd <= ~fill_odd;
       end
-      even_full   <= even_full_next;
-      odd_full    <= odd_full_next;
-      even_loaded <= even_full & ~write_even;
-      odd_loaded  <= odd_full & ~write_odd;
+      even_full <= even_full_next;
+      odd_full  <= odd_full_next;
     end
   end
+
+  // The last beat is in the slices at the edge that fills the buffer
+  assign even_loaded = even_full;
+  assign odd_loaded  = odd_full;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -89,10 +105,14 @@ module tdl_row_assembler (
     end
   end
 
-  // Ready is formed from this cycle's beat and writes, so that the register
-  // already shows the state after the edge
-  assign rows_left     = (rows_remaining != 20'd0) & ~(row_done & (rows_remaining == 20'd1));
-  assign ready_running = enable & ~(even_full_next & odd_full_next) & rows_left;
+  // Ready is formed a cycle before the beat accepted at this edge reaches the
+  // port registers, so that beat is not counted yet. Ready falls whenever it
+  // could be the eighth beat of a row that fills the last free buffer or ends
+  // the image, which can cost one cycle while the stream pauses before it.
+  assign closing       = ready_register & (beat_count_next == 3'd7);
+  assign room_left     = ~(even_full_next & odd_full_next) & ~(closing & (even_full_next | odd_full_next));
+  assign rows_left     = (rows_remaining != 20'd0) & ~((rows_remaining == 20'd1) & (row_done | closing));
+  assign ready_running = enable & room_left & rows_left;
 
   // An update that starts an exposure raises ready at its own edge, so the
   // held fields are read here under the same qualifier as the core copy
@@ -114,23 +134,9 @@ module tdl_row_assembler (
     end
   end
 
-  // A beat never lands in a buffer that still waits for its write
+  // A registered beat always finds room, and never runs past the image
   assert property (@(posedge clk) disable iff (!reset_n) ~(beat_taken & ~row_cut & (fill_odd ? odd_full : even_full)));
-
-  // Pixel data at the pins
-  always_ff @(posedge clk) begin
-    pixel_word <= pixel_data;
-    load_odd   <= fill_odd;
-    load_beat  <= beat_count;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      load_valid <= 1'b0;
-    end else begin
-      load_valid <= beat_taken & ~row_cut;
-    end
-  end
+  assert property (@(posedge clk) disable iff (!reset_n) ~(row_done & (rows_remaining == 20'd0)));
 
   // Row buffer slices, one clock gate per beat
   for (genvar beat = 0; beat < 8; beat++) begin : gen_beat
@@ -141,24 +147,24 @@ module tdl_row_assembler (
 
     tdl_clock_gate u_even_gate (
       .clk         (clk),
-      .enable      (load_valid & ~load_odd & (load_beat == 3'(beat))),
+      .enable      (beat_taken & ~row_cut & ~fill_odd & (beat_count == 3'(beat))),
       .test_enable (scan_en),
       .gated_clock (even_clock)
     );
 
     tdl_clock_gate u_odd_gate (
       .clk         (clk),
-      .enable      (load_valid & load_odd & (load_beat == 3'(beat))),
+      .enable      (beat_taken & ~row_cut & fill_odd & (beat_count == 3'(beat))),
       .test_enable (scan_en),
       .gated_clock (odd_clock)
     );
 
     always_ff @(posedge even_clock) begin
-      even_slice <= pixel_word;
+      even_slice <= port_data;
     end
 
     always_ff @(posedge odd_clock) begin
-      odd_slice <= pixel_word;
+      odd_slice <= port_data;
     end
 
     assign even_row[beat * 64 +: 64] = even_slice;
