@@ -49,7 +49,7 @@
   "model": "model/canoas_tdl_model.py",
   "macros": ["fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/canoas_tdl.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/clocks.sdc", "constraints/ports.sdc"]},
   "goal": {"figure": "bench_shift_cycles", "claimed": 20},
   "lineage": {"kind": "own", "documents": []}
 }
