@@ -64,9 +64,9 @@ proc tag_new_cells {neighbours} {
   }
   setattr -set module_group "\"other\"" t:* a:module_group %d
 }
-set macro_cells {}
+set without_macros {}
 foreach macro $::env(TECH_MACROS) {
-  lappend macro_cells t:$macro %d
+  lappend without_macros t:$macro %d
 }
 
 # Techmap leaves the cells that it creates unmapped when they lie outside
@@ -83,7 +83,7 @@ foreach module [concat $sources other] {
 }
 opt -fast
 opt_clean -purge
-tag_new_cells $macro_cells
+tag_new_cells $without_macros
 
 # Registers are named after the wires that they drive, so that equivalence
 # and the scan scripts find them by their RTL names.
@@ -182,9 +182,10 @@ set total [count t:*]
 if {$listed != $total} {
   error "synth.tcl: the modules list $listed cells of $total"
 }
-set macros [count [lmap macro $::env(TECH_MACROS) {string cat t:$macro}]]
+set macro_cells [lmap macro $::env(TECH_MACROS) {string cat t:$macro}]
+set macros [count $macro_cells]
+set macro_area [expr {$macros ? [area $macro_cells] : 0.0}]
 set buffers_and_ties [count "t:BUF* t:TIE*"]
-set macro_area [area [lmap macro $::env(TECH_MACROS) {string cat t:$macro}]]
 set total_area [area t:*]
 
 puts $report ""
