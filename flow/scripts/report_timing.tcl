@@ -56,10 +56,10 @@ set report [open $report_file a]
 puts $report "============================================================================"
 puts $report "$stage, mode $::SIGNOFF_MODE, $checkpoint, parasitics $parasitics"
 puts $report "============================================================================"
-puts $report [format "%-28s %10.1f ps" "setup WNS at SS" $setup_ss]
-puts $report [format "%-28s %10.1f ps" "setup TNS at SS" $tns_ss]
-puts $report [format "%-28s %10.1f ps" "hold WNS at SS" $hold_ss]
-puts $report [format "%-28s %10.1f ps" "hold WNS at FF" $hold_ff]
+puts $report [format "%-28s %10.1f ps" "worst setup slack at SS" $setup_ss]
+puts $report [format "%-28s %10.1f ps" "total negative setup slack" $tns_ss]
+puts $report [format "%-28s %10.1f ps" "worst hold slack at SS" $hold_ss]
+puts $report [format "%-28s %10.1f ps" "worst hold slack at FF" $hold_ff]
 if {$margin ne ""} {
   set verdict [expr {$setup_ss >= $margin ? "met" : "missed by [format %.1f [expr {$margin - $setup_ss}]] ps"}]
   puts $report [format "%-28s %10s ps, %s" "stage setup margin" $margin $verdict]
