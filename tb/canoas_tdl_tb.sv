@@ -1632,14 +1632,19 @@ module canoas_tdl_tb;
   // ==========================================================================
 
   task automatic run_latency();
-    bit [704:0] word;
+    bit [704:0] words [$];
     int         start_row, row, most, latency;
-    longint     sent;
+    longint     sent, beats_before;
     start_row = 50000 + seed % 31;
-    word = ring_word(1, 20'(start_row), 20'd400, rows_to_slope(61.25), ramp(30, 11), dither_random(), 4'b0000);
+    words.push_back(ring_word(1, 20'(start_row), 20'd400, rows_to_slope(61.25), ramp(30, 11), '0, 4'b0000));
+    words.push_back(ring_word(0, 20'(start_row), 20'd400, rows_to_slope(61.25), ramp(30, 11), '0, 4'b0000));
+    words.push_back(ring_word(1, 20'(start_row), 20'd0, rows_to_slope(61.25), ramp(0, 0), '0, 4'b0000));
+    stream_plans(words);
     stage_on = 0;
     pix_on   = 1;
-    bring_up(word);
+    ring_shift_bits(RING_BITS);
+    ring_update_now();
+    ring_idle(16);
     wait_clk(40);
     row  = start_row - LEAD_IN;
     most = 0;
@@ -1681,6 +1686,20 @@ module canoas_tdl_tb;
     end
     $display("FIGURE sample_latency_cycles %0d", most);
     expect_quiet("latency", 0, 1, 1);
+
+    // an exposure of no image rows takes no beat
+    ring_to_plan(1);
+    ring_update_now();
+    ring_idle(16);
+    beats_before = pix_beats;
+    ring_to_plan(2);
+    stage_place(start_row - 200, 0.3);
+    stage_rate(20.0);
+    stage_on = 1;
+    ring_update_now();
+    wait_clk(400);
+    if (model().image_rows != 0 || !model().enable) fail("bench: the empty exposure did not start");
+    if (pix_beats != beats_before) fail("a pixel beat was taken in an exposure of no image rows");
   endtask
 
   // ==========================================================================
@@ -1768,8 +1787,17 @@ module canoas_tdl_tb;
     word = ring_word(1, 20'(start_row), 20'd5000, rows_to_slope(-10.25), ramp(35, 12), dither_random(), 4'b0000);
     stage_place(start_row - 195, 0.6);
     stage_on = 1;
-    pix_on   = 1;
+    pix_on   = 0;
     bring_up(word);
+
+    // The decompressor starts 150 shifts into the lead-in, when the room
+    // under the stall rule is above 256 rows.
+    fork
+      begin
+        while (model().stat_shifts < 150) wait_clk(1);
+        pix_on = 1;
+      end
+    join_none
 
     // 20 cycles a row, a sample in every cycle
     stage_rate(20.0);
@@ -1826,7 +1854,7 @@ module canoas_tdl_tb;
     int         row_a, row_d;
     row_a = 200000 + seed % 29;
     row_d = 300000 + seed % 31;
-    words.push_back(ring_word(1, 20'(row_a), 20'd4000, rows_to_slope(20.5), ramp(10, 14), '0, 4'b0000));
+    words.push_back(ring_word(1, 20'(row_a), 20'd4000, rows_to_slope(63.0), ramp(10, 14), '0, 4'b0000));
     words.push_back(ring_word(1, 20'(row_a), 20'd4000, rows_to_slope(-15.25), ramp(60, 9), '0, 4'b0000));
     words.push_back(ring_word(0, 20'(row_a & ~1), 20'd4000, rows_to_slope(3.0), ramp(5, 5), '0, 4'b1111));
     words.push_back(ring_word(1, 20'(row_d), 20'd200, rows_to_slope(63.75), ramp(30, 12), '0, 4'b0000));
@@ -1834,13 +1862,23 @@ module canoas_tdl_tb;
     stream_plans(words);
     stage_place(row_a - 196, 0.3);
     stage_on = 1;
-    pix_on   = 1;
+    pix_on   = 0;
 
-    // first configuration, then shifting again right after the update
+    // first configuration, then shifting again right after the update; the
+    // pixel stream starts late and the stage skips rows, for underflow and
+    // overrun
     ring_shift_bits(RING_BITS);
     ring_update_now();
     stage_rate(20.0);
-    ring_to_plan(1);
+    fork
+      ring_to_plan(1);
+      begin
+        wait_clk(300);
+        pix_on = 1;
+        wait_clk(400);
+        stage_fine += 3 * ROW_FINE;
+      end
+    join
 
     // update with capture in the same cycle, then an update while pending
     ring_update_now(0, 1);
@@ -1848,7 +1886,7 @@ module canoas_tdl_tb;
     ring_shift_bits(100);
     ring_read(seen, 1);
     $display("flags after a refused update: %s", flag_text(seen));
-    if (seen[4] != 1 || seen[0] != 0) fail("refused update not reported, or still pending");
+    if (seen != 5'b10110) fail("underflow, overrun and refused not all reported, or still pending");
 
     // update with shift in the same cycle, clearing enable and every flag
     ring_to_plan(2);
@@ -1859,9 +1897,12 @@ module canoas_tdl_tb;
     pix_on = 0;
     pix_restart();
 
-    // a second update while the stage is parked
+    // a second update while the stage is parked, pending two ring cycles on
     ring_to_plan(3);
     ring_update_now();
+    ring_idle(1);
+    ring_read(seen);
+    if (seen[0] != 1) fail("no pending update two ring cycles after ring_update");
     ring_shift_bits(30);
     ring_read(seen);
     $display("flags with the stage parked: %s", flag_text(seen));
