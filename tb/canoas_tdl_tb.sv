@@ -231,6 +231,7 @@ package canoas_tdl_tb_pkg;
     int         stat_framing;
     int         stat_outside;
     int         stat_edge;
+    int         stat_late_edge;
     int         stat_first_row;
     int         lookahead;
     int         cfg_shifts [int];
@@ -284,6 +285,7 @@ package canoas_tdl_tb_pkg;
       stat_framing   = 0;
       stat_outside   = 0;
       stat_edge      = 0;
+      stat_late_edge = 0;
       stat_first_row = -1;
       lookahead      = 0;
       foreach (seen[g, k]) seen[g][k] = '0;
@@ -341,6 +343,7 @@ package canoas_tdl_tb_pkg;
       m.stat_framing     = stat_framing;
       m.stat_outside     = stat_outside;
       m.stat_edge        = stat_edge;
+      m.stat_late_edge   = stat_late_edge;
       m.stat_first_row   = stat_first_row;
       m.lookahead        = lookahead;
       m.cfg_shifts       = cfg_shifts;
@@ -509,6 +512,7 @@ package canoas_tdl_tb_pkg;
         if ((in0 && !present(int'(k0))) || (in1 && !present(int'(k1)))) begin
           set_underflow = 1;
           stat_underflow++;
+          if (!in0 || !in1) stat_late_edge++;
           groups[2 * g +: 2] = 2'd2;
           continue;
         end
@@ -1281,7 +1285,7 @@ module canoas_tdl_tb;
       end
       pix_choose();
       pixel_last  = (pix_beat == pix_last_at);
-      pixel_valid = pix_on && edge_n >= pix_hold_until && edge_n < pix_stop_at && pix_rows < pix_row_limit
+      pixel_valid = pix_on && edge_n >= pix_hold_until && edge_n < pix_stop_at && (pix_bad || pix_rows < pix_row_limit)
                     && int'(rnd() % 100) >= pix_drop_pct;
     end
   end
@@ -2007,9 +2011,17 @@ module canoas_tdl_tb;
     // underflow while rows from 15 on are held back
     wait_row(start_row + 10, 80 * 20);
     if (model().stat_underflow == 0) fail("bench: the held-back rows caused no underflow");
-    pix_row_limit = 28;
-    wait_row(start_row + 20, 30 * 20);
+
+    // every group reads past the end of the image before its last row
+    // arrives, so each segment beside the row outside the image is blank
+    pix_row_limit = image_rows - 1;
+    wait_row(start_row + image_rows + 17, 70 * 20);
     stage_rate(0.0);
+    $display("%0d group segments wholly outside with dither above threshold, %0d with one row outside, %0d of them late",
+             model().stat_outside, model().stat_edge, model().stat_late_edge);
+    if (model().stat_outside == 0 || model().stat_edge == 0 || model().stat_late_edge < 64) begin
+      fail("bench: blanking cases not reached");
+    end
     ring_shift_bits(60);
     ring_read(seen);
     $display("flags after the errors: %s", flag_text(seen));
@@ -2017,7 +2029,6 @@ module canoas_tdl_tb;
 
     // framing beats around an update that clears framing
     ring_to_plan(1);
-    pix_row_limit = image_rows;
     foreach (sweep[i]) begin
       pix_bad     = 1;
       pix_stop_at = NEVER;
@@ -2039,14 +2050,9 @@ module canoas_tdl_tb;
       if (sweep[i] > 20 && seen[3] != 1) fail("framing set after its clear was lost");
       pix_bad = 0;
     end
-    pix_stop_at = NEVER;
-
-    // the rest of the image and past its end
-    stage_rate(20.0);
-    wait_row(start_row + image_rows + 17, 80 * 20);
-    $display("%0d group segments wholly outside with dither above threshold, %0d with one row outside",
-             model().stat_outside, model().stat_edge);
-    if (model().stat_outside == 0 || model().stat_edge == 0) fail("bench: blanking cases not reached");
+    pix_stop_at   = NEVER;
+    pix_row_limit = image_rows;
+    wait_clk(200);
   endtask
 
   // ==========================================================================
