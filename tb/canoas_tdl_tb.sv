@@ -970,10 +970,11 @@ module canoas_tdl_tb;
   // Failure and pass
   // ==========================================================================
 
-  bit failed = 1'b0;
+  bit    failed = 1'b0;
+  string note   = "";
 
   function automatic void fail(string text);
-    if (!failed) $display("BENCH FAIL %s: %s (at %0d ps)", test_name, text, now_ps());
+    if (!failed) $display("BENCH FAIL %s: %s (at %0d ps%s)", test_name, text, now_ps(), (note == "") ? "" : {", in ", note});
     failed = 1'b1;
     $finish;
   endfunction
@@ -2101,11 +2102,13 @@ module canoas_tdl_tb;
   task automatic run_reset_core();
     bit [704:0] words [$];
     real        slopes [6] = '{63.0, 58.25, 61.5, -20.0, 62.75, 55.0};
+    bit [4:0]   seen;
     int         count;
     longint     release_ps;
     core_row = 150000 + seed % 47;
     for (int j = 0; j < 6; j++) begin
-      words.push_back(ring_word(1, 20'(core_row), 20'd5000, rows_to_slope(slopes[j]), ramp(15 + 7 * j, 12 - j), '0, 4'b0000));
+      words.push_back(ring_word(1, 20'(core_row), 20'd5000, rows_to_slope(slopes[j]), ramp(15 + 7 * j, 12 - j), '0,
+                                (j == 5) ? 4'b1000 : 4'b0000));
     end
     stream_plans(words);
     stage_place(core_row - 196, 0.2);
@@ -2140,7 +2143,27 @@ module canoas_tdl_tb;
       ring_idle(20);
       wait_clk(400);
     end
-    wait_clk(300);
+
+    // rst_n held for 2 us while the ring shifts and takes an update, which
+    // clears refused and which the core copies after release
+    note = "an update while rst_n is held low";
+    stage_place(core_row - 196, 0.9);
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    ring_to_plan(5);
+    ring_update_now();
+    ring_idle(2);
+    ring_read(seen);
+    $display("flags after the update in reset: %s", flag_text(seen));
+    if (seen[4] != 0) fail("the update while rst_n was low was refused");
+    ring_idle(12);
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    wait_clk(600);
+    if (model().core_cfg != configs.size() - 1) fail("the update while rst_n was low was not copied");
+    note = "";
   endtask
 
   // ==========================================================================
