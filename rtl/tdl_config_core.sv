@@ -36,6 +36,7 @@ module tdl_config_core (
   logic         control_clock;
   logic         window_clock;
   logic         dose_clock;
+  logic         reload_due;
 
   tdl_sync u_request_sync (
     .clk      (clk),
@@ -54,7 +55,8 @@ module tdl_config_core (
     if (!reset_n) begin
       copy_state     <= COPY_IDLE;
       acknowledge    <= 1'b0;
-      reload_request <= 1'b1;
+      reload_due     <= 1'b1;
+      reload_request <= 1'b0;
       enable         <= 1'b0;
     end else begin
       case (copy_state)
@@ -75,9 +77,14 @@ module tdl_config_core (
         end
       endcase
       acknowledge <= (copy_state == COPY_DONE) & request_seen;
+      // The reload is asked for only once the reset has ended, so that the
+      // ring keeps taking updates while the core is held in reset.
+      reload_due <= 1'b0;
       if (control_copy) begin
         reload_request <= 1'b0;
         enable         <= hold_fields[5];
+      end else if (reload_due) begin
+        reload_request <= 1'b1;
       end
     end
   end
