@@ -15,7 +15,7 @@ buffer_ports -inputs -outputs
 # Global placement
 # ----------------------------------------------------------------------------
 
-# The standard cells fill about a quarter of the free rows, since the macros
+# The standard cells fill about a third of the free rows, since the macros
 # take most of the 52%. A target of 0.55 keeps each group beside its pair.
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 
