@@ -33,6 +33,7 @@ export FLOW_CLOCK_WIRE_LAYER  = M5
 # ----------------------------------------------------------------------------
 
 export SYNTH_PARAMETERS       = LANES=128
+export SYNTH_ABC_SCRIPT       = area
 export SYNTH_DRIVER           = BUFx2_ASAP7_75t_L
 export SYNTH_LOAD_FF          = 3.898
 

@@ -115,10 +115,14 @@ foreach library $libraries {
   lappend liberty_options -liberty $library
 }
 
-# ABC maps for delay with area recovery, one module at a time.
+# ABC maps one module at a time. The area script leaves sizing and
+# buffering to the placer, which sees the wires; the delay script maps with
+# area recovery and sizes every gate at synthesis.
+set abc_commands(area)  "strash\ndch\nmap -a\ntopo\nstime -c"
+set abc_commands(delay) "strash\ndch\nmap -B 0.9\ntopo\nstime -c\nbuffer -c\nupsize -c\ndnsize -c"
 set abc_script $build/synth/abc.script
 set script [open $abc_script w]
-puts $script "strash\ndch\nmap -B 0.9\ntopo\nstime -c\nbuffer -c\nupsize -c\ndnsize -c"
+puts $script $abc_commands($::env(SYNTH_ABC_SCRIPT))
 close $script
 set abc_constraints $build/synth/abc.constr
 set constraints [open $abc_constraints w]
