@@ -447,6 +447,24 @@ port registers at the east end of the south band, below the keep-out.
 9 Cell Count and LANES
 ======================
 
-LANES is chosen from the cell count of the first synthesis. Because a
-64-lane build has fewer cells than a 128-lane one, it is synthesized only if
-the 128-lane count lies above 50,000.
+LANES is chosen from the cell count of the first synthesis, as the value
+whose count lies nearest to 50,000. The counts are given in the following
+table. Each excludes the macros and counts every standard cell of the
+synthesized netlist.
+
+=======  ============  ==========  ===========  ==================================
+LANES    ABC script    Cells       Area (um2)   Run
+=======  ============  ==========  ===========  ==================================
+128      area          42,613      5,619        flow synthesis, the production
+                                                setting
+128      delay         67,956      8,050        first trial of the synthesis
+                                                script
+64       delay         39,465      4,757        first trial, 64-lane build
+=======  ============  ==========  ===========  ==================================
+
+The delay script sizes and buffers every gate at synthesis, which the
+placer repeats with real wires. Both scripts gave the same placed slack at
+SS (+75 ps), so the flow maps for area. With that script the 128-lane
+count lies below 50,000, and a 64-lane build, which has fewer cells, lies
+further from it. LANES is therefore 128, and the placed netlist holds
+44,853 standard cells and 4,533 tap cells before the clock tree.
