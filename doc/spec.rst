@@ -236,8 +236,8 @@ At LANES = 64 each lane serves two adjacent columns of its group over two
 cycles. A segment then takes two cycles: its macros read in the first,
 segment s is on ``entry_row`` in cycle X + 7 + 2s, and ``entry_valid`` is
 high in every other cycle. A shift takes 36 cycles, and the cycles between
-reads are write slots. The 64-lane build is synthesized for its cell count
-only. The testbench and sign-off run at the chosen LANES of Section 9.
+reads are write slots. Only the 128-lane build of Section 9 is written in
+full, tested and signed off.
 
 4.4 Segment rows and the blend
 ------------------------------
@@ -459,10 +459,13 @@ LANES    ABC script    Cells       Area (um2)   Run
                                                 setting
 128      delay         67,956      8,050        first trial of the synthesis
                                                 script
-64       delay         39,465      4,757        first trial, 64-lane build
+64       delay         39,465      4,757        first trial, lanes of 64 only,
+                                                an estimate
 =======  ============  ==========  ===========  ==================================
 
-The delay script sizes and buffers every gate at synthesis, which the
+The 64-lane count was taken with half the lanes and without the two-cycle
+control of Section 4.3, which was not written, so it is an estimate. The
+delay script sizes and buffers every gate at synthesis, which the
 placer repeats with real wires. Both scripts gave the same placed slack at
 SS (+75 ps), so the flow maps for area. With that script the 128-lane
 count lies below 50,000, and a 64-lane build, which has fewer cells, lies
