@@ -46,7 +46,8 @@ package canoas_tdl_tb_pkg;
     longint hi;
   } change_t;
 
-  // groups: per group 0 exposed, 1 both rows outside, 2 underflow, 3 one row outside
+  // Group codes, two bits a group, are 0 exposed, 1 both rows outside,
+  // 2 underflow and 3 one row outside.
   typedef struct packed {
     longint     cycle;
     bit [3:0]   segment;
@@ -750,8 +751,8 @@ package canoas_tdl_tb_pkg;
         if (s >= 15) shift_active = 0;
       end
 
-      // Flags: a set at the edge of its clear wins. A clear that meets a set
-      // still in its window may land either side of it.
+      // A flag set at the edge of its clear stays set. A clear that meets a
+      // set still in its window may land either side of it.
       uncertain = '0;
       if (clear[0] && !set_underflow && underflow.new_value) begin
         if (underflow.hi >= t) uncertain[0] = 1;
@@ -1640,10 +1641,13 @@ module canoas_tdl_tb;
     bit [704:0] words [$];
     int         start_row, row, most, latency;
     longint     sent, beats_before;
+    int         edges_before;
     start_row = 50000 + seed % 31;
     words.push_back(ring_word(1, 20'(start_row), 20'd400, rows_to_slope(61.25), ramp(30, 11), '0, 4'b0000));
     words.push_back(ring_word(0, 20'(start_row), 20'd400, rows_to_slope(61.25), ramp(30, 11), '0, 4'b0000));
     words.push_back(ring_word(1, 20'(start_row), 20'd0, rows_to_slope(61.25), ramp(0, 0), '0, 4'b0000));
+    words.push_back(ring_word(0, 20'(start_row), 20'd0, rows_to_slope(61.25), ramp(0, 0), '0, 4'b0000));
+    words.push_back(ring_word(1, 20'(start_row), 20'd6, 0, ramp(0, 3), '0, 4'b0000));
     stream_plans(words);
     stage_on = 0;
     pix_on   = 1;
@@ -1705,6 +1709,19 @@ module canoas_tdl_tb;
     wait_clk(400);
     if (model().image_rows != 0 || !model().enable) fail("bench: the empty exposure did not start");
     if (pix_beats != beats_before) fail("a pixel beat was taken in an exposure of no image rows");
+
+    // A six-row exposure whose row past the end still holds a row of the
+    // first exposure, which must read as zero. Sparse samples give group 0
+    // a phase other than 0.
+    ring_to_plan(3);
+    ring_update_now();
+    ring_to_plan(4);
+    stage_place(start_row - 197, 0.3);
+    stage_every = 11;
+    edges_before = model().stat_edge;
+    ring_update_now();
+    wait_row(start_row + 22, 240 * 20);
+    if (model().stat_edge - edges_before < 64) fail("bench: the end of the six-row image was not read");
   endtask
 
   // ==========================================================================
