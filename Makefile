@@ -27,7 +27,7 @@ stamps      := $(BUILD)/stamps
 logs        := $(BUILD)/logs
 tech        := $(BUILD)/tech/files.tcl
 
-.PHONY: all tech synth check-floorplan test-cases early ci signoff clean FORCE
+.PHONY: all tech synth check-floorplan check-bumps test-cases early ci signoff clean FORCE
 all: finish
 
 # ----------------------------------------------------------------------------
@@ -159,9 +159,18 @@ test-cases: $(BUILD)/4_place.odb
 early: $(BUILD)/4_place.odb
 	$(SIGNOFF) run signoff/canoas_tdl.toml --early $< --out $(BUILD)/signoff-early
 
-ci: place
-	$(SIGNOFF) run signoff/canoas_tdl.toml --only lock,design,bench --out $(BUILD)/signoff-ci
-	$(MAKE) early check-floorplan test-cases
+# The landing checks: model tests, the bench with coverage and mutants, the
+# flow through placement, the early sign-off and the floorplan check.
+ci:
+	$(PYTHON) -m pytest -q tests/test_model.py
+	$(SIGNOFF) run signoff/canoas_tdl.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	$(MAKE) place
+	$(MAKE) early check-floorplan test-cases check-bumps
+
+# The committed bump sources must follow the grid that the flow builds.
+check-bumps: $(BUILD)/3_pdn.odb
+	$(OPENROAD) -python -exit scripts/bump_sources.py $< $(BUILD)/reports/bumps.toml
+	diff -u signoff/bumps.toml $(BUILD)/reports/bumps.toml
 
 signoff: finish views
 	$(SIGNOFF) run signoff/canoas_tdl.toml

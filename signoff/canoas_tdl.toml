@@ -2,7 +2,7 @@
 # canoas_tdl.toml    Sign-off configuration of the canoas_tdl level
 # ============================================================================
 
-include = "signoff/canoas_tdl.limits.toml"
+include = ["signoff/canoas_tdl.limits.toml", "signoff/bumps.toml"]
 design  = "design.json"
 
 [files]
