@@ -1,0 +1,387 @@
+# ============================================================================
+# cts.tcl    Clock trees, macro clock taps and post-tree repair
+# ============================================================================
+
+source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
+load_design 4_place.odb
+
+set block [ord::get_db_block]
+set report_file $build/reports/cts.rpt
+file delete $report_file
+
+# ----------------------------------------------------------------------------
+# Macro clock pins off the net
+# ----------------------------------------------------------------------------
+
+# The tree builder gives the SRAMs a macro tree of their own that lands far
+# from the register leaves. Their pins are taken off here and hung from the
+# register tree after it is built.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    [$inst findITerm clk] disconnect
+    lappend macros $inst
+  }
+}
+puts "cts.tcl: [llength $macros] macro clock pins taken off clk"
+
+# ----------------------------------------------------------------------------
+# Clock tree synthesis
+# ----------------------------------------------------------------------------
+
+# Dummy loads are left out, because the tree builder takes the dummy cell
+# from the FF library of a two-corner session and then stops (CTS-0118).
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -apply_ndr none \
+  -dont_use_dummy_load
+
+set ::clock_tree_built 1
+read_constraints
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Tree helpers
+# ----------------------------------------------------------------------------
+
+proc is_tree_cell {inst} {
+  return [expr {[[$inst getMaster] getName] in $::clock_buffers}]
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Nets of one clock ahead of any clock gate
+proc tree_nets {root} {
+  set nets {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {[is_tree_cell $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc register_clock_pins {nets} {
+  set pins {}
+  foreach net $nets {
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {![is_tree_cell $inst] && ![is_clock_gate $inst] && ![[$inst getMaster] isBlock]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# Late arrival at SS (max) or early arrival at FF (min)
+proc arrival {iterm {side max}} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_${side}_rise]
+}
+
+proc mean_arrival {iterms {side max}} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [arrival $iterm $side]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+proc location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# The tree net that brings a tap pin closest to its required arrival.
+# A net is judged by the arrival at its pin nearest the tap plus the Elmore
+# delay of the tap wire on M5 at SS (about 16 ps at 100 um). The current
+# net is kept unless another is better by tap_hysteresis.
+proc best_tap {current candidates point required {side max}} {
+  set best $current
+  set best_cost 1e9
+  foreach net $candidates {
+    set nearest ""
+    set reach 1e9
+    foreach iterm [loads $net] {
+      lassign [location $iterm] x y
+      set span [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$span < $reach} {
+        set nearest $iterm
+        set reach $span
+      }
+    }
+    if {$nearest eq "" || $reach > $::tap_reach} {
+      continue
+    }
+    set estimate [expr {[arrival $nearest $side] + 0.0016 * $reach * $reach}]
+    set cost [expr {abs($estimate - $required) + ($net eq $current ? 0.0 : $::tap_hysteresis)}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+proc move_pin {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+set clock_root [[$block findBTerm clk] getNet]
+
+# ----------------------------------------------------------------------------
+# Clock gate taps
+# ----------------------------------------------------------------------------
+
+# The tree builder balances each clock gate's branch by chains of delay
+# buffers, which left the gated register groups of clk up to 50 ps from the
+# free ones. Each gate is moved to the tree net that brings the mean arrival
+# of its registers at SS nearest to that of the free registers, and chains
+# left without loads are removed. A gate within tap_tolerance stays. A move
+# changes the load on the trunk, so the passes stop at the sixth. The
+# ring_clk tree is left as built, since its free registers are too few to
+# set the mark.
+set tap_reach 80.0
+set tap_hysteresis 5.0
+set tap_tolerance 10.0
+
+set gates {}
+foreach net [tree_nets $clock_root] {
+  foreach iterm [loads $net] {
+    if {[is_clock_gate [$iterm getInst]]} {
+      lappend gates $iterm
+    }
+  }
+}
+
+proc tap_candidates {root} {
+  set candidates {}
+  foreach net [tree_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![string match macro_tap_* [[$driver getInst] getName]]} {
+      lappend candidates $net
+    }
+  }
+  return $candidates
+}
+
+proc prune_tree {root} {
+  set removed 0
+  set pruning 1
+  while {$pruning} {
+    set pruning 0
+    foreach net [tree_nets $root] {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [llength [loads $net]] == 0} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+        incr removed
+        set pruning 1
+        break
+      }
+    }
+  }
+  return $removed
+}
+
+foreach pass {1 2 3 4 5 6} {
+  set candidates [tap_candidates $clock_root]
+  set free_mean [mean_arrival [register_clock_pins [tree_nets $clock_root]]]
+  set moves 0
+  foreach gate $gates {
+    set gate_net [[[$gate getInst] findITerm GCLK] getNet]
+    set gated_mean [mean_arrival [register_clock_pins [tree_nets $gate_net]]]
+    if {abs($gated_mean - $free_mean) <= $tap_tolerance} {
+      continue
+    }
+    set stage [expr {$gated_mean - [arrival $gate]}]
+    set best [best_tap [$gate getNet] $candidates [location $gate] [expr {$free_mean - $stage}]]
+    if {$best ne [$gate getNet]} {
+      move_pin $gate $best
+      incr moves
+    }
+  }
+  set removed [prune_tree $clock_root]
+  puts "cts.tcl: gate pass $pass moved $moves gates, removed $removed idle buffers"
+  detailed_placement
+  estimate_parasitics -placement
+  if {$moves == 0} {
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock taps
+# ----------------------------------------------------------------------------
+
+# Each macro gets a buffer beside its clock pin, hung so that the pin leads
+# the mean of the free registers by macro_lead at FF. The macro needs 50 ps
+# of hold at every corner because its one view is typical, and FF has the
+# shortest tree. The lead is about 1.6 times larger at SS, which the read
+# path gains and the short input paths can spare.
+set macro_lead 50
+set tap_buffer [lsearch -inline $clock_buffers BUFx4f_*]
+
+set taps {}
+foreach macro $macros {
+  set clock_pin [$macro findITerm clk]
+  set point [location $clock_pin]
+  set name "macro_tap_[expr {[llength $taps] / 2}]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] $name]
+  $buffer setLocation [ord::microns_to_dbu [lindex $point 0]] [ord::microns_to_dbu [lindex $point 1]]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_clock"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  lappend taps [$buffer findITerm A] $clock_pin
+}
+global_connect
+detailed_placement
+
+foreach pass {1 2 3 4 5 6} {
+  set candidates [tap_candidates $clock_root]
+  set free_mean [mean_arrival [register_clock_pins [tree_nets $clock_root]] min]
+  set moves 0
+  foreach {input clock_pin} $taps {
+    set current [$input getNet]
+    if {$current ne "NULL" && abs([arrival $clock_pin min] - $free_mean + $macro_lead) <= $tap_tolerance} {
+      continue
+    }
+    set stage [expr {$current eq "NULL" ? 15.0 : [arrival $clock_pin min] - [arrival $input min]}]
+    set best [best_tap $current $candidates [location $clock_pin] [expr {$free_mean - $macro_lead - $stage}] min]
+    if {$best eq "NULL"} {
+      error "cts.tcl: no clk tree net within $tap_reach um of [[$clock_pin getInst] getName]"
+    }
+    if {$best ne $current} {
+      move_pin $input $best
+      incr moves
+    }
+  }
+  puts "cts.tcl: macro pass $pass moved $moves taps"
+  estimate_parasitics -placement
+  if {$moves == 0} {
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Trunk rule
+# ----------------------------------------------------------------------------
+
+# Clock nets that drive only tree cells get double width and spacing on the
+# clock layers. Leaf nets keep the default rule to spare pin access.
+create_ndr -name clock_trunk \
+  -width {M1:M3 *1 M4:M7 *2 M8:M9 *1} \
+  -spacing {M1:M3 *1 M4:M7 *2 M8:M9 *1}
+
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set loads 0
+  set tree_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr loads
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] in $clock_buffers || [string match ICG* [$master getName]]} {
+      incr tree_loads
+    }
+  }
+  if {$loads > 0 && $loads == $tree_loads} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "cts.tcl: clock_trunk on $trunk_nets nets"
+
+# ----------------------------------------------------------------------------
+# Tree report
+# ----------------------------------------------------------------------------
+
+set free_pins [register_clock_pins [tree_nets $clock_root]]
+set report [open $report_file a]
+puts $report "Register groups of clk, mean arrival and offset from the free registers (ps)"
+puts $report [format "%-52s %6s %7s %7s %7s %7s" group sinks SS offset FF offset]
+set rows [list "free registers" $free_pins]
+foreach gate $gates {
+  lappend rows [[$gate getInst] getName] [register_clock_pins [tree_nets [[[$gate getInst] findITerm GCLK] getNet]]]
+}
+foreach {input clock_pin} $taps {
+  lappend rows [[$clock_pin getInst] getName] [list $clock_pin]
+}
+set free_ss [mean_arrival $free_pins]
+set free_ff [mean_arrival $free_pins min]
+foreach {name pins} $rows {
+  set ss [mean_arrival $pins]
+  set ff [mean_arrival $pins min]
+  puts $report [format "%-52s %6d %7.1f %7.1f %7.1f %7.1f" $name [llength $pins] $ss [expr {$ss - $free_ss}] $ff [expr {$ff - $free_ff}]]
+}
+puts $report ""
+close $report
+
+report_cts -out_file $build/reports/cts_tree.rpt
+foreach scene {SS FF} {
+  report_clock_latency -scenes $scene >> $report_file
+  report_clock_skew -setup -scenes $scene >> $report_file
+  report_clock_skew -hold -scenes $scene >> $report_file
+}
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+
+# Hold buffers are barred until hold repair, which may take them in RVT.
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin 10 -setup_margin $::env(CTS_SETUP_MARGIN)
+set_dont_use $hold_buffers
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Stage report and checkpoint
+# ----------------------------------------------------------------------------
+
+set report [open $report_file a]
+puts $report [format "%-32s %8.1f ps" "setup slack at SS" [sta::worst_slack -max -scene SS]]
+puts $report [format "%-32s %8.1f ps" "hold slack at SS" [sta::worst_slack -min -scene SS]]
+puts $report [format "%-32s %8.1f ps" "hold slack at FF" [sta::worst_slack -min -scene FF]]
+close $report
+report_design_area
+
+write_db $build/5_cts.odb
