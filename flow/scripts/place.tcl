@@ -20,6 +20,14 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Stitched by location once the flops have their global places, and before
+# repair, so that the new scan nets are buffered and legalized with the rest.
+source $::env(FLOW_ROOT)/flow/scripts/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
