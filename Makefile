@@ -27,7 +27,7 @@ stamps      := $(BUILD)/stamps
 logs        := $(BUILD)/logs
 tech        := $(BUILD)/tech/files.tcl
 
-.PHONY: all tech synth check-floorplan check-bumps test-cases early ci signoff clean FORCE
+.PHONY: all tech synth scan-shift xcheck vt-mix check-floorplan check-bumps test-cases early ci signoff clean FORCE
 all: finish
 
 # ----------------------------------------------------------------------------
@@ -132,7 +132,7 @@ upper = $(shell echo $(1) | tr a-z A-Z)
 
 $(eval $(call openroad_stage,floorplan,2_floorplan.odb,1_synth.v,FLOORPLAN,floorplan.tcl macros.tcl pins.tcl scan_swap.tcl))
 $(eval $(call openroad_stage,pdn,3_pdn.odb,2_floorplan.odb,PDN,pdn.tcl))
-$(eval $(call openroad_stage,place,4_place.odb,3_pdn.odb,PLACE,place.tcl))
+$(eval $(call openroad_stage,place,4_place.odb,3_pdn.odb,PLACE,place.tcl scan_stitch.tcl))
 $(eval $(call openroad_stage,cts,5_cts.odb,4_place.odb,CTS,cts.tcl))
 $(eval $(call openroad_stage,grt,6_grt.odb,5_cts.odb,GRT,grt.tcl))
 $(eval $(call openroad_stage,route,7_route.odb,6_grt.odb,ROUTE,route.tcl))
@@ -155,6 +155,19 @@ check-floorplan: $(BUILD)/4_place.odb
 test-cases: $(BUILD)/4_place.odb
 	BUILD=$(BUILD) sh tests/cases/tech_bad.sh
 	BUILD=$(BUILD) sh tests/cases/floorplan_bad.sh
+	sh tests/cases/vt_mix_bad.sh
+	BUILD=$(BUILD) sh tests/cases/xcheck_bad.sh
+	BUILD=$(BUILD) sh tests/cases/scan_chain_bad.sh
+
+# Own checks of what sign-off does not measure
+scan-shift: $(BUILD)/4_place.odb
+	BUILD=$(BUILD) $(PYTHON) scripts/scan_shift_sim.py
+
+xcheck:
+	BUILD=$(BUILD) sh scripts/xcheck_reset.sh
+
+vt-mix: $(BUILD)/4_place.odb
+	$(OPENROAD) -python -exit scripts/check_vt_mix.py $<
 
 early: $(BUILD)/4_place.odb
 	$(SIGNOFF) run signoff/canoas_tdl.toml --early $< --out $(BUILD)/signoff-early
@@ -165,7 +178,7 @@ ci:
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(SIGNOFF) run signoff/canoas_tdl.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(MAKE) place
-	$(MAKE) early check-floorplan test-cases check-bumps
+	$(MAKE) early check-floorplan test-cases check-bumps scan-shift xcheck vt-mix
 
 # The committed bump sources must follow the grid that the flow builds.
 check-bumps: $(BUILD)/3_pdn.odb

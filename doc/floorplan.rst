@@ -229,7 +229,7 @@ After the pins are placed, every ``DFFHQN`` flip-flop is replaced by the
 ``SDFH`` flip-flop of the same drive and Vt. ``SDFH`` has two more pins, so
 each flop is rebuilt under its own name with its D, CLK and QN nets. SE is
 connected to the net of ``scan_en``. SI is tied low until the chains are
-stitched, through one tie cell for at most 16 flops of one module, so that
+stitched after global placement, through one tie cell for at most 16 flops of one module, so that
 the tie net needs no buffering. The four ``DFFASRHQN`` flops of the reset
 synchronizers keep their asynchronous reset and are not swapped. Run
 f2-place swapped 7,561 flops with 548 tie cells.
@@ -321,8 +321,10 @@ scan          no DFFHQN left, every SE on ``scan_en``, and once stitched 16 chai
 density       each region of Section 5 at 65% or less
 ============  ===============================================================================
 
-Until the chains are stitched every SI pin is tied low, and the check
+Before the chains are stitched every SI pin is tied low, and the check
 reports the chain rules as skipped. A chain that is partly stitched fails.
+The chains are stitched in placement, so the check of a placed database
+judges them (run f4-place: 16 chains, lengths within 0.4%).
 The check was seen to fail on ``tests/cases/floorplan_bad.tcl``, which turns
 the odd macro of group 1 to MY, moves ``pixel_valid`` to the east edge and
 places a buffer in the keep-out, together with the settings of
@@ -334,10 +336,4 @@ and requires each fault to be named.
 
 The items that this stage leaves open are listed below.
 
-1. The scan chains are not stitched, so chain count, domains and lengths
-   are not yet judged.
-2. Static IR drop has not been analysed (Section 7).
-3. In the flow SDC, ``scan_en`` carries half the core period as input
-   delay, so the ``scan_en`` tree to every SE pin is timed at 941 ps,
-   although ``func`` holds it low and ``shift`` runs at 10 ns. These paths
-   took part of the setup repair of the first trial.
+1. Static IR drop has not been analysed (Section 7).

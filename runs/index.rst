@@ -24,9 +24,11 @@ f1-lanes64      344d748   synthesis                                             
 f2-place        d06e267   placement  +75.5     0         +11.3 / -18.2                    42,594
 lead-area       bae07bf   placement  +75.1     0         +11.3 / -18.1                    44,853
 flow-place      19af1c9   placement  +75.5     0         +11.3 / -18.2                    45,038
+f4-place        2cfc973   placement  +75.1     0         +0.9 / -14.4                     44,492
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
 
 Hold at FF is repaired after the clock tree, so the placement figures are
 not judged. The records below describe the runs that decided something.
 
 - ``synthesis.rst``: the ABC script and the choice of LANES.
+- ``scan.rst``: stitching of the 16 chains and the scan shift simulation.

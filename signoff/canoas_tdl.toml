@@ -90,4 +90,4 @@ reason = "ring holding register, stable while the request is up and copied by th
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops are swapped to SDFH after the floorplan and stitched after global placement"
+reason = "flops are swapped to SDFH after the floorplan and stitched into 16 chains after global placement"
