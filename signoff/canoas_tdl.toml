@@ -5,10 +5,14 @@
 include = ["signoff/canoas_tdl.limits.toml", "signoff/bumps.toml"]
 design  = "design.json"
 
+# The build folder of the flow; another run is judged with -D build=FOLDER.
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
