@@ -29,12 +29,17 @@ puts "cts.tcl: [llength $macros] macro clock pins taken off clk"
 # Clock tree synthesis
 # ----------------------------------------------------------------------------
 
+# Clock gates are built as plain sinks, and those of clk are moved up the
+# tree below. With the tree builder's own balance, chains of delay buffers
+# at the gates and at the register root added about 100 ps of insertion to
+# clk, and its gated groups still lay up to 50 ps from the free registers.
 # Dummy loads are left out, because the tree builder takes the dummy cell
 # from the FF library of a two-corner session and then stops (CTS-0118).
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
   -repair_clock_nets \
+  -no_insertion_delay \
   -apply_ndr none \
   -dont_use_dummy_load
 
@@ -149,6 +154,31 @@ proc best_tap {current candidates point required {side max}} {
   return $best
 }
 
+# Tree nets in order of estimated closeness to the required arrival
+proc ranked_taps {candidates point required side} {
+  set scored {}
+  foreach net $candidates {
+    set reach 1e9
+    set nearest ""
+    foreach iterm [loads $net] {
+      lassign [location $iterm] x y
+      set span [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$span < $reach} {
+        set nearest $iterm
+        set reach $span
+      }
+    }
+    if {$nearest ne "" && $reach <= $::tap_reach} {
+      set estimate [expr {[arrival $nearest $side] + 0.0016 * $reach * $reach}]
+      lappend scored [list $net [expr {abs($estimate - $required)}]]
+    }
+  }
+  if {[llength $scored] == 0} {
+    error "cts.tcl: no clock tree net within $::tap_reach um of $point"
+  }
+  return [lmap entry [lsort -real -index 1 $scored] {lindex $entry 0}]
+}
+
 proc move_pin {iterm net} {
   $iterm disconnect
   $iterm connect $net
@@ -160,14 +190,13 @@ set clock_root [[$block findBTerm clk] getNet]
 # Clock gate taps
 # ----------------------------------------------------------------------------
 
-# The tree builder balances each clock gate's branch by chains of delay
-# buffers, which left the gated register groups of clk up to 50 ps from the
-# free ones. Each gate is moved to the tree net that brings the mean arrival
-# of its registers at SS nearest to that of the free registers, and chains
-# left without loads are removed. A gate within tap_tolerance stays. A move
-# changes the load on the trunk, so the passes stop at the sixth. The
-# ring_clk tree is left as built, since its free registers are too few to
-# set the mark.
+# Each gate of clk is moved to the tree net that brings the mean arrival of
+# its registers at SS nearest to that of the free registers. A gate within
+# tap_tolerance stays. A move changes the load on the trunk, so the passes
+# stop at the seventh and each gate goes back to the net where it came
+# closest. On ring_clk nearly every register is gated, so its gates stay
+# at the root, and its 18 free registers arrive early. Those registers run
+# at 10 ns, and hold repair pads the few paths from them into gated ones.
 set tap_reach 80.0
 set tap_hysteresis 5.0
 set tap_tolerance 10.0
@@ -211,31 +240,59 @@ proc prune_tree {root} {
   return $removed
 }
 
-foreach pass {1 2 3 4 5 6} {
+# Offset of a gate's registers from the free registers at SS
+proc gate_offset {gate free_mean} {
+  set gate_net [[[$gate getInst] findITerm GCLK] getNet]
+  return [expr {[mean_arrival [register_clock_pins [tree_nets $gate_net]]] - $free_mean}]
+}
+
+# Each pass records the offset of every tap on its present net, and the end
+# puts each tap back on the net where it came closest.
+proc record_offset {history_name pin offset} {
+  upvar $history_name history
+  dict lappend history $pin [list [$pin getNet] $offset]
+}
+
+proc restore_best {history} {
+  set moves 0
+  dict for {pin tried} $history {
+    set best [lindex [lsort -real -index 1 [lmap entry $tried {list [lindex $entry 0] [expr {abs([lindex $entry 1])}]}]] 0 0]
+    if {$best ne [$pin getNet]} {
+      move_pin $pin $best
+      incr moves
+    }
+  }
+  return $moves
+}
+
+set history {}
+foreach pass {1 2 3 4 5 6 7} {
   set candidates [tap_candidates $clock_root]
   set free_mean [mean_arrival [register_clock_pins [tree_nets $clock_root]]]
   set moves 0
   foreach gate $gates {
-    set gate_net [[[$gate getInst] findITerm GCLK] getNet]
-    set gated_mean [mean_arrival [register_clock_pins [tree_nets $gate_net]]]
-    if {abs($gated_mean - $free_mean) <= $tap_tolerance} {
+    set offset [gate_offset $gate $free_mean]
+    record_offset history $gate $offset
+    if {$pass == 7 || abs($offset) <= $tap_tolerance} {
       continue
     }
-    set stage [expr {$gated_mean - [arrival $gate]}]
+    set stage [expr {$offset + $free_mean - [arrival $gate]}]
     set best [best_tap [$gate getNet] $candidates [location $gate] [expr {$free_mean - $stage}]]
     if {$best ne [$gate getNet]} {
       move_pin $gate $best
       incr moves
     }
   }
-  set removed [prune_tree $clock_root]
-  puts "cts.tcl: gate pass $pass moved $moves gates, removed $removed idle buffers"
-  detailed_placement
-  estimate_parasitics -placement
+  puts "cts.tcl: gate pass $pass moved $moves gates"
   if {$moves == 0} {
     break
   }
+  detailed_placement
+  estimate_parasitics -placement
 }
+puts "cts.tcl: [restore_best $history] gates put back on their best net, [prune_tree $clock_root] idle buffers removed"
+detailed_placement
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Macro clock taps
@@ -247,6 +304,8 @@ foreach pass {1 2 3 4 5 6} {
 # shortest tree. The lead is about 1.6 times larger at SS, which the read
 # path gains and the short input paths can spare.
 set macro_lead 50
+# The nets early enough for the east macros lie up to 150 um away.
+set tap_reach 150.0
 set tap_buffer [lsearch -inline $clock_buffers BUFx4f_*]
 
 set taps {}
@@ -266,40 +325,115 @@ foreach macro $macros {
 global_connect
 detailed_placement
 
-foreach pass {1 2 3 4 5 6} {
-  set candidates [tap_candidates $clock_root]
-  set free_mean [mean_arrival [register_clock_pins [tree_nets $clock_root]] min]
-  set moves 0
+# The nets nearest in estimate are tried in turn, all taps at once, and
+# each tap keeps the one that the timer puts closest. The first round uses
+# a nominal tap stage of 15 ps at FF and later rounds the measured one.
+proc macro_offset {clock_pin} {
+  set free_mean [mean_arrival [register_clock_pins [tree_nets $::clock_root]] min]
+  return [expr {[arrival $clock_pin min] - $free_mean + $::macro_lead}]
+}
+
+set candidates [tap_candidates $clock_root]
+set free_mean [mean_arrival [register_clock_pins [tree_nets $clock_root]] min]
+foreach {input clock_pin} $taps {
+  set required [expr {$free_mean - $macro_lead - 15.0}]
+  move_pin $input [lindex [ranked_taps $candidates [location $clock_pin] $required min] 0]
+}
+estimate_parasitics -placement
+
+set tries {}
+foreach {input clock_pin} $taps {
+  set stage [expr {[arrival $clock_pin min] - [arrival $input min]}]
+  set required [expr {$free_mean - $macro_lead - $stage}]
+  dict set tries $input [lrange [ranked_taps $candidates [location $clock_pin] $required min] 0 3]
+}
+set history {}
+foreach round {0 1 2 3} {
   foreach {input clock_pin} $taps {
-    set current [$input getNet]
-    if {$current ne "NULL" && abs([arrival $clock_pin min] - $free_mean + $macro_lead) <= $tap_tolerance} {
-      continue
-    }
-    set stage [expr {$current eq "NULL" ? 15.0 : [arrival $clock_pin min] - [arrival $input min]}]
-    set best [best_tap $current $candidates [location $clock_pin] [expr {$free_mean - $macro_lead - $stage}] min]
-    if {$best eq "NULL"} {
-      error "cts.tcl: no clk tree net within $tap_reach um of [[$clock_pin getInst] getName]"
-    }
-    if {$best ne $current} {
-      move_pin $input $best
-      incr moves
+    set net [lindex [dict get $tries $input] $round]
+    if {$net ne "" && $net ne [$input getNet]} {
+      move_pin $input $net
     }
   }
-  puts "cts.tcl: macro pass $pass moved $moves taps"
   estimate_parasitics -placement
-  if {$moves == 0} {
-    break
+  foreach {input clock_pin} $taps {
+    record_offset history $input [macro_offset $clock_pin]
   }
 }
+puts "cts.tcl: [restore_best $history] macro taps moved back to their best net"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Delay chain for the free ring_clk registers
+# ----------------------------------------------------------------------------
+
+# The 18 free registers of ring_clk are moved onto a chain of buffers
+# from the port, at their centroid, and the chain grows until their mean
+# arrival at SS reaches that of the gated ring registers. Left at the root
+# they led by about 230 ps, which the scan and capture paths into the gated
+# registers could not absorb in hold repair.
+set ring_root [[$block findBTerm ring_clk] getNet]
+set ring_free [register_clock_pins [tree_nets $ring_root]]
+set ring_gated {}
+foreach net [tree_nets $ring_root] {
+  foreach iterm [loads $net] {
+    if {[is_clock_gate [$iterm getInst]]} {
+      lappend ring_gated {*}[register_clock_pins [tree_nets [[[$iterm getInst] findITerm GCLK] getNet]]]
+    }
+  }
+}
+set ring_target [mean_arrival $ring_gated]
+
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $ring_free {
+  lassign [location $iterm] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set centroid_x [ord::microns_to_dbu [expr {$sum_x / [llength $ring_free]}]]
+set centroid_y [ord::microns_to_dbu [expr {$sum_y / [llength $ring_free]}]]
+
+# BUFx24 gives the longest stage of the clock-tree list, about 30 ps.
+set chain_buffer [lsearch -inline $clock_buffers BUFx24_*]
+set chain_net $ring_root
+set chain 0
+while {[mean_arrival $ring_free] < $ring_target - $tap_tolerance} {
+  if {$chain == 16} {
+    error "cts.tcl: 16 chain buffers leave the free ring_clk registers early"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $chain_buffer] "ring_chain_$chain"]
+  $buffer setLocation $centroid_x $centroid_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "ring_chain_${chain}_clock"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $ring_free {
+    move_pin $iterm $net
+  }
+  set chain_net $net
+  incr chain
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+prune_tree $ring_root
+puts "cts.tcl: $chain chain buffers bring [llength $ring_free] free ring_clk registers to\
+ [format %.1f [mean_arrival $ring_free]] ps against [format %.1f $ring_target] ps"
+detailed_placement
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Trunk rule
 # ----------------------------------------------------------------------------
 
-# Clock nets that drive only tree cells get double width and spacing on the
-# clock layers. Leaf nets keep the default rule to spare pin access.
+# Clock nets that drive only tree cells get double spacing on the clock
+# layers. Leaf nets keep the default rule to spare pin access. Every metal
+# of the kit is RECTONLY, and double-width trunks left 483 such violations
+# on M4 and M5 after detailed route, so the width stays single.
 create_ndr -name clock_trunk \
-  -width {M1:M3 *1 M4:M7 *2 M8:M9 *1} \
+  -width {M1:M9 *1} \
   -spacing {M1:M3 *1 M4:M7 *2 M8:M9 *1}
 
 set trunk_nets 0
@@ -362,11 +496,15 @@ foreach scene {SS FF} {
 # Setup and hold repair
 # ----------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+# Repair aims 5 ps past the stage margin, since legalization, the
+# incremental route and the reference pin of each mode move the slack by a
+# few ps after it.
+set setup_target [expr {$::env(CTS_SETUP_MARGIN) + 5}]
+repair_timing -setup -setup_margin $setup_target
 
 # Hold buffers are barred until hold repair, which may take them in RVT.
 unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin 10 -setup_margin $::env(CTS_SETUP_MARGIN)
+repair_timing -hold -hold_margin 10 -setup_margin $setup_target
 set_dont_use $hold_buffers
 
 detailed_placement

@@ -63,6 +63,7 @@ proc load_design {checkpoint} {
   }
 
   source $build/tech/rc.tcl
+  if {[file exists $::flow_root/flow/rc_fit.tcl]} { source $::flow_root/flow/rc_fit.tcl }
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     source $build/tech/layers.tcl
   }

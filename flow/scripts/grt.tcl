@@ -1,0 +1,74 @@
+# ============================================================================
+# grt.tcl    Global route and repair on its parasitics
+# ============================================================================
+
+source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
+load_design 5_cts.odb
+
+set report_file $build/reports/grt.rpt
+file delete $report_file
+
+# ----------------------------------------------------------------------------
+# Routing resources
+# ----------------------------------------------------------------------------
+
+# Signals on M2 to M7 and clocks on M4 to M7 come from the technology
+# set-up. M2 and M3 carry the pin access under the dense lane rows.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.15
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+pin_access
+global_route \
+  -congestion_iterations 100 \
+  -congestion_report_file $build/reports/grt_congestion.rpt \
+  -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+# Repair aims 5 ps past the stage margin, since legalization, the
+# incremental route and the reference pin of each mode move the slack by a
+# few ps after it.
+set setup_target [expr {$::env(GRT_SETUP_MARGIN) + 5}]
+repair_timing -setup -setup_margin $setup_target
+
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin 10 -setup_margin $setup_target
+set_dont_use $hold_buffers
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $build/reports/grt_congestion_repair.rpt
+
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Stage report and checkpoint
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set report [open $report_file a]
+puts $report [format "%-32s %8.1f ps" "setup slack at SS" [sta::worst_slack -max -scene SS]]
+puts $report [format "%-32s %8.1f ps" "total negative slack at SS" [sta::total_negative_slack -max -scene SS]]
+puts $report [format "%-32s %8.1f ps" "hold slack at SS" [sta::worst_slack -min -scene SS]]
+puts $report [format "%-32s %8.1f ps" "hold slack at FF" [sta::worst_slack -min -scene FF]]
+close $report
+report_design_area
+
+write_db $build/6_grt.odb
+write_guides $build/6_grt.guide

@@ -1,0 +1,357 @@
+# ============================================================================
+# correlate.tcl    Per-layer RC fit and global-route correlation
+# ============================================================================
+
+# Run from the project root with BUILD, FLOW_ROOT and flow/config.mk set:
+#   CORRELATE_ACTION=fit   openroad -exit -no_init scripts/correlate.tcl
+#   CORRELATE_ACTION=check openroad -exit -no_init scripts/correlate.tcl
+# fit writes flow/rc_fit.tcl from 7_route.odb. check compares 6_grt.odb on
+# global-route estimates with 7_route.odb on extracted parasitics.
+# CORRELATE_RC names a file of set_layer_rc commands that check reads after
+# the flow's own set-up, in place of the fit.
+
+set action [expr {[info exists ::env(CORRELATE_ACTION)] ? $::env(CORRELATE_ACTION) : "check"}]
+set build $::env(BUILD)
+set work $build/reports/correlation
+file mkdir $work
+
+set endpoint_count 500
+set slack_bound 30.0
+set cap_bound 0.10
+set fit_layers {M2 M3 M4 M5 M6 M7}
+
+# ----------------------------------------------------------------------------
+# Session helpers
+# ----------------------------------------------------------------------------
+
+proc run_step {step} {
+  exec env CORRELATE_ACTION=$step openroad -exit -no_init -threads [ord::thread_count] \
+    $::env(FLOW_ROOT)/scripts/correlate.tcl >@ stdout 2>@ stderr
+}
+
+proc signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc wire_cap {net} {
+  set sta_net [sta::find_net [$net getName]]
+  return [$sta_net wire_capacitance [sta::find_scene SS] max]
+}
+
+proc load_routed {} {
+  source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
+  set ::SIGNOFF_MODE func
+  load_design 7_route.odb
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::work/route.spef
+  foreach corner $::env(FLOW_CORNERS) {
+    read_spef -corner $corner $::work/route.spef
+  }
+}
+
+# Worst setup endpoints at SS with their slack, and the total wire
+# capacitance of the signal and clock nets.
+proc write_timing {file} {
+  set out [open $file w]
+  set total 0.0
+  foreach net [signal_nets] {
+    set total [expr {$total + [wire_cap $net]}]
+  }
+  puts $out "total_wire_cap $total"
+  foreach path_end [find_timing_paths -path_delay max -scenes SS -sort_by_slack \
+      -group_path_count $::endpoint_count -endpoint_path_count 1] {
+    puts $out "[get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]"
+  }
+  close $out
+}
+
+# ----------------------------------------------------------------------------
+# Fit: per-layer C and R of the routed nets
+# ----------------------------------------------------------------------------
+
+# Least squares over every routed net: wire capacitance against the length
+# on each layer, and wire resistance less its vias against the same lengths.
+# A layer with under 1% of the wire keeps the kit's value.
+proc solve {matrix vector size} {
+  for {set column 0} {$column < $size} {incr column} {
+    set pivot $column
+    for {set row $column} {$row < $size} {incr row} {
+      if {abs([lindex $matrix $row $column]) > abs([lindex $matrix $pivot $column])} {
+        set pivot $row
+      }
+    }
+    set swap [lindex $matrix $column]
+    lset matrix $column [lindex $matrix $pivot]
+    lset matrix $pivot $swap
+    set swap [lindex $vector $column]
+    lset vector $column [lindex $vector $pivot]
+    lset vector $pivot $swap
+    for {set row 0} {$row < $size} {incr row} {
+      if {$row == $column} {
+        continue
+      }
+      set factor [expr {[lindex $matrix $row $column] / [lindex $matrix $column $column]}]
+      for {set k $column} {$k < $size} {incr k} {
+        lset matrix $row $k [expr {[lindex $matrix $row $k] - $factor * [lindex $matrix $column $k]}]
+      }
+      lset vector $row [expr {[lindex $vector $row] - $factor * [lindex $vector $column]}]
+    }
+  }
+  set result {}
+  for {set row 0} {$row < $size} {incr row} {
+    lappend result [expr {[lindex $vector $row] / [lindex $matrix $row $row]}]
+  }
+  return $result
+}
+
+if {$action eq "fit"} {
+  load_routed
+  set tech [ord::get_db_tech]
+
+  # Kit values as the technology set-up gives them
+  foreach layer [$tech getLayers] {
+    set name [$layer getName]
+    set number([$layer getNumber]) $name
+  }
+  set rc_lines [split [read [set file [open $build/tech/rc.tcl]]] \n]
+  close $file
+  foreach line $rc_lines {
+    if {[regexp {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> name r c]} {
+      set kit_r($name) $r
+      set kit_c($name) $c
+    }
+    if {[regexp {set_layer_rc -via (\S+) -resistance (\S+)} $line -> name r]} {
+      set via_r($name) $r
+    }
+  }
+
+  # Lengths (um) and via counts of each net
+  set samples {}
+  foreach name $fit_layers {
+    set layer_total($name) 0.0
+  }
+  foreach net [signal_nets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set counts [drt::route_layer_lengths $wire]
+    set lengths {}
+    set fixed_c 0.0
+    set fixed_r 0.0
+    for {set index 0} {$index < [llength $counts]} {incr index} {
+      set name $number($index)
+      set value [lindex $counts $index]
+      if {[info exists via_r($name)]} {
+        set fixed_r [expr {$fixed_r + $value * $via_r($name)}]
+      } elseif {$name in $fit_layers} {
+        set length [ord::dbu_to_microns $value]
+        lappend lengths $name $length
+        set layer_total($name) [expr {$layer_total($name) + $length}]
+      } elseif {[info exists kit_c($name)]} {
+        set length [ord::dbu_to_microns $value]
+        set fixed_c [expr {$fixed_c + $length * $kit_c($name)}]
+        set fixed_r [expr {$fixed_r + $length * $kit_r($name)}]
+      }
+    }
+    set sta_net [sta::find_net [$net getName]]
+    lappend samples $lengths [expr {[wire_cap $net] - $fixed_c}] \
+      [expr {[rsz::sum_parasitic_network_resist $sta_net] - $fixed_r}]
+  }
+
+  set all_wire 0.0
+  foreach name $fit_layers {
+    set all_wire [expr {$all_wire + $layer_total($name)}]
+  }
+  set free {}
+  foreach name $fit_layers {
+    if {$layer_total($name) >= 0.01 * $all_wire} {
+      lappend free $name
+    }
+  }
+  set size [llength $free]
+
+  foreach quantity {c r} {
+    set matrix [lrepeat $size [lrepeat $size 0.0]]
+    set vector [lrepeat $size 0.0]
+    foreach {lengths cap res} $samples {
+      set target [expr {$quantity eq "c" ? $cap : $res}]
+      set row_values {}
+      foreach {name length} $lengths {
+        if {$name ni $free} {
+          set kit [expr {$quantity eq "c" ? $kit_c($name) : $kit_r($name)}]
+          set target [expr {$target - $length * $kit}]
+        }
+      }
+      array unset along
+      foreach {name length} $lengths {
+        set along($name) $length
+      }
+      for {set i 0} {$i < $size} {incr i} {
+        set li [expr {[info exists along([lindex $free $i])] ? $along([lindex $free $i]) : 0.0}]
+        if {$li == 0.0} {
+          continue
+        }
+        lset vector $i [expr {[lindex $vector $i] + $li * $target}]
+        for {set j 0} {$j < $size} {incr j} {
+          set lj [expr {[info exists along([lindex $free $j])] ? $along([lindex $free $j]) : 0.0}]
+          lset matrix $i $j [expr {[lindex $matrix $i $j] + $li * $lj}]
+        }
+      }
+    }
+    set fitted($quantity) [solve $matrix $vector $size]
+  }
+
+  set out [open $::env(FLOW_ROOT)/flow/rc_fit.tcl w]
+  puts $out "# ============================================================================"
+  puts $out "# rc_fit.tcl    Per-layer RC fitted to extraction (generated)"
+  puts $out "# ============================================================================"
+  puts $out ""
+  puts $out "# Written by scripts/correlate.tcl from $build/7_route.odb and the kit's"
+  puts $out "# extraction rules. Resistance in kohm/um, capacitance in fF/um."
+  puts $out "# Layers with under 1% of the routed wire keep the kit's values."
+  foreach name $fit_layers {
+    set index [lsearch $free $name]
+    if {$index >= 0} {
+      set r [lindex $fitted(r) $index]
+      set c [lindex $fitted(c) $index]
+      if {$r <= 0 || $c <= 0} {
+        error "correlate.tcl: fit gives a non-positive value on $name (R $r, C $c)"
+      }
+    } else {
+      set r $kit_r($name)
+      set c $kit_c($name)
+    }
+    puts $out [format "set_layer_rc -layer %-3s -resistance %.5e -capacitance %.5e" $name $r $c]
+    puts [format "correlate: %-3s R %.4e (kit %.4e)  C %.4e (kit %.4e)  wire %.0f um" \
+      $name $r $kit_r($name) $c $kit_c($name) $layer_total($name)]
+  }
+
+  # Placement estimates use the mean of the signal layers, weighted by the
+  # routed wire on each.
+  set mean_r 0.0
+  set mean_c 0.0
+  foreach name $fit_layers {
+    set index [lsearch $free $name]
+    set r [expr {$index >= 0 ? [lindex $fitted(r) $index] : $kit_r($name)}]
+    set c [expr {$index >= 0 ? [lindex $fitted(c) $index] : $kit_c($name)}]
+    set mean_r [expr {$mean_r + $r * $layer_total($name) / $all_wire}]
+    set mean_c [expr {$mean_c + $c * $layer_total($name) / $all_wire}]
+  }
+  puts $out [format "set_wire_rc -signal -resistance %.5e -capacitance %.5e" $mean_r $mean_c]
+  close $out
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Check sessions
+# ----------------------------------------------------------------------------
+
+if {$action eq "routed"} {
+  load_routed
+  write_timing $work/routed.txt
+  exit
+}
+
+if {$action eq "global"} {
+  source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
+  set ::SIGNOFF_MODE func
+  load_design 6_grt.odb
+  if {[info exists ::env(CORRELATE_RC)]} {
+    source $::env(CORRELATE_RC)
+    set_wire_rc -clock -layer $::env(FLOW_CLOCK_WIRE_LAYER)
+  }
+  estimate_parasitics -global_routing
+
+  set out [open $work/global.txt w]
+  set total 0.0
+  foreach net [signal_nets] {
+    set total [expr {$total + [wire_cap $net]}]
+  }
+  puts $out "total_wire_cap $total"
+  set routed [open $work/routed.txt]
+  gets $routed
+  while {[gets $routed line] >= 0} {
+    set pin [lindex $line 0]
+    set sta_pin [sta::find_pin $pin]
+    if {$sta_pin eq "NULL"} {
+      error "correlate.tcl: endpoint $pin is not in 6_grt.odb"
+    }
+    puts $out "$pin [get_property $sta_pin slack_max]"
+  }
+  close $routed
+  close $out
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Comparison
+# ----------------------------------------------------------------------------
+
+if {$action ne "check"} {
+  error "correlate.tcl: unknown CORRELATE_ACTION $action"
+}
+
+run_step routed
+run_step global
+
+proc read_figures {file} {
+  set data [open $file]
+  lassign [gets $data] label total
+  set slacks {}
+  while {[gets $data line] >= 0} {
+    lappend slacks {*}$line
+  }
+  close $data
+  return [list $total $slacks]
+}
+
+lassign [read_figures $work/routed.txt] routed_cap routed_slacks
+lassign [read_figures $work/global.txt] global_cap global_slacks
+if {[llength $routed_slacks] != 2 * $endpoint_count} {
+  error "correlate.tcl: [expr {[llength $routed_slacks] / 2}] endpoints read, $endpoint_count expected"
+}
+
+array set estimate $global_slacks
+set worst_difference 0.0
+set worst_pin ""
+set misses 0
+set sum 0.0
+foreach {pin slack} $routed_slacks {
+  if {![info exists estimate($pin)] || ![string is double -strict $estimate($pin)]} {
+    error "correlate.tcl: no global-route slack for $pin"
+  }
+  set difference [expr {$estimate($pin) - $slack}]
+  set sum [expr {$sum + $difference}]
+  if {abs($difference) > abs($worst_difference)} {
+    set worst_difference $difference
+    set worst_pin $pin
+  }
+  if {abs($difference) > $slack_bound} {
+    incr misses
+  }
+}
+set cap_error [expr {($global_cap - $routed_cap) / $routed_cap}]
+
+set report [open $build/reports/correlation.rpt w]
+foreach channel [list stdout $report] {
+  puts $channel [format "%-44s %10.1f ps" "mean slack difference, estimate - extracted" [expr {$sum / $endpoint_count}]]
+  puts $channel [format "%-44s %10.1f ps  %s" "largest slack difference" $worst_difference $worst_pin]
+  puts $channel [format "%-44s %10d of %d" "endpoints beyond $slack_bound ps" $misses $endpoint_count]
+  puts $channel [format "%-44s %10.1f fF" "wire capacitance, global-route estimate" $global_cap]
+  puts $channel [format "%-44s %10.1f fF" "wire capacitance, extracted" $routed_cap]
+  puts $channel [format "%-44s %10.1f %%" "capacitance difference" [expr {100 * $cap_error}]]
+}
+close $report
+
+if {$misses > 0 || abs($cap_error) > $cap_bound} {
+  puts "correlate: FAIL"
+  exit 1
+}
+puts "correlate: PASS"
