@@ -25,10 +25,21 @@ f2-place        d06e267   placement  +75.5     0         +11.3 / -18.2          
 lead-area       bae07bf   placement  +75.1     0         +11.3 / -18.1                    44,853
 flow-place      19af1c9   placement  +75.5     0         +11.3 / -18.2                    45,038
 f4-place        2cfc973   placement  +75.1     0         +0.9 / -14.4                     44,492
+flow-cts        698cbe6   cts        +40.9     0         -13.4 / -40.5
+f3-cts          722dfeb   cts        +55.4     0         +1.6 / -26.3
+f3-grt          722dfeb   grt        +34.3     0         +27.1 / +10.1
+f3-route        722dfeb   route      open                                          388
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
 
 Hold at FF is repaired after the clock tree, so the placement figures are
-not judged. The records below describe the runs that decided something.
+not judged. Run flow-cts used the clock-tree script of commit b70f022 and
+missed its 50 ps stage margin by 9.1 ps, with hold not yet repaired at FF.
+The f3 runs used the scripts of commit 722dfeb from an earlier placed
+database (the synthesis of the delay script) and are trials of the stage
+scripts. Run f3-grt missed its 35 ps margin by 0.7 ps. Run f3-route was
+still in detailed routing with 388 violations in an iteration when this
+table was written, so finish, GDS, views, the clock-slew check, the RC
+correlation and the complete sign-off run have not run. The records below describe the runs that decided something.
 
 - ``synthesis.rst``: the ABC script and the choice of LANES.
 - ``scan.rst``: stitching of the 16 chains and the scan shift simulation.
