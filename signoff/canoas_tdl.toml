@@ -67,6 +67,24 @@ load_ff   = 5.0
 name      = ["clk", "ring_clk", "rst_n", "ring_rst_n"]
 driver    = "BUFx4_ASAP7_75t_L"
 
+# Scan ports: the tester drives and samples at half the period of the
+# chain's clock (ports.sdc), which is 470.5 ps for the clk chains in func.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4705]
+output_ns = [0.0, 0.4705]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
 # ----------------------------------------------------------------------------
 # Crossings between clk and ring_clk
 # ----------------------------------------------------------------------------
