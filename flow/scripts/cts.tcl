@@ -190,25 +190,15 @@ set clock_root [[$block findBTerm clk] getNet]
 # Clock gate taps
 # ----------------------------------------------------------------------------
 
-# Each gate of clk is moved to the tree net that brings the mean arrival of
+# Each clock gate is moved to the tree net that brings the mean arrival of
 # its registers at SS nearest to that of the free registers. A gate within
 # tap_tolerance stays. A move changes the load on the trunk, so the passes
 # stop at the seventh and each gate goes back to the net where it came
-# closest. On ring_clk nearly every register is gated, so its gates stay
-# at the root, and its 18 free registers arrive early. Those registers run
-# at 10 ns, and hold repair pads the few paths from them into gated ones.
+# closest.
 set tap_reach 80.0
 set tap_hysteresis 5.0
 set tap_tolerance 10.0
 
-set gates {}
-foreach net [tree_nets $clock_root] {
-  foreach iterm [loads $net] {
-    if {[is_clock_gate [$iterm getInst]]} {
-      lappend gates $iterm
-    }
-  }
-}
 
 proc tap_candidates {root} {
   set candidates {}
@@ -240,14 +230,8 @@ proc prune_tree {root} {
   return $removed
 }
 
-# Offset of a gate's registers from the free registers at SS
-proc gate_offset {gate free_mean} {
-  set gate_net [[[$gate getInst] findITerm GCLK] getNet]
-  return [expr {[mean_arrival [register_clock_pins [tree_nets $gate_net]]] - $free_mean}]
-}
-
-# Each pass records the offset of every tap on its present net, and the end
-# puts each tap back on the net where it came closest.
+# Each pass records the offset of every branch on its present net, and the
+# end puts each branch back on the net where it came closest.
 proc record_offset {history_name pin offset} {
   upvar $history_name history
   dict lappend history $pin [list [$pin getNet] $offset]
@@ -265,34 +249,52 @@ proc restore_best {history} {
   return $moves
 }
 
-set history {}
-foreach pass {1 2 3 4 5 6 7} {
-  set candidates [tap_candidates $clock_root]
-  set free_mean [mean_arrival [register_clock_pins [tree_nets $clock_root]]]
-  set moves 0
-  foreach gate $gates {
-    set offset [gate_offset $gate $free_mean]
-    record_offset history $gate $offset
-    if {$pass == 7 || abs($offset) <= $tap_tolerance} {
-      continue
-    }
-    set stage [expr {$offset + $free_mean - [arrival $gate]}]
-    set best [best_tap [$gate getNet] $candidates [location $gate] [expr {$free_mean - $stage}]]
-    if {$best ne [$gate getNet]} {
-      move_pin $gate $best
-      incr moves
+# Clock gates of one clock with their gated nets
+proc gates {root} {
+  set found {}
+  foreach net [tree_nets $root] {
+    foreach iterm [loads $net] {
+      if {[is_clock_gate [$iterm getInst]]} {
+        lappend found $iterm [[[$iterm getInst] findITerm GCLK] getNet]
+      }
     }
   }
-  puts "cts.tcl: gate pass $pass moved $moves gates"
-  if {$moves == 0} {
-    break
+  return $found
+}
+
+proc balance_gates {root} {
+  set history {}
+  foreach pass {1 2 3 4 5 6 7} {
+    set candidates [tap_candidates $root]
+    set free_mean [mean_arrival [register_clock_pins [tree_nets $root]]]
+    set moves 0
+    foreach {gate output} [gates $root] {
+      set offset [expr {[mean_arrival [register_clock_pins [tree_nets $output]]] - $free_mean}]
+      record_offset history $gate $offset
+      if {$pass == 7 || abs($offset) <= $::tap_tolerance} {
+        continue
+      }
+      set stage [expr {$offset + $free_mean - [arrival $gate]}]
+      set best [best_tap [$gate getNet] $candidates [location $gate] [expr {$free_mean - $stage}]]
+      if {$best ne [$gate getNet]} {
+        move_pin $gate $best
+        incr moves
+      }
+    }
+    puts "cts.tcl: gate pass $pass on [$root getName] moved $moves gates"
+    if {$moves == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
   }
+  puts "cts.tcl: [restore_best $history] gates put back on their best net,\
+ [prune_tree $root] idle buffers removed"
   detailed_placement
   estimate_parasitics -placement
 }
-puts "cts.tcl: [restore_best $history] gates put back on their best net, [prune_tree $clock_root] idle buffers removed"
-detailed_placement
-estimate_parasitics -placement
+
+balance_gates $clock_root
 
 # ----------------------------------------------------------------------------
 # Macro clock taps
@@ -419,6 +421,7 @@ while {[mean_arrival $ring_free] < $ring_target - $tap_tolerance} {
   estimate_parasitics -placement
 }
 prune_tree $ring_root
+balance_gates $ring_root
 puts "cts.tcl: $chain chain buffers bring [llength $ring_free] free ring_clk registers to\
  [format %.1f [mean_arrival $ring_free]] ps against [format %.1f $ring_target] ps"
 detailed_placement
@@ -469,8 +472,8 @@ set report [open $report_file a]
 puts $report "Register groups of clk, mean arrival and offset from the free registers (ps)"
 puts $report [format "%-52s %6s %7s %7s %7s %7s" group sinks SS offset FF offset]
 set rows [list "free registers" $free_pins]
-foreach gate $gates {
-  lappend rows [[$gate getInst] getName] [register_clock_pins [tree_nets [[[$gate getInst] findITerm GCLK] getNet]]]
+foreach {gate output} [gates $clock_root] {
+  lappend rows [[$gate getInst] getName] [register_clock_pins [tree_nets $output]]
 }
 foreach {input clock_pin} $taps {
   lappend rows [[$clock_pin getInst] getName] [list $clock_pin]
@@ -503,8 +506,18 @@ set setup_target [expr {$::env(CTS_SETUP_MARGIN) + 5}]
 repair_timing -setup -setup_margin $setup_target
 
 # Hold buffers are barred until hold repair, which may take them in RVT.
+# Hold is repaired in each sign-off mode as well, since the port budgets of
+# a mode count from its own reference register.
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin 10 -setup_margin $setup_target
+foreach mode {func shift} {
+  set ::SIGNOFF_MODE $mode
+  read_constraints
+  repair_timing -hold -hold_margin 10 -setup_margin $setup_target
+}
+unset ::SIGNOFF_MODE
+unset_case_analysis [get_ports scan_en]
+read_constraints
 set_dont_use $hold_buffers
 
 detailed_placement

@@ -46,8 +46,18 @@ estimate_parasitics -global_routing
 set setup_target [expr {$::env(GRT_SETUP_MARGIN) + 5}]
 repair_timing -setup -setup_margin $setup_target
 
+# Hold is repaired in each sign-off mode as well, since the port budgets of
+# a mode count from its own reference register.
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin 10 -setup_margin $setup_target
+foreach mode {func shift} {
+  set ::SIGNOFF_MODE $mode
+  read_constraints
+  repair_timing -hold -hold_margin 10 -setup_margin $setup_target
+}
+unset ::SIGNOFF_MODE
+unset_case_analysis [get_ports scan_en]
+read_constraints
 set_dont_use $hold_buffers
 
 global_route -start_incremental
