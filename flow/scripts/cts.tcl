@@ -486,6 +486,25 @@ foreach {name pins} $rows {
   puts $report [format "%-52s %6d %7.1f %7.1f %7.1f %7.1f" $name [llength $pins] $ss [expr {$ss - $free_ss}] $ff [expr {$ff - $free_ff}]]
 }
 puts $report ""
+
+puts $report "Register clock arrival, every register of the clock (ps)"
+puts $report [format "%-10s %6s %7s %7s %7s %7s %7s %7s" clock sinks "SS min" max spread "FF min" max spread]
+foreach port {clk ring_clk} {
+  set root [[$block findBTerm $port] getNet]
+  set pins [register_clock_pins [tree_nets $root]]
+  foreach {gate output} [gates $root] {
+    lappend pins {*}[register_clock_pins [tree_nets $output]]
+  }
+  set line [format "%-10s %6d" $port [llength $pins]]
+  foreach side {max min} {
+    set values [lsort -real [lmap pin $pins {arrival $pin $side}]]
+    set low [lindex $values 0]
+    set high [lindex $values end]
+    append line [format " %7.1f %7.1f %7.1f" $low $high [expr {$high - $low}]]
+  }
+  puts $report $line
+}
+puts $report ""
 close $report
 
 report_cts -out_file $build/reports/cts_tree.rpt
