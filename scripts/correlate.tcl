@@ -5,13 +5,15 @@
 # Run from the project root with BUILD, FLOW_ROOT and flow/config.mk set:
 #   CORRELATE_ACTION=fit   openroad -exit -no_init scripts/correlate.tcl
 #   CORRELATE_ACTION=check openroad -exit -no_init scripts/correlate.tcl
-# fit writes flow/rc_fit.tcl from 7_route.odb. check compares 6_grt.odb on
+# fit writes flow/rc_fit.tcl from the extraction of 7_route.odb and the
+# global-route lengths of 6_grt.odb. check compares 6_grt.odb on
 # global-route estimates with 7_route.odb on extracted parasitics.
 # CORRELATE_RC names a file of set_layer_rc commands that check reads after
 # the flow's own set-up, in place of the fit.
 
+source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
+
 set action [expr {[info exists ::env(CORRELATE_ACTION)] ? $::env(CORRELATE_ACTION) : "check"}]
-set build $::env(BUILD)
 set work $build/reports/correlation
 file mkdir $work
 
@@ -41,11 +43,10 @@ proc signal_nets {} {
 
 proc wire_cap {net} {
   set sta_net [sta::find_net [$net getName]]
-  return [$sta_net wire_capacitance [sta::find_scene SS] max]
+  return [sta::capacitance_sta_ui [$sta_net wire_capacitance [sta::find_scene SS] max]]
 }
 
 proc load_routed {} {
-  source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
   set ::SIGNOFF_MODE func
   load_design 7_route.odb
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -64,9 +65,18 @@ proc write_timing {file} {
     set total [expr {$total + [wire_cap $net]}]
   }
   puts $out "total_wire_cap $total"
+  set ends {}
   foreach path_end [find_timing_paths -path_delay max -scenes SS -sort_by_slack \
       -group_path_count $::endpoint_count -endpoint_path_count 1] {
-    puts $out "[get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]"
+    set pin [get_full_name [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
+      dict set ends $pin $slack
+    }
+  }
+  set ranked [lsort -real -index 1 [lmap {pin slack} $ends {list $pin $slack}]]
+  foreach entry [lrange $ranked 0 [expr {$::endpoint_count - 1}]] {
+    puts $out [join $entry]
   }
   close $out
 }
@@ -77,6 +87,9 @@ proc write_timing {file} {
 
 # Least squares over every routed net: wire capacitance against the length
 # on each layer, and wire resistance less its vias against the same lengths.
+# Each net is weighted by its length, because the global route counts the
+# pin access of short nets as M2 wire and long nets set the critical paths.
+# Clock nets are left out, since their trunks keep double spacing.
 # A layer with under 1% of the wire keeps the kit's value.
 proc solve {matrix vector size} {
   for {set column 0} {$column < $size} {incr column} {
@@ -110,16 +123,36 @@ proc solve {matrix vector size} {
   return $result
 }
 
+# Per-layer lengths and via counts of each net, by layer number, from the
+# global route of 6_grt.odb
+if {$action eq "lengths"} {
+  set ::SIGNOFF_MODE func
+  load_design 6_grt.odb
+
+  # The router reads its guides from the database on this first call, and
+  # route_layer_lengths crashes without it.
+  if {![grt::have_routes]} {
+    error "correlate.tcl: 6_grt.odb holds no global route"
+  }
+  set out [open $work/grt_lengths.txt w]
+  foreach net [signal_nets] {
+    puts $out "[list [$net getName]] [grt::route_layer_lengths $net]"
+  }
+  close $out
+  exit
+}
+
 if {$action eq "fit"} {
+  run_step lengths
   load_routed
   set tech [ord::get_db_tech]
 
   # Kit values as the technology set-up gives them
   foreach layer [$tech getLayers] {
-    set name [$layer getName]
-    set number([$layer getNumber]) $name
+    set number([$layer getNumber]) [$layer getName]
   }
-  set rc_lines [split [read [set file [open $build/tech/rc.tcl]]] \n]
+  set file [open $build/tech/rc.tcl]
+  set rc_lines [split [read $file] \n]
   close $file
   foreach line $rc_lines {
     if {[regexp {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> name r c]} {
@@ -131,38 +164,46 @@ if {$action eq "fit"} {
     }
   }
 
-  # Lengths (um) and via counts of each net
+  set file [open $work/grt_lengths.txt]
+  while {[gets $file line] >= 0} {
+    set global_counts([lindex $line 0]) [lrange $line 1 end]
+  }
+  close $file
+
+  # The estimate applies the layer values to the global-route lengths, so
+  # each net's extracted C and R is fitted against those. The routed
+  # lengths are summed only for the record.
   set samples {}
   foreach name $fit_layers {
     set layer_total($name) 0.0
+    set routed_total($name) 0.0
   }
   foreach net [signal_nets] {
     set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    if {$wire eq "NULL" || ![info exists global_counts([$net getName])] || [$net getSigType] eq "CLOCK"} {
       continue
     }
-    set counts [drt::route_layer_lengths $wire]
+    set routed_counts [drt::route_layer_lengths $wire]
+    set counts $global_counts([$net getName])
     set lengths {}
-    set fixed_c 0.0
-    set fixed_r 0.0
+    set vias {}
     for {set index 0} {$index < [llength $counts]} {incr index} {
       set name $number($index)
       set value [lindex $counts $index]
       if {[info exists via_r($name)]} {
-        set fixed_r [expr {$fixed_r + $value * $via_r($name)}]
+        if {$value > 0} {
+          lappend vias $name $value
+        }
       } elseif {$name in $fit_layers} {
         set length [ord::dbu_to_microns $value]
         lappend lengths $name $length
         set layer_total($name) [expr {$layer_total($name) + $length}]
-      } elseif {[info exists kit_c($name)]} {
-        set length [ord::dbu_to_microns $value]
-        set fixed_c [expr {$fixed_c + $length * $kit_c($name)}]
-        set fixed_r [expr {$fixed_r + $length * $kit_r($name)}]
+        set routed_total($name) [expr {$routed_total($name) + [ord::dbu_to_microns [lindex $routed_counts $index]]}]
       }
     }
     set sta_net [sta::find_net [$net getName]]
-    lappend samples $lengths [expr {[wire_cap $net] - $fixed_c}] \
-      [expr {[rsz::sum_parasitic_network_resist $sta_net] - $fixed_r}]
+    lappend samples $lengths $vias [wire_cap $net] \
+      [sta::resistance_sta_ui [rsz::sum_parasitic_network_resist $sta_net]]
   }
 
   set all_wire 0.0
@@ -175,76 +216,81 @@ if {$action eq "fit"} {
       lappend free $name
     }
   }
-  set size [llength $free]
-
+  # Resistance is fitted on the wire less the vias at the kit's values. A
+  # fit of V2 and V3 as well doubled their resistance and left 40 of the 500
+  # endpoints beyond the bound, against 4 without it.
+  set unknowns $free
+  set size [llength $unknowns]
   foreach quantity {c r} {
     set matrix [lrepeat $size [lrepeat $size 0.0]]
     set vector [lrepeat $size 0.0]
-    foreach {lengths cap res} $samples {
+    foreach {lengths vias cap res} $samples {
       set target [expr {$quantity eq "c" ? $cap : $res}]
-      set row_values {}
+      array unset along
+      set weight 0.0
       foreach {name length} $lengths {
+        set along($name) $length
+        set weight [expr {$weight + $length}]
         if {$name ni $free} {
           set kit [expr {$quantity eq "c" ? $kit_c($name) : $kit_r($name)}]
           set target [expr {$target - $length * $kit}]
         }
       }
-      array unset along
-      foreach {name length} $lengths {
-        set along($name) $length
+      if {$quantity eq "r"} {
+        foreach {name count} $vias {
+          set target [expr {$target - $count * $via_r($name)}]
+        }
       }
       for {set i 0} {$i < $size} {incr i} {
-        set li [expr {[info exists along([lindex $free $i])] ? $along([lindex $free $i]) : 0.0}]
+        set li [expr {[info exists along([lindex $unknowns $i])] ? $along([lindex $unknowns $i]) : 0.0}]
         if {$li == 0.0} {
           continue
         }
-        lset vector $i [expr {[lindex $vector $i] + $li * $target}]
+        lset vector $i [expr {[lindex $vector $i] + $weight * $li * $target}]
         for {set j 0} {$j < $size} {incr j} {
-          set lj [expr {[info exists along([lindex $free $j])] ? $along([lindex $free $j]) : 0.0}]
-          lset matrix $i $j [expr {[lindex $matrix $i $j] + $li * $lj}]
+          set lj [expr {[info exists along([lindex $unknowns $j])] ? $along([lindex $unknowns $j]) : 0.0}]
+          lset matrix $i $j [expr {[lindex $matrix $i $j] + $weight * $li * $lj}]
         }
       }
     }
     set fitted($quantity) [solve $matrix $vector $size]
   }
 
+  # The file is written only once every value is known to be positive.
+  set lines {}
+  foreach name $fit_layers {
+    set index [lsearch $free $name]
+    set r [expr {$index >= 0 ? [lindex $fitted(r) $index] : $kit_r($name)}]
+    set c [expr {$index >= 0 ? [lindex $fitted(c) $index] : $kit_c($name)}]
+    if {$r <= 0 || $c <= 0} {
+      error "correlate.tcl: fit gives a non-positive value on $name (R $r, C $c)"
+    }
+    set layer_r($name) $r
+    set layer_c($name) $c
+    lappend lines [format "set_layer_rc -layer %-3s -resistance %.5e -capacitance %.5e" $name $r $c]
+    puts [format "correlate: %-3s R %.4e (kit %.4e)  C %.4e (kit %.4e)  global %.0f um  routed %.0f um" \
+      $name $r $kit_r($name) $c $kit_c($name) $layer_total($name) $routed_total($name)]
+  }
+  # Placement estimates use the mean of the signal layers, weighted by the
+  # wire on each.
+  set mean_r 0.0
+  set mean_c 0.0
+  foreach name $fit_layers {
+    set mean_r [expr {$mean_r + $layer_r($name) * $layer_total($name) / $all_wire}]
+    set mean_c [expr {$mean_c + $layer_c($name) * $layer_total($name) / $all_wire}]
+  }
+  lappend lines [format "set_wire_rc -signal -resistance %.5e -capacitance %.5e" $mean_r $mean_c]
+
   set out [open $::env(FLOW_ROOT)/flow/rc_fit.tcl w]
   puts $out "# ============================================================================"
   puts $out "# rc_fit.tcl    Per-layer RC fitted to extraction (generated)"
   puts $out "# ============================================================================"
   puts $out ""
-  puts $out "# Written by scripts/correlate.tcl from $build/7_route.odb and the kit's"
-  puts $out "# extraction rules. Resistance in kohm/um, capacitance in fF/um."
-  puts $out "# Layers with under 1% of the routed wire keep the kit's values."
-  foreach name $fit_layers {
-    set index [lsearch $free $name]
-    if {$index >= 0} {
-      set r [lindex $fitted(r) $index]
-      set c [lindex $fitted(c) $index]
-      if {$r <= 0 || $c <= 0} {
-        error "correlate.tcl: fit gives a non-positive value on $name (R $r, C $c)"
-      }
-    } else {
-      set r $kit_r($name)
-      set c $kit_c($name)
-    }
-    puts $out [format "set_layer_rc -layer %-3s -resistance %.5e -capacitance %.5e" $name $r $c]
-    puts [format "correlate: %-3s R %.4e (kit %.4e)  C %.4e (kit %.4e)  wire %.0f um" \
-      $name $r $kit_r($name) $c $kit_c($name) $layer_total($name)]
-  }
-
-  # Placement estimates use the mean of the signal layers, weighted by the
-  # routed wire on each.
-  set mean_r 0.0
-  set mean_c 0.0
-  foreach name $fit_layers {
-    set index [lsearch $free $name]
-    set r [expr {$index >= 0 ? [lindex $fitted(r) $index] : $kit_r($name)}]
-    set c [expr {$index >= 0 ? [lindex $fitted(c) $index] : $kit_c($name)}]
-    set mean_r [expr {$mean_r + $r * $layer_total($name) / $all_wire}]
-    set mean_c [expr {$mean_c + $c * $layer_total($name) / $all_wire}]
-  }
-  puts $out [format "set_wire_rc -signal -resistance %.5e -capacitance %.5e" $mean_r $mean_c]
+  puts $out "# Written by scripts/correlate.tcl from the extraction of $build/7_route.odb"
+  puts $out "# with the kit's rules, over the global-route lengths of $build/6_grt.odb."
+  puts $out "# Resistance in kohm/um, capacitance in fF/um. Layers with under 1% of the"
+  puts $out "# wire keep the kit's values."
+  puts $out [join $lines \n]
   close $out
   exit
 }
@@ -260,7 +306,6 @@ if {$action eq "routed"} {
 }
 
 if {$action eq "global"} {
-  source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
   set ::SIGNOFF_MODE func
   load_design 6_grt.odb
   if {[info exists ::env(CORRELATE_RC)]} {

@@ -11,7 +11,18 @@ load_design 7_route.odb
 
 # Decap cells take every gap they fit and fillers the rest. Their M1
 # shapes stay inside the cell, clear of the routing, which starts on M2.
-filler_placement [concat $decap_cells $filler_cells]
+# A gap takes the flavour of its neighbours' implant, so each cell of the
+# lists is offered in every flavour of the design.
+set row_fill {}
+foreach name [concat $decap_cells $filler_cells] {
+  foreach vt {L SL R} {
+    set master [regsub {_[A-Z]+$} $name _$vt]
+    if {[[ord::get_db] findMaster $master] ne "NULL"} {
+      lappend row_fill $master
+    }
+  }
+}
+filler_placement $row_fill
 global_connect
 check_placement -verbose
 
