@@ -262,39 +262,102 @@ proc gates {root} {
   return $found
 }
 
-proc balance_gates {root} {
+# Branches as pairs of an input pin and the register clock pins judged
+# below it
+proc gate_branches {root} {
+  set found {}
+  foreach {gate output} [gates $root] {
+    lappend found $gate [register_clock_pins [tree_nets $output]]
+  }
+  return $found
+}
+
+proc balance_branches {root branches label} {
   set history {}
   foreach pass {1 2 3 4 5 6 7} {
     set candidates [tap_candidates $root]
     set free_mean [mean_arrival [register_clock_pins [tree_nets $root]]]
     set moves 0
-    foreach {gate output} [gates $root] {
-      set offset [expr {[mean_arrival [register_clock_pins [tree_nets $output]]] - $free_mean}]
-      record_offset history $gate $offset
+    foreach {input pins} $branches {
+      set offset [expr {[mean_arrival $pins] - $free_mean}]
+      record_offset history $input $offset
       if {$pass == 7 || abs($offset) <= $::tap_tolerance} {
         continue
       }
-      set stage [expr {$offset + $free_mean - [arrival $gate]}]
-      set best [best_tap [$gate getNet] $candidates [location $gate] [expr {$free_mean - $stage}]]
-      if {$best ne [$gate getNet]} {
-        move_pin $gate $best
+      set own [[$input getInst] getFirstOutput]
+      set allowed [lsearch -all -inline -not -exact $candidates [$own getNet]]
+      set stage [expr {$offset + $free_mean - [arrival $input]}]
+      set best [best_tap [$input getNet] $allowed [location $input] [expr {$free_mean - $stage}]]
+      if {$best ne [$input getNet]} {
+        move_pin $input $best
         incr moves
       }
     }
-    puts "cts.tcl: gate pass $pass on [$root getName] moved $moves gates"
+    puts "cts.tcl: $label pass $pass on [$root getName] moved $moves"
     if {$moves == 0} {
       break
     }
     detailed_placement
     estimate_parasitics -placement
   }
-  puts "cts.tcl: [restore_best $history] gates put back on their best net,\
+  puts "cts.tcl: [restore_best $history] $label put back on their best net,\
  [prune_tree $root] idle buffers removed"
   detailed_placement
   estimate_parasitics -placement
 }
 
-balance_gates $clock_root
+balance_branches $clock_root [gate_branches $clock_root] gates
+
+# ----------------------------------------------------------------------------
+# Port register leaves
+# ----------------------------------------------------------------------------
+
+# Sign-off holds the registers on port paths to within 5% of the period of
+# the mean arrival, and the tree builder's leaves spread 100 ps. Each free
+# leaf buffer that clocks a port register of clk is moved like a gate, judged
+# by its port registers alone. The port registers are found by timing from
+# the data ports, so scan, clock and reset ports are left out.
+set data_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|scan_in.*)$} [get_full_name $port]]} {
+    lappend data_inputs [sta::find_pin [get_full_name $port]]
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend data_outputs [sta::find_pin [get_full_name $port]]
+  }
+}
+
+# Register pins next to the ports, endpoints of the inputs' fanout and
+# startpoints of the outputs' fanin
+set port_clock_pins {}
+foreach pin [concat [sta::find_fanout_pins $data_inputs 1 1 0 0 0 0] \
+                    [sta::find_fanin_pins $data_outputs 1 1 0 0 0 0]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL"} {
+    lappend port_clock_pins [[$iterm getInst] findITerm CLK]
+  }
+}
+
+set free_nets [tree_nets $clock_root]
+array unset on_leaf
+foreach iterm [lsort -unique $port_clock_pins] {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm getNet] ni $free_nets} {
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [is_tree_cell [$driver getInst]]} {
+    lappend on_leaf([[$driver getInst] findITerm A]) $iterm
+  }
+}
+set port_leaves {}
+foreach input [array names on_leaf] {
+  lappend port_leaves $input $on_leaf($input)
+}
+puts "cts.tcl: [llength [array names on_leaf]] leaves clock port registers of clk"
+balance_branches $clock_root $port_leaves "port leaves"
 
 # ----------------------------------------------------------------------------
 # Macro clock taps
@@ -421,7 +484,7 @@ while {[mean_arrival $ring_free] < $ring_target - $tap_tolerance} {
   estimate_parasitics -placement
 }
 prune_tree $ring_root
-balance_gates $ring_root
+balance_branches $ring_root [gate_branches $ring_root] gates
 puts "cts.tcl: $chain chain buffers bring [llength $ring_free] free ring_clk registers to\
  [format %.1f [mean_arrival $ring_free]] ps against [format %.1f $ring_target] ps"
 detailed_placement
@@ -484,6 +547,19 @@ foreach {name pins} $rows {
   set ss [mean_arrival $pins]
   set ff [mean_arrival $pins min]
   puts $report [format "%-52s %6d %7.1f %7.1f %7.1f %7.1f" $name [llength $pins] $ss [expr {$ss - $free_ss}] $ff [expr {$ff - $free_ff}]]
+}
+puts $report ""
+
+set port_pins {}
+foreach {input pins} $port_leaves {
+  lappend port_pins {*}$pins
+}
+foreach side {max min} {
+  set free [mean_arrival $free_pins $side]
+  set offsets [lsort -real [lmap pin $port_pins {expr {[arrival $pin $side] - $free}}]]
+  set corner [expr {$side eq "max" ? "SS" : "FF"}]
+  puts $report [format "%-52s %6d %7.1f to %.1f ps at %s" "port registers of clk, offset" \
+    [llength $port_pins] [lindex $offsets 0] [lindex $offsets end] $corner]
 }
 puts $report ""
 
