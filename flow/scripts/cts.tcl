@@ -601,15 +601,16 @@ set setup_target [expr {$::env(CTS_SETUP_MARGIN) + 5}]
 repair_timing -setup -setup_margin $setup_target
 
 # Hold buffers are barred until hold repair, which may take them in RVT.
-# Hold is repaired in each sign-off mode as well, since the port budgets of
-# a mode count from its own reference register.
+# Hold is repaired with the func constraints as well, since the port
+# budgets of a mode count from its own reference register. Shift is left to
+# the flow's own mode, which times the scan paths at the core period,
+# because its 10 ns period let hold repair put 216 ps of delay cells on
+# stage_position inputs and take func setup to +14.7 ps (run f3-grt-b).
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin 10 -setup_margin $setup_target
-foreach mode {func shift} {
-  set ::SIGNOFF_MODE $mode
-  read_constraints
-  repair_timing -hold -hold_margin 10 -setup_margin $setup_target
-}
+set ::SIGNOFF_MODE func
+read_constraints
+repair_timing -hold -hold_margin 10 -setup_margin $setup_target
 unset ::SIGNOFF_MODE
 unset_case_analysis [get_ports scan_en]
 read_constraints
