@@ -9,125 +9,135 @@ Clock Trees
 1 Runs
 ======
 
-Five clock-tree runs were made in build folder ``f3``. Run f3-cts-a used
-the placement of f2-place, and runs f3-cts-b to f3-cts-d and f3-cts used
-the stitched placement of f4-place, rebuilt in ``f3`` from commit ab1b8e8. Each
-run read the checkpoint of its placement and wrote ``5_cts.odb``. The
-figures of every run come from ``reports/cts.rpt`` of the flow session and
-``reports/cts_timing.rpt``, which times each sign-off mode in a session of
-its own with placement parasitics. Run f3-cts used the clock-tree script of
-commit 3a7a581 on eight threads and took 9 minutes with its reports.
+Six clock-tree runs were made in build folder ``f3``. Run f3-cts-a used
+the placement of f2-place. Runs f3-cts-b to f3-cts-e and the final run
+f3-cts used the stitched placement of f4-place, rebuilt in ``f3`` from
+commit ab1b8e8. Run f3-cts used the clock-tree script of commit c0d971c on
+eight threads, and the chain from the clock tree to the views took 38
+minutes.
 
 In every run the eight macro clock pins are taken off ``clk`` before the
 tree is built, and clock wires are estimated on M5. The tree buffers come
 from the generated clock-tree list, and the tree builder chose BUFx24 for
-all of them.
+all of them. Only run f3-cts used the fitted layer RC of
+``flow/rc_fit.tcl``.
 
 2 Cause and Fix
 ===============
 
 **Tree builder's own balance.** Run f3-cts-a used the tree builder's
 balance of gated branches, which pads the clock-gate branches and the
-register root with chains of delay buffers. On clk the gated register
-groups then arrived between 31 ps before and 52 ps after the free
-registers, and the free registers arrived at 399 ps at SS. On the stitched
-placement (run f3-cts-b) the free registers arrived at 451 ps, and the
-5% derates on that insertion cost the port paths about 40 ps. Setup repair
-stopped short of its target, and hold repair, which may not take setup
-below the target, inserted one buffer::
+register root with chains of delay buffers. The gated register groups of
+clk then arrived between 31 ps before and 52 ps after the free registers,
+which arrived at 399 ps at SS. On the stitched placement (run f3-cts-b)
+the free registers arrived at 451 ps, and the 5% derates on that insertion
+cost the port paths about 40 ps. Setup repair stopped short of its target,
+and hold repair, which may not take setup below the target, gave up::
 
     [WARNING RSZ-0062] Unable to repair all setup violations.
     [INFO RSZ-0046] Found 3721 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 1 hold buffers.
 
-The tree is now built with the clock gates as plain sinks
-(``-no_insertion_delay``), and each gate of clk is moved to the tree net
-that brings the mean arrival of its registers nearest to that of the free
-registers. The moves change the load on the trunk, so the script makes
-seven passes and puts each gate back on the net where it came closest. The
-free registers then arrive at 318 ps at SS.
+The tree is now built with the clock gates as plain sinks, and each gate is
+moved to the tree net that brings the mean arrival of its registers at SS
+nearest to that of the free registers. The moves change the load on the
+trunk, so the script makes seven passes and puts each gate back on the net
+where it came closest. The free registers then arrive about 130 ps
+earlier.
 
-**Macro clock taps.** Each macro clock pin gets its own BUFx4f beside it.
-The nets that the estimate puts nearest are tried in four rounds, all taps
-at once, and each tap keeps the net on which the timer gives the lead
-closest to 50 ps at FF. The lead is judged at FF because the macro view is
-typical only and its 50 ps hold applies at every corner. A search by
-estimate alone left leads of 31 to 67 ps in run f3-cts-b.
+**Macro clock taps.** Each macro clock pin gets its own BUFx4f. The nets
+that the estimate puts nearest are tried in four rounds, all taps at once,
+and each tap keeps the net on which the timer gives a lead closest to
+50 ps at FF. The lead is judged at FF because the macro view is typical
+only and its 50 ps hold applies at every corner. A search by estimate
+alone left leads of 31 to 67 ps (run f3-cts-b).
 
-**Free ring_clk registers.** Without insertion delay the 16 free
-registers of ring_clk (synchronizers, reset synchronizer, handshake) arrived
-at the root, about 230 ps at SS before the 1,408 gated ones. Run f3-cts-c
-showed the cost on the scan and capture paths into the gated registers::
+**Free ring_clk registers.** As plain sinks, the 16 free registers of
+ring_clk (synchronizers, reset synchronizer, handshake) arrived about
+230 ps at SS before the 1,408 gated ones, and hold repair could not cover
+the scan and capture paths into the gated registers (run f3-cts-c)::
 
     0 |       0 |       0 |            0 |    +0.0% | -203.310 | -27498.625 | hold_clears[3]$_DFF_P_/SI
     final |   1 |      83 |            0 |    +1.7% |  -28.784 |    -60.543 | hold_clears[3]$_DFF_P_/SI
-    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
-The free ring_clk registers now hang from a chain of BUFx24 at their
-centroid, grown until their mean arrival reaches that of the gated ones.
-Twelve stages brought them to 355.7 ps against 352.4 ps (run f3-cts-d).
-The gates of ring_clk are then balanced like those of clk, which moves the
-status gate of ``ring_out`` onto the chain.
+They now hang from a chain of BUFx24 at their centroid, grown until their
+mean reaches that of the gated registers (run f3-cts-d). The gates of
+ring_clk are then balanced like those of clk.
 
-**Hold in each mode.** The port budgets of each sign-off mode count from
-the register nearest its own mean arrival, so hold repaired in the flow's
-mode left misses at the ports in ``func`` (``ring_out`` -25.3 ps,
-``pixel_data`` -12.5 ps at FF in run f3-cts-d). Hold is now repaired in the
-flow's mode and again with the ``func`` and the ``shift`` constraints.
+**Port registers.** Sign-off's clocks check failed on the routed run
+f3-route-b, whose tree came from run f3-cts-e::
+
+    fail port_skew/func/SS/clk: 0.061001 ns (at most 0.04705), entry_row[19]$_DFF_P_/CLK at 0.3298, mean 0.2688; 62 of 260 port registers over
+
+The leaf buffers of the tree builder spread from 52 ps before to 49 ps
+after the mean. The 31 leaves that clock the 234 port registers of clk,
+found by timing from the data ports, are now moved like the gates and
+judged by their port registers alone.
+
+**Hold in each mode.** The port budgets of a mode count from the register
+nearest its own mean arrival, so hold repaired in the flow's mode alone
+left ``ring_out`` at -25.3 ps at FF in ``func`` (run f3-cts-d). Run
+f3-cts-e repaired hold again with the ``func`` and the ``shift``
+constraints. In ``shift`` the 10 ns period let that repair put 216 ps of
+delay cells on ``stage_position`` inputs, which took ``func`` setup after
+global route to +14.7 ps (run f3-grt-b). The final script repairs hold in
+the flow's mode and with the ``func`` constraints only.
 
 3 Tree of Run f3-cts
 ====================
 
-The tree figures of run f3-cts are given in the following table. The spread
-is that of the register clock pins, gated ones included.
+The tree figures of run f3-cts, from ``reports/cts.rpt``, are given in the
+following table. The spread is that of all register clock pins.
 
 ==============================================  ===============  ===============
 Figure                                          SS               FF
 ==============================================  ===============  ===============
-clk free registers, mean arrival                318.4 ps         182.8 ps
-clk gated groups, offset from the free mean     -28.4 to +8.1    -30.3 to -2.5
-clk macros, lead on the free mean               59.8 to 85.4 ps  41.6 to 51.6 ps
-clk registers, arrival                          271.9 to 387.2   151.1 to 227.8
-clk register spread                             115.3 ps         76.7 ps
-ring_clk registers, arrival                     328.3 to 404.7   176.6 to 236.0
-ring_clk register spread                        76.4 ps          59.5 ps
+clk free registers, mean arrival                271.0 ps         154.9 ps
+clk gated groups, offset from the free mean     -11.2 to +45.4   -15.1 to +24.5
+clk port registers, offset from the free mean   -22.3 to +12.5   -13.9 to +11.0
+clk macros, lead on the free mean               61.9 to 71.0 ps  36.8 to 44.2 ps
+clk registers, arrival                          232.7 to 324.0   129.0 to 185.8
+clk register spread                             91.3 ps          56.8 ps
+ring_clk registers, arrival                     276.5 to 364.3   147.8 to 210.0
+ring_clk register spread                        87.8 ps          62.2 ps
 ==============================================  ===============  ===============
 
-Most of the clk spread lies between the leaf buffers of the free tree,
-whose register groups range from 52 ps before to 49 ps after the mean at
-SS. ``report_clock_skew`` gives 274.5 ps of setup skew on clk because it
-counts the clock-gate pins as targets.
+``report_clock_skew`` gives a larger setup skew on clk because it counts
+the clock-gate pins as targets. Hold repair inserted 1,749 buffers in the
+flow's mode and 30 with the ``func`` constraints.
 
 4 Before and After
 ==================
 
-The stage figures of the runs are given in the following table. Slack is
-worst slack at SS in ``func`` from ``cts_timing.rpt``, except for run
-f3-cts-a, whose figure is from the flow session.
+The stage figures of the runs are given in the following table, worst
+slack in ``func`` at SS with placement parasitics. The figures of run
+f3-cts were taken with the constraints read after the parasitics, as
+sign-off reads them, those of f3-cts-a from the flow's session and the
+others from ``cts_timing.rpt``.
 
-==========  =====================  ===========  ===========  ==============  ============
-Run         Tree                   Free (SS)    Setup        Hold SS / FF    Hold buffers
-==========  =====================  ===========  ===========  ==============  ============
-f3-cts-a    own balance            399 ps       +50.5 ps     +21.0 / +9.2    818
-f3-cts-b    own balance, gates     451 ps       +41.5 ps     +14.9 / -40.5   1
-f3-cts-c    plain sinks, gates     318 ps       +55.4 ps     +1.6 / -26.3    83
-f3-cts-d    as c, ring chain       318 ps       +55.4 ps     +1.6 / -25.3    89
-f3-cts      as d, hold by mode     318 ps       +55.2 ps     +14.7 / +2.3    32
-==========  =====================  ===========  ===========  ==============  ============
+==========  ========================  ===========  ===========  ==============  ============
+Run         Tree                      Free (SS)    Setup        Hold SS / FF    Hold buffers
+==========  ========================  ===========  ===========  ==============  ============
+f3-cts-a    own balance               399 ps       +50.5 ps     +21.0 / +9.2    818
+f3-cts-b    own balance, gates        451 ps       +41.5 ps     +14.9 / -40.5   1
+f3-cts-c    plain sinks, gates        318 ps       +55.4 ps     +1.6 / -26.3    83
+f3-cts-d    as c, ring chain          318 ps       +55.4 ps     +1.6 / -25.3    89
+f3-cts-e    as d, hold by mode        318 ps       +55.2 ps     +14.7 / +2.3    32
+f3-cts      as e, port leaves         271 ps       +55.7 ps     +16.3 / +9.8    1,779
+==========  ========================  ===========  ===========  ==============  ============
 
 The clock-tree margin of 50 ps is met in run f3-cts in both modes. In
-``shift`` the worst setup slack is +4,324.5 ps and hold is +27.2 ps at SS
-and +10.0 ps at FF. The flow's own session, which leaves ``scan_en`` free,
-ends at +49.1 ps on paths that neither sign-off mode times.
+``shift`` the worst setup slack is +4,400.0 ps and hold is +21.6 ps at SS
+and +10.0 ps at FF. The macro leads of run f3-cts lie 6 to 13 ps short of
+50 ps at FF, where hold repair took up the rest.
 
 5 Failed and Unchecked
 ======================
 
 A trial that moved every register leaf buffer as well as the gates did not
 settle. It moved about 190 of 215 branches in each pass, and the groups
-ended 103 ps before to 243 ps after the mean, so it was dropped. The
-leaf-to-leaf spread of the tree builder is not corrected. Hold at FF in
-``func`` is +2.3 ps in the report session against the 10 ps margin of the
-repair, because that session reads the constraints before the parasitics
-and picks another reference register. Clock slew and the port-register
-skew are judged on the routed layout.
+ended 103 ps before to 243 ps after the mean. Only the leaves of the port
+registers are moved now, so the spread between the other leaves remains.
+The moved clock gates hang on trunk nets by tap wires of up to 80 um, and
+11 to 16 of their CLK pins see more than 60 ps of slew at TT
+(``runs/route.rst``, Section 4).

@@ -54,6 +54,7 @@ proc load_routed {} {
   foreach corner $::env(FLOW_CORNERS) {
     read_spef -corner $corner $::work/route.spef
   }
+  read_constraints
 }
 
 # Worst setup endpoints at SS with their slack, and the total wire
@@ -313,6 +314,11 @@ if {$action eq "global"} {
     set_wire_rc -clock -layer $::env(FLOW_CLOCK_WIRE_LAYER)
   }
   estimate_parasitics -global_routing
+
+  # Both sessions read the constraints again once the parasitics are in
+  # place, as sign-off does, since the port budgets count from the register
+  # nearest the mean arrival at that time.
+  read_constraints
 
   set out [open $work/global.txt w]
   set total 0.0

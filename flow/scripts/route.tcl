@@ -52,6 +52,11 @@ foreach corner $::env(FLOW_CORNERS) {
   read_spef -corner $corner $build/7_route.spef
 }
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. They are read again with
+# the parasitics in place, as sign-off reads them.
+read_constraints
+
 set report [open $report_file a]
 puts $report [format "%-32s %8.1f ps" "setup slack at SS" [sta::worst_slack -max -scene SS]]
 puts $report [format "%-32s %8.1f ps" "total negative slack at SS" [sta::total_negative_slack -max -scene SS]]

@@ -1,0 +1,107 @@
+.. ============================================================================
+.. correlation.rst    Record of the RC fit and its correlation
+.. ============================================================================
+
+==========================================
+RC Correlation
+==========================================
+
+1 Method
+========
+
+``scripts/correlate.tcl`` fits the per-layer resistance and capacitance
+that ``set_layer_rc`` gives the pre-route estimates. Its ``fit`` action
+extracts ``7_route.odb`` with the kit's rules and reads each signal net's
+wire capacitance and wire resistance. It fits them by least squares against
+the per-layer lengths of the same net in the global route of
+``6_grt.odb``, since the estimate applies the layer values to those
+lengths. Via resistance stays at the kit's values and is taken off before
+the fit. Each net is weighted by its length, and clock nets are left out,
+because their trunks keep double spacing. A layer with under 1% of the
+wire keeps the kit's values. The result is written to ``flow/rc_fit.tcl``,
+which ``flow/scripts/setup.tcl`` reads after the kit's values whenever it
+exists.
+
+The ``check`` action compares ``6_grt.odb`` with global-route estimates and
+``7_route.odb`` with extracted parasitics, both in ``func`` at SS and with
+the constraints read after the parasitics. It takes the 500 worst setup
+endpoints of the routed database and their slack in both, and the total
+wire capacitance of all signal and clock nets. It fails when one endpoint
+differs by more than 30 ps or the capacitance by more than 10%.
+
+2 Fitted Values
+===============
+
+The fit of run f3-route, committed as ``flow/rc_fit.tcl``, is given in the
+following table beside the kit's values and the wire on each layer.
+
+=====  ===========  ===========  =========  =========  ===========  ===========
+Layer  R (kohm/um)  Kit R        C (fF/um)  Kit C      Global (um)  Routed (um)
+=====  ===========  ===========  =========  =========  ===========  ===========
+M2     2.971e-02    4.623e-02    0.0878     0.1845     112,379      62,276
+M3     3.798e-02    3.633e-02    0.1569     0.1540     99,769       100,489
+M4     2.047e-02    2.031e-02    0.1592     0.1894     46,807       48,174
+M5     1.879e-02    1.930e-02    0.1139     0.1716     13,527       13,402
+M6     1.209e-02    1.186e-02    0.1459     0.1761     16,726       16,672
+M7     kit          1.253e-02    kit        0.1470     0            1
+=====  ===========  ===========  =========  =========  ===========  ===========
+
+The global route counts the pin access of every net as M2 wire, almost
+twice the routed M2, so the fitted M2 capacitance is half the kit's. On M3
+to M6 the lengths agree within 3%, and the fitted capacitance lies 0 to
+34% below the kit's, most on the sparse M5. The global route of run
+f3-route was itself made with the fit of run f3-route-b, whose values lie
+within 10% of these.
+
+3 Results
+=========
+
+The check on run f3-route is given in the following table for the
+committed fit, for the same fit unweighted, and for the kit's values read
+by ``tests/cases/correlate_stock_rc.sh``.
+
+==============================  ===========  ===========  ==============  =========
+Fit                             Cap error    Mean diff    Largest diff    Beyond 30
+==============================  ===========  ===========  ==============  =========
+committed fit                   +4.6%        +3.8 ps      +32.6 ps        1 of 500
+same, unweighted                +5.1%        +3.1 ps      +33.0 ps        1 of 500
+kit values                      +42.5%       -34.2 ps     -70.9 ps        310 of 500
+==============================  ===========  ===========  ==============  =========
+
+The check fails on the kit's values, as it must. The earlier attempts were
+made on run f3-route-b, before the check read the constraints after the
+parasitics. They are compared in the following table.
+
+=====================================  ===========  ===========  ==============  =========
+Fit on run f3-route-b                  Cap error    Mean diff    Largest diff    Beyond 30
+=====================================  ===========  ===========  ==============  =========
+kit values                             +42.9%       -23.4 ps     -72.3 ps        131
+routed lengths                         +20.0%       -6.6 ps      +46.3 ps        2
+global-route lengths                   +4.2%        +4.0 ps      +46.7 ps        4
+as above, weighted, no clock nets      +4.5%        +4.5 ps      +35.2 ps        4
+as above, V2 and V3 fitted             +4.5%        +8.3 ps      +44.0 ps        40
+=====================================  ===========  ===========  ==============  =========
+
+The fit on routed lengths gives the true capacitance per micron, but the
+estimate applies it to the longer global route and overstates the total by
+20%. Fitting V2 and V3 as well doubled their resistance and spoiled the
+endpoints, so the vias keep the kit's values.
+
+4 Remaining Miss
+================
+
+The capacitance bound holds with a wide margin, and one endpoint of 500
+misses the slack bound, ``entry_bits[19]`` by 32.6 ps. The differences
+spread about 10 ps around a mean of +4 ps, and the misses of the earlier
+attempts were single nets that no layer value can follow. On one, an
+INVx1 drives 56 um of M5 that is estimated at 9.6 fF and extracted at
+14.1 fF, with the same length in both routes, so the difference is
+coupling to its neighbours. On another, a BUFx10 net of 38 sinks has 112
+V2 cuts after detailed route against 35 in the global route, which adds
+22 ps at its far sink. The capture clock also arrives about 10 ps earlier
+with extraction, because the trunk nets keep double spacing and the
+estimate does not.
+
+Item 3 of the statement of work is therefore not met on run f3-route by
+one endpoint. Upsizing the drivers of long single nets in the global-route
+repair would reduce their coupling share, and it is the next attempt.
