@@ -50,8 +50,9 @@ The global route counts the pin access of every net as M2 wire, almost
 twice the routed M2, so the fitted M2 capacitance is half the kit's. On M3
 to M6 the lengths agree within 3%, and the fitted capacitance lies 0 to
 34% below the kit's, most on the sparse M5. The global route of run
-f3-route was itself made with the fit of run f3-route-b, whose values lie
-within 10% of these.
+f3-route was itself made with the fit of run f3-route-b (commit 3fd4bd3),
+whose capacitances lie within 2% of these and whose resistances were up to
+38% higher (M2).
 
 3 Results
 =========
