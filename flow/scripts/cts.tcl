@@ -497,7 +497,7 @@ estimate_parasitics -placement
 # Clock nets that drive only tree cells get double spacing on the clock
 # layers. Leaf nets keep the default rule to spare pin access. Every metal
 # of the kit is RECTONLY, and double-width trunks left 483 such violations
-# on M4 and M5 after detailed route, so the width stays single.
+# on M4 and M5 after ten passes of detailed route, so the width stays single.
 create_ndr -name clock_trunk \
   -width {M1:M9 *1} \
   -spacing {M1:M3 *1 M4:M7 *2 M8:M9 *1}
