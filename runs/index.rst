@@ -28,18 +28,22 @@ f4-place        2cfc973   placement  +75.1     0         +0.9 / -14.4           
 flow-cts        698cbe6   cts        +40.9     0         -13.4 / -40.5
 f3-cts          722dfeb   cts        +55.4     0         +1.6 / -26.3
 f3-grt          722dfeb   grt        +34.3     0         +27.1 / +10.1
-f3-route        722dfeb   route      open                                          388
+f3-cts-final    c0d971c   cts        +55.7     0         +16.3 / +9.8
+f3-grt-final    c0d971c   grt        +39.4     0         +19.5 / +6.3    0
+f3-route        c0d971c   route      +24.1     0         +13.2 / +0.2    0         0
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
 
 Hold at FF is repaired after the clock tree, so the placement figures are
 not judged. Run flow-cts used the clock-tree script of commit b70f022 and
 missed its 50 ps stage margin by 9.1 ps, with hold not yet repaired at FF.
-The f3 runs used the scripts of commit 722dfeb from an earlier placed
-database (the synthesis of the delay script) and are trials of the stage
-scripts. Run f3-grt missed its 35 ps margin by 0.7 ps. Run f3-route was
-still in detailed routing with 388 violations in an iteration when this
-table was written, so finish, GDS, views, the clock-slew check, the RC
-correlation and the complete sign-off run have not run. The records below describe the runs that decided something.
+Runs f3-cts and f3-grt used the scripts of commit 722dfeb on an earlier
+placed database and are trials. The final runs f3-cts-final, f3-grt-final
+and f3-route used the scripts of commit c0d971c on the stitched placement
+of f4-place and met every stage margin (50, 35 and 15 ps), with slack read
+after the parasitics as sign-off reads it. Run f3-route took the design to
+GDS and views. Sign-off judged it only in part (``route.rst``); DRC, LVS
+and the complete run have not been made. The records below describe the runs that decided something.
 
 - ``synthesis.rst``: the ABC script and the choice of LANES.
 - ``scan.rst``: stitching of the 16 chains and the scan shift simulation.
+- ``cts.rst``, ``route.rst``, ``correlation.rst``: the clock trees, routing and finish, and the RC fit.
