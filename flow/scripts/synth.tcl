@@ -141,7 +141,6 @@ foreach module [concat $sources other] {
 
 opt_clean -purge
 setundef -zero
-splitnets -ports
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$::env(SYNTH_DRIVER) A Y
 opt_clean -purge
