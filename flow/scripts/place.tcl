@@ -38,6 +38,12 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 detailed_placement
+
+# Legalization after the first repair cost the worst path 12 ps (run
+# f5-place), so repair runs once more on the legal places.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+detailed_placement
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
