@@ -116,8 +116,13 @@ else:
 unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
 report(not unplaced, "placed", f"{len(unplaced)} unplaced instances {' '.join(unplaced[:5])}")
 
+# Row fill of the final database is no part of the utilization.
+def is_fill(inst):
+    return re.match(r"(FILLER|DECAP)", inst.getMaster().getName()) is not None
+
+
 placed_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
-                  for inst in block.getInsts())
+                  for inst in block.getInsts() if not is_fill(inst))
 print(f"info utilization   placed {100 * placed_area / (core_width * core_height):.2f}% "
       f"(cells, taps and macros over the core)")
 
@@ -169,12 +174,20 @@ for net in block.getNets():
                 shapes += 1
     wire = net.getWire()
     if wire is not None:
-        shape = odb.dbShape()
-        walker = odb.dbWireShapeItr()
+        walker = odb.dbWirePathItr()
         walker.begin(wire)
-        while walker.next(shape):
-            if shape.getTechLayer() in low_layers and overlaps(shape.getBox(), keepout):
-                shapes += 1
+        path = odb.dbWirePath()
+        path_shape = odb.dbWirePathShape()
+        while walker.getNextPath(path):
+            while walker.getNextShape(path_shape):
+                box = path_shape.shape
+                if box.isVia():
+                    via = box.getTechVia() or box.getVia()
+                    layers = {via.getBottomLayer(), via.getTopLayer()}
+                else:
+                    layers = {box.getTechLayer()}
+                if layers & low_layers and overlaps(box, keepout):
+                    shapes += 1
 for bterm in block.getBTerms():
     for bpin in bterm.getBPins():
         for box in bpin.getBoxes():
@@ -421,7 +434,8 @@ else:
     words = re.findall(r"\{([^}]*)\}|(\S+)", regions_property.getValue())
     tokens = [inner if inner else bare for inner, bare in words]
     row_boxes = [row.getBBox() for row in block.getRows()]
-    cell_boxes = [inst.getBBox() for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    cell_boxes = [inst.getBBox() for inst in block.getInsts()
+                  if not inst.getMaster().isBlock() and not is_fill(inst)]
     print(f"info density       region               cells um2  rows um2  density")
     for name, box in zip(tokens[0::2], tokens[1::2]):
         x1, y1, x2, y2 = (round(float(value) * dbu) for value in box.split())
