@@ -27,7 +27,7 @@ stamps      := $(BUILD)/stamps
 logs        := $(BUILD)/logs
 tech        := $(BUILD)/tech/files.tcl
 
-.PHONY: all tech synth scan-shift xcheck vt-mix check-floorplan check-bumps test-cases early ci signoff clean FORCE
+.PHONY: all tech synth scan-shift xcheck vt-mix check-floorplan check-bumps clock-slew correlation test-cases early ci signoff clean FORCE
 all: finish
 
 # ----------------------------------------------------------------------------
@@ -93,7 +93,7 @@ synth: $(BUILD)/1_synth.v
 # OpenROAD stages
 # ----------------------------------------------------------------------------
 
-openroad_common = $(scripts)/setup.tcl $(FLOW_SDC)
+openroad_common = $(scripts)/setup.tcl $(FLOW_SDC) flow/rc_fit.tcl
 
 # Each stage reads the checkpoint before it and writes its own. Arguments:
 # stage, checkpoint, previous checkpoint, settings prefix, scripts.
@@ -136,7 +136,8 @@ $(eval $(call openroad_stage,place,4_place.odb,3_pdn.odb,PLACE,place.tcl scan_st
 $(eval $(call openroad_stage,cts,5_cts.odb,4_place.odb,CTS,cts.tcl))
 $(eval $(call openroad_stage,grt,6_grt.odb,5_cts.odb,GRT,grt.tcl))
 $(eval $(call openroad_stage,route,7_route.odb,6_grt.odb,ROUTE,route.tcl))
-$(eval $(call openroad_stage,finish,final.odb,7_route.odb,FINISH,finish.tcl))
+$(eval $(call openroad_stage,eco,7_eco.odb,7_route.odb,ECO,eco.tcl))
+$(eval $(call openroad_stage,finish,final.odb,7_eco.odb,FINISH,finish.tcl))
 $(eval $(call openroad_stage,views,views/canoas_tdl.lef,final.odb,VIEWS,views.tcl))
 
 $(eval $(call timing_report,place,4_place.odb))
@@ -149,7 +150,11 @@ $(eval $(call timing_report,finish,final.odb))
 # Checks and sign-off
 # ----------------------------------------------------------------------------
 
-check-floorplan: $(BUILD)/4_place.odb
+# The own checks read the placed database in CI and the final one in
+# sign-off.
+check_db ?= 4_place.odb
+
+check-floorplan: $(BUILD)/$(check_db)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $< flow/config.mk | tee $(BUILD)/reports/check_floorplan.txt
 
 test-cases: $(BUILD)/4_place.odb
@@ -160,13 +165,13 @@ test-cases: $(BUILD)/4_place.odb
 	BUILD=$(BUILD) sh tests/cases/scan_chain_bad.sh
 
 # Own checks of what sign-off does not measure
-scan-shift: $(BUILD)/4_place.odb
-	BUILD=$(BUILD) $(PYTHON) scripts/scan_shift_sim.py
-
 xcheck:
 	BUILD=$(BUILD) sh scripts/xcheck_reset.sh
 
-vt-mix: $(BUILD)/4_place.odb
+scan-shift: $(BUILD)/$(check_db)
+	BUILD=$(BUILD) $(PYTHON) scripts/scan_shift_sim.py --database $<
+
+vt-mix: $(BUILD)/$(check_db)
 	$(OPENROAD) -python -exit scripts/check_vt_mix.py $<
 
 early: $(BUILD)/4_place.odb
@@ -185,8 +190,25 @@ check-bumps: $(BUILD)/3_pdn.odb
 	$(OPENROAD) -python -exit scripts/bump_sources.py $< $(BUILD)/reports/bumps.toml
 	diff -u signoff/bumps.toml $(BUILD)/reports/bumps.toml
 
+# Own checks of the routed block
+clock-slew: $(BUILD)/final.odb
+	$(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_clock_slew.tcl 2>&1 | tee $(logs)/clock_slew.log
+
+correlation: $(BUILD)/6_grt.odb $(BUILD)/7_route.odb
+	CORRELATE_ACTION=check $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/correlate.tcl 2>&1 | tee $(logs)/correlation.log
+
+# The whole level from RTL to views, then the sign-off command and the own
+# checks. Every step runs, and the target fails at the end if one failed.
+own_checks = check-floorplan scan-shift xcheck vt-mix check-bumps clock-slew correlation
+
 signoff: finish views
-	$(SIGNOFF) run signoff/canoas_tdl.toml
+	@failed=""; \
+	$(SIGNOFF) run signoff/canoas_tdl.toml -j $(THREADS) | tee $(BUILD)/reports/signoff.txt || failed="signoff"; \
+	for check in $(own_checks); do \
+	  $(MAKE) --no-print-directory $$check check_db=final.odb || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
+	echo "make signoff: signoff and own checks passed"
 
 clean:
 	rm -rf $(BUILD)

@@ -39,6 +39,11 @@ switch $stage {
   }
 }
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read, so they are read again
+# with the parasitics in place, as sign-off reads them.
+read_constraints
+
 # ----------------------------------------------------------------------------
 # Worst slack, setup at SS, hold at SS and FF
 # ----------------------------------------------------------------------------

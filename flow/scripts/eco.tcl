@@ -1,0 +1,149 @@
+# ============================================================================
+# eco.tcl    Timing repair on the routed database
+# ============================================================================
+
+source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
+set ::SIGNOFF_MODE func
+load_design 7_route.odb
+
+set block [ord::get_db_block]
+set report_file $build/reports/eco.rpt
+file delete $report_file
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+proc extract_and_read {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::build/7_eco.spef
+  foreach corner $::env(FLOW_CORNERS) {
+    read_spef -corner $corner $::build/7_eco.spef
+  }
+  read_constraints
+}
+
+proc slack_line {label} {
+  set report [open $::report_file a]
+  puts $report [format "%-12s setup SS %8.1f ps   hold SS %8.1f ps   hold FF %8.1f ps" $label \
+    [sta::worst_slack -max -scene SS] [sta::worst_slack -min -scene SS] [sta::worst_slack -min -scene FF]]
+  close $report
+}
+
+# One session reads one mode cleanly, so func alone is reported here.
+extract_and_read
+slack_line "before, func"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Every instance is recorded with its master and place, so that the nets of
+# new, resized and moved cells alone are rerouted.
+proc instance_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+set before [instance_states]
+
+global_route -start_incremental
+
+# Hold is repaired with the func constraints and then with the flow's own,
+# which leave scan_en free and time the scan paths at the core period.
+# The shift constraints are not used, because their 10 ns period hides the
+# func setup paths from the repair. Setup is repaired only where the
+# detailed-route margin is lost.
+set setup_target [expr {$::env(ROUTE_SETUP_MARGIN) + 3}]
+unset_dont_use $hold_buffers
+foreach mode {func flow} {
+  if {$mode eq "flow"} {
+    unset ::SIGNOFF_MODE
+    unset_case_analysis [get_ports scan_en]
+  }
+  read_constraints
+  if {[sta::worst_slack -max -scene SS] < $setup_target} {
+    repair_timing -setup -setup_margin $setup_target
+  }
+  repair_timing -hold -hold_margin 4 -setup_margin $setup_target
+}
+set_dont_use $hold_buffers
+
+# Only new and resized cells move in legalization.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# The wires of each net on a changed cell are removed, so that global and
+# detailed route lay them again.
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+set report [open $report_file a]
+puts $report [format "%-32s %8d" "cells added or changed" [llength $changed]]
+puts $report [format "%-32s %8d" "nets rerouted" [dict size $touched]]
+close $report
+
+# ----------------------------------------------------------------------------
+# Detailed route of the changed nets
+# ----------------------------------------------------------------------------
+
+# The router lays every net again from its guides, which takes as long as
+# the first detailed route, so a repair that changed nothing skips it.
+if {[llength $changed] == 0} {
+  write_db $build/7_eco.odb
+  exit
+}
+
+detailed_route \
+  -output_drc $build/reports/eco_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+set violations [detailed_route_num_drvs]
+set report [open $report_file a]
+puts $report [format "%-32s %8d" "router violations" $violations]
+close $report
+if {$violations > 0} {
+  write_db $build/7_eco_failed.odb
+  error "eco.tcl: $violations violations are left after detailed route"
+}
+
+write_db $build/7_eco.odb
+
+# ----------------------------------------------------------------------------
+# Timing after the repair
+# ----------------------------------------------------------------------------
+
+set ::SIGNOFF_MODE func
+extract_and_read
+slack_line "after, func"
