@@ -37,6 +37,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Clock-path slew: the clock pins may take 60 ps at TT, and the whole tree
+# is held to that at every corner.
+set_max_transition -clock_path 60 [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Scan enable by mode
 # ----------------------------------------------------------------------------

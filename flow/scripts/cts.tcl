@@ -134,6 +134,9 @@ proc best_tap {current candidates point required {side max}} {
     set nearest ""
     set reach 1e9
     foreach iterm [loads $net] {
+      if {[is_clock_gate [$iterm getInst]]} {
+        continue
+      }
       lassign [location $iterm] x y
       set span [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
       if {$span < $reach} {
@@ -187,6 +190,151 @@ proc move_pin {iterm net} {
 set clock_root [[$block findBTerm clk] getNet]
 
 # ----------------------------------------------------------------------------
+# Slew on long tree nets
+# ----------------------------------------------------------------------------
+
+# The tree builder buffers against the Liberty slew limit (320 ps), so its
+# upper nets reached 11 to 17 leaf buffers across up to 200 um, and their
+# far pins 165 ps at SS on the routed block (run f3-route). The SDC limits
+# the clock path to 60 ps. Each tree net over clock_slew_target at either
+# corner is split by location into groups of about clock_group_span um,
+# each behind a new buffer at its centroid. The split comes ahead of the
+# gate and port-leaf balance below, which absorbs the added stage.
+set clock_slew_target 45.0
+set clock_group_span 45.0
+set split_buffer [lsearch -inline $clock_buffers BUFx12f_*]
+
+proc pin_slew {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set value [$vertex slew_scenes_string $edge [sta::scenes] max 0 3]
+      if {[string is double -strict $value] && $value > $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+
+proc driven_tree_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ([is_tree_cell [$driver getInst]] || [is_clock_gate [$driver getInst]])} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Plain k-means on pin locations, seeded in order along the longer side
+proc location_groups {iterms count} {
+  set points [lmap iterm $iterms {location $iterm}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set order [lsort -real -indices [lmap point $points {lindex $point $axis}]]
+  set centers {}
+  for {set group 0} {$group < $count} {incr group} {
+    set pick [lindex $order [expr {($group * 2 + 1) * [llength $order] / ($count * 2)}]]
+    lappend centers [lindex $points $pick]
+  }
+  foreach round {1 2 3 4 5 6 7 8 9 10} {
+    set members [lrepeat $count {}]
+    for {set index 0} {$index < [llength $points]} {incr index} {
+      set point [lindex $points $index]
+      set best 0
+      set best_span 1e12
+      for {set group 0} {$group < $count} {incr group} {
+        set center [lindex $centers $group]
+        set span [expr {abs([lindex $point 0] - [lindex $center 0]) + abs([lindex $point 1] - [lindex $center 1])}]
+        if {$span < $best_span} {
+          set best $group
+          set best_span $span
+        }
+      }
+      lset members $best [concat [lindex $members $best] $index]
+    }
+    set centers [lmap group $members center $centers {
+      if {[llength $group] == 0} {
+        set center
+      } else {
+        list [expr {[tcl::mathop::+ {*}[lmap index $group {lindex $points $index 0}]] / [llength $group]}] \
+             [expr {[tcl::mathop::+ {*}[lmap index $group {lindex $points $index 1}]] / [llength $group]}]
+      }
+    }]
+  }
+  set groups {}
+  foreach group $members center $centers {
+    if {[llength $group] > 0} {
+      lappend groups $center [lmap index $group {lindex $iterms $index}]
+    }
+  }
+  return $groups
+}
+
+proc split_slow_nets {label} {
+  set block [ord::get_db_block]
+  foreach pass {1 2 3} {
+    set split 0
+    foreach net [driven_tree_nets] {
+      set sinks [loads $net]
+      if {[llength $sinks] < 2} {
+        continue
+      }
+      set worst [tcl::mathfunc::max {*}[lmap iterm $sinks {pin_slew $iterm}]]
+      if {$worst <= $::clock_slew_target} {
+        continue
+      }
+      set points [lmap iterm $sinks {location $iterm}]
+      set xs [lmap point $points {lindex $point 0}]
+      set ys [lmap point $points {lindex $point 1}]
+      set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+                          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+      set count [expr {min([llength $sinks], max(2, int(ceil($span / $::clock_group_span))))}]
+      foreach {center group} [location_groups $sinks $count] {
+        set name "clock_split_$::split_count"
+        incr ::split_count
+        # A lone pin gets its buffer halfway along the wire from the driver.
+        if {[llength $group] == 1} {
+          lassign [location [$net getFirstOutput]] driver_x driver_y
+          set center [list [expr {([lindex $center 0] + $driver_x) / 2}] [expr {([lindex $center 1] + $driver_y) / 2}]]
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::split_buffer] $name]
+        $buffer setLocation [ord::microns_to_dbu [lindex $center 0]] [ord::microns_to_dbu [lindex $center 1]]
+        $buffer setPlacementStatus PLACED
+        set group_net [odb::dbNet_create $block "${name}_clock"]
+        $group_net setSigType CLOCK
+        foreach iterm $group {
+          move_pin $iterm $group_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $group_net
+      }
+      puts "cts.tcl: $label slew pass $pass splits [$net getName] ([format %.1f $worst] ps) into $count"
+      incr split
+    }
+    puts "cts.tcl: $label slew pass $pass split $split tree nets"
+    if {$split == 0} {
+      break
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+set split_count 0
+split_slow_nets "tree"
+
+# ----------------------------------------------------------------------------
 # Clock gate taps
 # ----------------------------------------------------------------------------
 
@@ -195,18 +343,30 @@ set clock_root [[$block findBTerm clk] getNet]
 # tap_tolerance stays. A move changes the load on the trunk, so the passes
 # stop at the seventh and each gate goes back to the net where it came
 # closest.
-set tap_reach 80.0
+# A tap wire of 40 um on M5 adds about 8 ps of slew at SS; at 80 um the
+# moved gates took 78 to 98 ps (run c1-cts).
+set tap_reach 40.0
 set tap_hysteresis 5.0
 set tap_tolerance 10.0
 
 
-proc tap_candidates {root} {
+# Gates and port leaves join only nets whose far pins are under
+# tap_slew_limit, since a gate hung on a trunk net took up to 118 ps
+# (run c1-cts). Macro taps need the early nets and take any.
+set tap_slew_limit 30.0
+
+proc tap_candidates {root {slew_limit 1e9}} {
   set candidates {}
   foreach net [tree_nets $root] {
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && ![string match macro_tap_* [[$driver getInst] getName]]} {
-      lappend candidates $net
+    if {$driver eq "NULL" || [string match macro_tap_* [[$driver getInst] getName]]} {
+      continue
     }
+    set sinks [loads $net]
+    if {[llength $sinks] > 0 && [tcl::mathfunc::max {*}[lmap iterm $sinks {pin_slew $iterm}]] > $slew_limit} {
+      continue
+    }
+    lappend candidates $net
   }
   return $candidates
 }
@@ -275,9 +435,10 @@ proc gate_branches {root} {
 proc balance_branches {root branches label} {
   set history {}
   foreach pass {1 2 3 4 5 6 7} {
-    set candidates [tap_candidates $root]
+    set candidates [tap_candidates $root $::tap_slew_limit]
     set free_mean [mean_arrival [register_clock_pins [tree_nets $root]]]
     set moves 0
+    # One move a net in each pass, so that branches do not pile onto it.
     foreach {input pins} $branches {
       set offset [expr {[mean_arrival $pins] - $free_mean}]
       record_offset history $input $offset
@@ -290,6 +451,7 @@ proc balance_branches {root branches label} {
       set best [best_tap [$input getNet] $allowed [location $input] [expr {$free_mean - $stage}]]
       if {$best ne [$input getNet]} {
         move_pin $input $best
+        set candidates [lsearch -all -inline -not -exact $candidates $best]
         incr moves
       }
     }
@@ -371,7 +533,8 @@ balance_branches $clock_root $port_leaves "port leaves"
 set macro_lead 50
 # The nets early enough for the east macros lie up to 150 um away.
 set tap_reach 150.0
-set tap_buffer [lsearch -inline $clock_buffers BUFx4f_*]
+# BUFx4f left 83 ps at the macro clock pins (run c1-cts).
+set tap_buffer [lsearch -inline $clock_buffers BUFx12f_*]
 
 set taps {}
 foreach macro $macros {
@@ -487,6 +650,50 @@ prune_tree $ring_root
 balance_branches $ring_root [gate_branches $ring_root] gates
 puts "cts.tcl: $chain chain buffers bring [llength $ring_free] free ring_clk registers to\
  [format %.1f [mean_arrival $ring_free]] ps against [format %.1f $ring_target] ps"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Slew after the moves
+# ----------------------------------------------------------------------------
+
+# Moved gates, taps and chains load the nets that they join, so the split
+# runs once more on the final tree. A split on a gated branch put its
+# registers up to 86 ps behind the free ones (run c1-cts), so the gates and
+# port leaves are balanced again after it.
+split_slow_nets "final"
+balance_branches $clock_root [gate_branches $clock_root] "gates after the split"
+balance_branches $clock_root $port_leaves "port leaves after the split"
+
+# A pin still over the target after the balance gets a buffer of its own
+# halfway along its wire, which delays its branch by about one stage. Port
+# leaves are left out, because that stage put their registers 88 ps behind
+# the mean (run c2-cts), beyond the port skew that sign-off allows.
+set port_leaf_inputs [dict keys $port_leaves]
+set repeated 0
+foreach net [driven_tree_nets] {
+  set driver [$net getFirstOutput]
+  foreach iterm [loads $net] {
+    if {$iterm in $port_leaf_inputs || [pin_slew $iterm] <= $clock_slew_target} {
+      continue
+    }
+    lassign [location $driver] driver_x driver_y
+    lassign [location $iterm] x y
+    set name "clock_split_$split_count"
+    incr split_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $split_buffer] $name]
+    $buffer setLocation [ord::microns_to_dbu [expr {($x + $driver_x) / 2}]] [ord::microns_to_dbu [expr {($y + $driver_y) / 2}]]
+    $buffer setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block "${name}_clock"]
+    $pin_net setSigType CLOCK
+    move_pin $iterm $pin_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pin_net
+    incr repeated
+  }
+}
+puts "cts.tcl: $repeated clock pins over [format %.0f $clock_slew_target] ps get a buffer of their own"
+global_connect
 detailed_placement
 estimate_parasitics -placement
 
