@@ -241,8 +241,9 @@ Placement reads the SDC of the flow, in which ``scan_en`` is free, so
 functional and shift paths are repaired together. It buffers the ports, runs
 timing-driven global placement at a target density of 0.55 with one site of
 padding on each side of a cell, repairs slew, capacitance and fanout,
-legalizes, repairs setup with the placement margin of 75 ps, and legalizes
-again. The standard cells fill about a third of the free rows, because the
+legalizes, repairs setup with the placement margin of 75 ps, legalizes,
+and repairs and legalizes once more, because the first legalization can
+take back about 12 ps from the worst path. The standard cells fill about a third of the free rows, because the
 macros take most of the 52%.
 
 The results of run f2-place, from the stage timing report at SS in
@@ -295,8 +296,11 @@ north band         1,526.3       5,675.6       26.9%
 10 Floorplan Check
 ==================
 
-``scripts/check_floorplan.py`` holds a placed database and the flow
-settings to the targets of the specification. It runs in
+``scripts/check_floorplan.py`` holds a placed or final database and the
+flow settings to the targets of the specification. CI runs it on the
+placed database and ``make signoff`` on the final one, where row fill and
+decap cells are left out of the utilization and the densities, and the
+routed wires count in the keep-out. It runs in
 ``openroad -python`` and exits with 1 on any miss. Its rules are given in
 the following table.
 
