@@ -131,7 +131,57 @@ The clock-tree margin of 50 ps is met in run f3-cts in both modes. In
 and +10.0 ps at FF. The macro leads of run f3-cts lie 6 to 13 ps short of
 50 ps at FF, where hold repair took up the rest.
 
-5 Failed and Unchecked
+5 Clock-Path Slew
+=================
+
+The tree builder buffers against the Liberty slew limit of 320 ps. On the
+routed run f3-route, 277 clock-path pins exceeded 60 ps at SS, the worst
+165 ps at the far end of a BUFx24 net that drove 15 leaf buffers across
+91 by 55 um. The placement estimate, with clock wires on M5, read the same
+nets within about 10 ps. The SDC now limits the clock path to 60 ps in
+every mode, and the tree script (commit b685af8) works in four steps.
+
+1. Right after the tree is built, every tree net with a pin over 45 ps in
+   the estimate, at SS or FF, is split by location (k-means) into groups of
+   about 45 um, each behind a new BUFx12f at its centroid.
+2. Gates and port leaves are moved only onto nets whose pins are under
+   30 ps, at most one branch a net in each pass, and by tap wires of up to
+   40 um. A macro tap is a BUFx12f in place of a BUFx4f.
+3. After the macro taps and the ring chain, the split runs once more and
+   the gates and port leaves are balanced again.
+4. A pin still over 45 ps, other than a port leaf, gets a buffer of its
+   own halfway along its wire.
+
+The trials are given in the following table, with the pins of both trees
+over 60 ps in the estimate at the end of the clock-tree stage (for f3-cts,
+the count at SS after routing). Runs c1 used
+the placement of f3-route, runs c2 and f5 the placement of the netlist with
+bus ports.
+
+============  =====================================  ==========  ========  ==========  ================
+Run           Script                                 Over 60 ps  Worst     Setup (SS)  clk spread (SS)
+============  =====================================  ==========  ========  ==========  ================
+f3-cts        commit c0d971c                         277 routed  166.7 ps  +55.7 ps    91.3 ps
+c1-cts-a      step 1                                 44          98.1 ps   +55.0 ps    75.0 ps
+c1-cts-b      steps 1 and 3, no second balance       1           60.4 ps   +47.1 ps    131.9 ps
+c1-cts-c      steps 1 and 3                          12          118.3 ps  +58.0 ps    84.0 ps
+c1-cts-d      1 to 3, slew filter only               26          105.1 ps  +56.2 ps
+f5-cts        1 to 3, slew filter only               10          133.8 ps  +55.6 ps    102.7 ps
+c1-cts-e      1 to 4, port leaves included           1           60.4 ps   +50.7 ps
+c2-cts-a      1 to 4, port leaves included           3           93.1 ps   +55.3 ps    107.7 ps
+c2-cts-b      1 to 4 (six threads)                   1           97.6 ps   +47.5 ps    90.0 ps
+============  =====================================  ==========  ========  ==========  ================
+
+Without the second balance (c1-cts-b) the split put the group 3 data gate
+86 ps behind the free registers. With it but without the filter (c1-cts-c)
+the balance hung gates on trunk nets again, at up to 118 ps, and with the
+filter alone (f5-cts) eight gates piled onto one net in a pass. With the
+own buffers on port leaves (c2-cts-a) the port registers of clk spread to
+88 ps after the free mean, beyond the 47 ps of port skew that sign-off
+allows, so port leaves are left out of step 4. The one pin left over 60 ps
+in c2-cts-b is such a leaf.
+
+6 Failed and Unchecked
 ======================
 
 A trial that moved every register leaf buffer as well as the gates did not

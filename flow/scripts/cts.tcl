@@ -189,6 +189,22 @@ proc move_pin {iterm net} {
 
 set clock_root [[$block findBTerm clk] getNet]
 
+# Register clock pins that each port reaches through the tree and its gates
+proc clocked_registers {port} {
+  set root [[ord::get_db_block] findBTerm $port]
+  set nets [tree_nets [$root getNet]]
+  set pins [register_clock_pins $nets]
+  foreach net $nets {
+    foreach iterm [loads $net] {
+      if {[is_clock_gate [$iterm getInst]]} {
+        lappend pins {*}[register_clock_pins [tree_nets [[[$iterm getInst] findITerm GCLK] getNet]]]
+      }
+    }
+  }
+  return [llength $pins]
+}
+set built_registers [dict create clk [clocked_registers clk] ring_clk [clocked_registers ring_clk]]
+
 # ----------------------------------------------------------------------------
 # Slew on long tree nets
 # ----------------------------------------------------------------------------
@@ -445,8 +461,13 @@ proc balance_branches {root branches label} {
       if {$pass == 7 || abs($offset) <= $::tap_tolerance} {
         continue
       }
+      # A leaf may not join a net below itself, such as one that the slew
+      # split hung from it, since that cuts its registers off the clock.
       set own [[$input getInst] getFirstOutput]
-      set allowed [lsearch -all -inline -not -exact $candidates [$own getNet]]
+      set allowed $candidates
+      foreach below [tree_nets [$own getNet]] {
+        set allowed [lsearch -all -inline -not -exact $allowed $below]
+      }
       set stage [expr {$offset + $free_mean - [arrival $input]}]
       set best [best_tap [$input getNet] $allowed [location $input] [expr {$free_mean - $stage}]]
       if {$best ne [$input getNet]} {
@@ -732,6 +753,13 @@ foreach net [$block getNets] {
   }
 }
 puts "cts.tcl: clock_trunk on $trunk_nets nets"
+
+# A tap move that formed a loop would leave registers off the clock.
+foreach port {clk ring_clk} {
+  if {[clocked_registers $port] != [dict get $built_registers $port]} {
+    error "cts.tcl: $port reaches [clocked_registers $port] registers, [dict get $built_registers $port] after the tree was built"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Tree report
