@@ -42,7 +42,7 @@ module scan_shift_tb;
   int   seed;
 
   // --------------------------------------------------------------------------
-  // Placed netlist, with its buses split into bits
+  // Placed or final netlist
   // --------------------------------------------------------------------------
 
   canoas_tdl dut (
@@ -51,38 +51,8 @@ module scan_shift_tb;
     .rst_n            (1'b1),
     .ring_rst_n       (1'b1),
     .scan_en          (scan_en),
-    .\scan_in[0]      (scan_in[0]),
-    .\scan_in[1]      (scan_in[1]),
-    .\scan_in[2]      (scan_in[2]),
-    .\scan_in[3]      (scan_in[3]),
-    .\scan_in[4]      (scan_in[4]),
-    .\scan_in[5]      (scan_in[5]),
-    .\scan_in[6]      (scan_in[6]),
-    .\scan_in[7]      (scan_in[7]),
-    .\scan_in[8]      (scan_in[8]),
-    .\scan_in[9]      (scan_in[9]),
-    .\scan_in[10]     (scan_in[10]),
-    .\scan_in[11]     (scan_in[11]),
-    .\scan_in[12]     (scan_in[12]),
-    .\scan_in[13]     (scan_in[13]),
-    .\scan_in[14]     (scan_in[14]),
-    .\scan_in[15]     (scan_in[15]),
-    .\scan_out[0]     (scan_out[0]),
-    .\scan_out[1]     (scan_out[1]),
-    .\scan_out[2]     (scan_out[2]),
-    .\scan_out[3]     (scan_out[3]),
-    .\scan_out[4]     (scan_out[4]),
-    .\scan_out[5]     (scan_out[5]),
-    .\scan_out[6]     (scan_out[6]),
-    .\scan_out[7]     (scan_out[7]),
-    .\scan_out[8]     (scan_out[8]),
-    .\scan_out[9]     (scan_out[9]),
-    .\scan_out[10]    (scan_out[10]),
-    .\scan_out[11]    (scan_out[11]),
-    .\scan_out[12]    (scan_out[12]),
-    .\scan_out[13]    (scan_out[13]),
-    .\scan_out[14]    (scan_out[14]),
-    .\scan_out[15]    (scan_out[15])
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
   );
 
   // Both clocks shift at 100 MHz
