@@ -366,7 +366,7 @@ set tap_hysteresis 5.0
 set tap_tolerance 10.0
 
 
-# Gates and port leaves join only nets whose far pins are under
+# Gates join only nets whose far pins are under
 # tap_slew_limit, since a gate hung on a trunk net took up to 118 ps
 # (run c1-cts). Macro taps need the early nets and take any.
 set tap_slew_limit 30.0
@@ -448,13 +448,25 @@ proc gate_branches {root} {
   return $found
 }
 
-proc balance_branches {root branches label} {
+# Gates take the slew filter, a short reach and one move a net in each
+# pass, so that they do not pile onto a net. Port leaves keep the reach of
+# 80 um and every net, as in run f3-cts: with the gates' rules a leaf hung
+# below another leaf and its port registers lay 115 ps after the free
+# mean (release trial of commit b425d5e).
+proc balance_branches {root branches label {kind gates}} {
   set history {}
+  set saved_reach $::tap_reach
+  if {$kind ne "gates"} {
+    set ::tap_reach 80.0
+  }
   foreach pass {1 2 3 4 5 6 7} {
-    set candidates [tap_candidates $root $::tap_slew_limit]
+    if {$kind eq "gates"} {
+      set candidates [tap_candidates $root $::tap_slew_limit]
+    } else {
+      set candidates [tap_candidates $root]
+    }
     set free_mean [mean_arrival [register_clock_pins [tree_nets $root]]]
     set moves 0
-    # One move a net in each pass, so that branches do not pile onto it.
     foreach {input pins} $branches {
       set offset [expr {[mean_arrival $pins] - $free_mean}]
       record_offset history $input $offset
@@ -472,7 +484,9 @@ proc balance_branches {root branches label} {
       set best [best_tap [$input getNet] $allowed [location $input] [expr {$free_mean - $stage}]]
       if {$best ne [$input getNet]} {
         move_pin $input $best
-        set candidates [lsearch -all -inline -not -exact $candidates $best]
+        if {$kind eq "gates"} {
+          set candidates [lsearch -all -inline -not -exact $candidates $best]
+        }
         incr moves
       }
     }
@@ -485,6 +499,7 @@ proc balance_branches {root branches label} {
   }
   puts "cts.tcl: [restore_best $history] $label put back on their best net,\
  [prune_tree $root] idle buffers removed"
+  set ::tap_reach $saved_reach
   detailed_placement
   estimate_parasitics -placement
 }
@@ -540,7 +555,7 @@ foreach input [array names on_leaf] {
   lappend port_leaves $input $on_leaf($input)
 }
 puts "cts.tcl: [llength [array names on_leaf]] leaves clock port registers of clk"
-balance_branches $clock_root $port_leaves "port leaves"
+balance_branches $clock_root $port_leaves "port leaves" leaves
 
 # ----------------------------------------------------------------------------
 # Macro clock taps
@@ -684,7 +699,7 @@ estimate_parasitics -placement
 # port leaves are balanced again after it.
 split_slow_nets "final"
 balance_branches $clock_root [gate_branches $clock_root] "gates after the split"
-balance_branches $clock_root $port_leaves "port leaves after the split"
+balance_branches $clock_root $port_leaves "port leaves after the split" leaves
 
 # A pin still over the target after the balance gets a buffer of its own
 # halfway along its wire, which delays its branch by about one stage. Port
