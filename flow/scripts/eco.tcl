@@ -38,12 +38,23 @@ slack_line "before, func"
 # Repair
 # ----------------------------------------------------------------------------
 
-# Every instance is recorded with its master and place, so that the nets of
-# new, resized and moved cells alone are rerouted.
+# Every instance is recorded with its master, place and the net of each
+# pin, so that the nets of new, resized, moved and pin-swapped cells alone
+# are rerouted. A pin swap left out of this record broke the connectivity
+# check of the router (DRT-0206, release trial of commit e4ab4e8).
+proc instance_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+
 proc instance_states {} {
   set states {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set states [$inst getName] [instance_state $inst]
   }
   return $states
 }
@@ -75,8 +86,7 @@ set_dont_use $hold_buffers
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -117,7 +127,7 @@ close $report
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------------
 
-# The router lays every net again from its guides, which takes as long as
+# The router passes over the whole die, which takes about as long as
 # the first detailed route, so a repair that changed nothing skips it.
 if {[llength $changed] == 0} {
   write_db $build/7_eco.odb
