@@ -14,13 +14,21 @@ file delete $report_file
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
+# Extraction drops the router's patches from the session's wires, and the
+# router then finds breaks on unchanged nets (DRT-0206, release build of
+# commit ed38801). The repair therefore reads the SPEF that route.tcl wrote
+# from the same wires, and extraction comes only after the final write.
+proc read_parasitics {spef} {
+  foreach corner $::env(FLOW_CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  read_constraints
+}
+
 proc extract_and_read {} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::build/7_eco.spef
-  foreach corner $::env(FLOW_CORNERS) {
-    read_spef -corner $corner $::build/7_eco.spef
-  }
-  read_constraints
+  read_parasitics $::build/7_eco.spef
 }
 
 proc slack_line {label} {
@@ -31,7 +39,7 @@ proc slack_line {label} {
 }
 
 # One session reads one mode cleanly, so func alone is reported here.
-extract_and_read
+read_parasitics $build/7_route.spef
 slack_line "before, func"
 
 # ----------------------------------------------------------------------------
