@@ -31,6 +31,20 @@ f3-grt          722dfeb   grt        +34.3     0         +27.1 / +10.1
 f3-cts-final    c0d971c   cts        +55.7     0         +16.3 / +9.8
 f3-grt-final    c0d971c   grt        +39.4     0         +19.5 / +6.3    0
 f3-route        c0d971c   route      +24.1     0         +13.2 / +0.2    0         0
+f5-place        193a727   placement  +62.9     0         -1.5 / -15.0                     43,923
+f5-place-b      7cfc841   placement  +75.0     0         -1.5 / -15.0                     43,923
+c1-cts-a        trial     cts        +55.0     0         +19.1 / +9.4
+c1-cts-b        trial     cts        +47.1     0         +10.0 / +9.9
+c1-cts-c        trial     cts        +58.0     0         +21.3 / +9.5
+c1-cts-d        trial     cts        +56.2     0         +15.3 / +9.9
+f5-cts          trial     cts        +55.6     0         +21.9 / +10.0
+c1-cts-e        trial     cts        +50.7     0         +22.0 / +9.9
+c2-cts-a        trial     cts        +55.3     0         +11.0 / -0.3
+c2-cts-b        b685af8   cts        +47.5     0         +15.7 / +10.0
+rel-b685af8     b685af8   grt        +24.8     0         +10.2 / +7.3    0
+rel-b425d5e     b425d5e   cts        +50.8     0         +11.1 / -24.3
+rel-e4ab4e8     e4ab4e8   cts        +46.4     0         +24.4 / +10.0
+rel-e4ab4e8     e4ab4e8   grt        +38.4     0         +17.8 / +5.9    0
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
 
 Hold at FF is repaired after the clock tree, so the placement figures are
