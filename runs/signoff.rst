@@ -116,3 +116,64 @@ reads the SPEF that ``route.tcl`` wrote and extracts only after the final
 write (commit 9f3846c). The build went on in the same folder at 9f3846c,
 where only the ECO stage and the stages after it had changed inputs and
 ran again.
+
+4 Release Build
+===============
+
+``signoff run signoff/canoas_tdl.toml -j 8 --record`` judged the release
+build at commit 9f3846c in 12 minutes. The verdict line and the failing
+items::
+
+    FAIL  electrical   11 of 13 items passed, 115 s
+            fail slew/func/SS: 4 pins over; worst place5993/A 0.3759 ns (at most 0.32), gen_group[1].u_group.odd_write_data[52]$_DFF_P_/D 0.36 ns (at most 0.32)
+    FAIL  ir           0 of 2 items passed, 454 s
+            fail drop/VDD: 4.2803 % (at most 3), 30 mV at gen_group[3].u_group.u_buffer.u_odd.macro (213.56, 74.304)
+            fail drop/VSS: 7.2549 % (at most 3), 50.8 mV at gen_group[0].u_group.u_buffer.u_even.macro (13.652, 74.304)
+    SIGNOFF FAIL canoas_tdl (not signed off): 26 passed; failed: ir, electrical
+
+Slack passed all 42 items, with setup +1.99 ps and hold +2.98 ps. Clocks
+passed all 16, with 41.4 ps of clock-pin slew at TT and 34.6 ps of
+port-register skew. Power passed with 100% of 157,280 pins annotated by
+the workload, and gave 67.1 mW at TT, of which 52.0 mW lie in the macros
+(Liberty and the 3.5 mW a macro of the specification), 5.5 mW in the
+clock and 1.1 mW in leakage. DRC found no violation on 69 of the 345
+windows beyond the 35,000 markers of rules that stock blocks also break.
+Mutants passed with four survivors, the one new against Section 1 being
+the core reset stuck at 1 in ``tdl_row_assembler``.
+
+The own checks ran on the same final database, one script at a time from
+the shell, and passed: the floorplan check (keep-out free of cells and of
+M1 to M4 shapes, densities 28.6% to 51.5%), the scan shift simulation
+(16 chains, 538 shift cycles), the Vt mix (SLVT 1.75% of 47,119 cells) and
+the clock-path slew check, whose worst pins are given in the following
+table.
+
+======  ==========  ==========  ==========
+Mode    SS          TT          FF
+======  ==========  ==========  ==========
+func    58.1 ps     55.6 ps     56.4 ps
+shift   58.1 ps     55.6 ps     56.4 ps
+======  ==========  ==========  ==========
+
+The worst pin is ``clkbuf_leaf_139_clk/A``, and none of the 9,037 clock
+pins is over 60 ps. The RC correlation did not run on this build. Its
+checks were first started through ``make`` with four threads, and the
+thread count is an input of every stage, so that make began to rebuild
+the stages from the floorplan. The runs were stopped, the final database
+and its reports were kept, and the intermediate databases, the global
+route among them, are no longer those of the final layout. A second
+``make signoff`` at commit 34845ad rebuilds the level on eight threads.
+
+5 Failed and Unchecked
+======================
+
+The IR drop misses its limit on both rails, most on VSS beside the west
+macro column. The grid and the bump sites have not been reworked, and no
+change to the grid was tried. The four data pins over 320 ps at SS have no
+repair after detailed route, because the ECO stage repairs only timing.
+The ECO stage's own report of the slack after its route mixes the flow's
+mode with ``func`` in one session (-1.4 ps) and is not a sign-off figure;
+the fresh stage report on the final database reads +2.0 ps. The clock-tree
+margin was lost in hold repair after the tree, and the detailed-route
+margin to the skew between ``sample_row`` and ``group_phase``, which the
+slew splits added. RC correlation is not judged on this layout.
