@@ -181,6 +181,16 @@ own buffers on port leaves (c2-cts-a) the port registers of clk spread to
 allows, so port leaves are left out of step 4. The one pin left over 60 ps
 in c2-cts-b is such a leaf.
 
+Two release trials then showed faults of the moves themselves
+(``signoff.rst``, Section 3): a port leaf that joined a net below itself,
+and port leaves hung below other leaves. In the script of commit e4ab4e8
+port leaves keep the rules of run f3-cts and only the gates take the
+filter. Its release build clocks all 6,141 registers of clk, with the port
+registers 4.4 ps before to 25.9 ps after the free mean at SS and a
+register spread of 96.0 ps, and the stage reads +46.4 ps against its 50 ps
+margin. On the final layout of that build no clock pin exceeds 60 ps at
+any corner, the worst being 58.1 ps at SS.
+
 6 Failed and Unchecked
 ======================
 

@@ -45,7 +45,20 @@ rel-b685af8     b685af8   grt        +24.8     0         +10.2 / +7.3    0
 rel-b425d5e     b425d5e   cts        +50.8     0         +11.1 / -24.3
 rel-e4ab4e8     e4ab4e8   cts        +46.4     0         +24.4 / +10.0
 rel-e4ab4e8     e4ab4e8   grt        +38.4     0         +17.8 / +5.9    0
+rel-e4ab4e8     e4ab4e8   route      +2.0      0         +24.2 / +3.0    0         0
+rel-9f3846c     9f3846c   finish     +2.0      0         +24.2 / +3.0    0         0      47,119
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
+
+Runs f5 were made in the main checkout's build folder, and runs c1 and c2
+ran the clock-tree script alone on the placements of f3-route and
+f5-place-b. Runs marked trial used working copies of the clock-tree script
+between commits; their variants are described in ``cts.rst``, Section 5,
+and their figures come from the stage's own report. Runs rel were release
+builds in a clean checkout with an empty build folder on eight threads.
+Run rel-9f3846c continued rel-e4ab4e8 in the same folder after the ECO
+script changed, and its database was judged by sign-off
+(``signoff.rst``): setup +1.99 ps and hold +2.98 ps in sign-off, 0 DRC
+violations, SIGNOFF FAIL on IR drop and four data-pin slews.
 
 Hold at FF is repaired after the clock tree, so the placement figures are
 not judged. Run flow-cts used the clock-tree script of commit b70f022 and
@@ -61,3 +74,4 @@ and the complete run have not been made. The records below describe the runs tha
 - ``synthesis.rst``: the ABC script and the choice of LANES.
 - ``scan.rst``: stitching of the 16 chains and the scan shift simulation.
 - ``cts.rst``, ``route.rst``, ``correlation.rst``: the clock trees, routing and finish, and the RC fit.
+- ``signoff.rst``: the complete sign-off runs, the release trials and the release build.

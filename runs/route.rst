@@ -137,3 +137,6 @@ and the moved clock gates exceed 60 ps of slew. A buffer at each gate tap
 and at the long leaf would cure the slew, and an ECO buffer on
 ``scan_in[7]`` the hold. Detailed route has no hold repair. Decap cells are
 placed after routing, and the routing check of sign-off passed with them.
+
+Hold repair after detailed route is now the ECO stage, ``eco.tcl``, which
+the release build of ``signoff.rst`` ran.
