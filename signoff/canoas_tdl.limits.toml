@@ -75,3 +75,9 @@ max = 20
 [[goal]]
 figure = "bench_sample_latency_cycles"
 max = 9
+
+# Outline fixed at RTL freeze: 1.5:1 at 52% starting utilization gave a die
+# of 223.56 x 149.04 um.
+[[goal]]
+figure = "die_area_um2"
+max = 33320

@@ -28,8 +28,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.80 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.000 -pitch 21.60 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.000 -pitch 21.60 -offset 2.000
+# M8 and M9 carry no signals. Their straps are at the deck's largest width
+# (2.0 um, M8.W.5 and M9.W.5) and half the earlier pitch, since these layers
+# have 0.40 ohm a square in sign-off and most of the static drop of the
+# 1.6 um straps at 21.6 um accrued on them (floorplan notes, Section 7).
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 3.400 -pitch 10.80 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 3.400 -pitch 10.80 -offset 2.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
