@@ -144,6 +144,7 @@ $(eval $(call timing_report,place,4_place.odb))
 $(eval $(call timing_report,cts,5_cts.odb))
 $(eval $(call timing_report,grt,6_grt.odb))
 $(eval $(call timing_report,route,7_route.odb))
+$(eval $(call timing_report,eco,7_eco.odb))
 $(eval $(call timing_report,finish,final.odb))
 
 # ----------------------------------------------------------------------------
@@ -201,7 +202,7 @@ correlation: $(BUILD)/6_grt.odb $(BUILD)/7_route.odb
 # checks. Every step runs, and the target fails at the end if one failed.
 own_checks = check-floorplan scan-shift xcheck vt-mix check-bumps clock-slew correlation
 
-signoff: finish views
+signoff: place cts grt route eco finish views
 	@failed=""; \
 	$(SIGNOFF) run signoff/canoas_tdl.toml -j $(THREADS) | tee $(BUILD)/reports/signoff.txt || failed="signoff"; \
 	for check in $(own_checks); do \

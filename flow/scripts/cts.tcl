@@ -296,9 +296,50 @@ proc location_groups {iterms count} {
   return $groups
 }
 
-proc split_slow_nets {label} {
+# Where the driver is a tree buffer, the first group stays with it and
+# each other group gets a copy of it, so that every register keeps the
+# same number of stages. A buffer added below the driver put the groups
+# one stage behind the rest of the tree, and the free registers of clk
+# spread 86 ps at SS (release build of commit e4ab4e8). Groups on a clock
+# gate's output still get a buffer each.
+proc split_net {net groups {keep_first 1}} {
   set block [ord::get_db_block]
-  foreach pass {1 2 3} {
+  set driver [[$net getFirstOutput] getInst]
+  set input [$driver findITerm A]
+  set clone [expr {[is_tree_cell $driver] && $input ne "NULL" && [$input getNet] ne "NULL"}]
+  lassign [location [$net getFirstOutput]] driver_x driver_y
+  set first $keep_first
+  foreach {center group} $groups {
+    # A lone pin gets its buffer halfway along the wire from the driver.
+    if {[llength $group] == 1} {
+      set center [list [expr {([lindex $center 0] + $driver_x) / 2}] [expr {([lindex $center 1] + $driver_y) / 2}]]
+    }
+    set x [ord::microns_to_dbu [lindex $center 0]]
+    set y [ord::microns_to_dbu [lindex $center 1]]
+    if {$clone && $first} {
+      $driver setLocation $x $y
+      set first 0
+      continue
+    }
+    set name "clock_split_$::split_count"
+    incr ::split_count
+    set master [expr {$clone ? [$driver getMaster] : [[ord::get_db] findMaster $::split_buffer]}]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set group_net [odb::dbNet_create $block "${name}_clock"]
+    $group_net setSigType CLOCK
+    foreach iterm $group {
+      move_pin $iterm $group_net
+    }
+    [$buffer findITerm A] connect [expr {$clone ? [$input getNet] : $net}]
+    [$buffer findITerm Y] connect $group_net
+  }
+  return $clone
+}
+
+proc split_slow_nets {label} {
+  foreach pass {1 2 3 4 5} {
     set split 0
     foreach net [driven_tree_nets] {
       set sinks [loads $net]
@@ -315,26 +356,8 @@ proc split_slow_nets {label} {
       set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
                           [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
       set count [expr {min([llength $sinks], max(2, int(ceil($span / $::clock_group_span))))}]
-      foreach {center group} [location_groups $sinks $count] {
-        set name "clock_split_$::split_count"
-        incr ::split_count
-        # A lone pin gets its buffer halfway along the wire from the driver.
-        if {[llength $group] == 1} {
-          lassign [location [$net getFirstOutput]] driver_x driver_y
-          set center [list [expr {([lindex $center 0] + $driver_x) / 2}] [expr {([lindex $center 1] + $driver_y) / 2}]]
-        }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::split_buffer] $name]
-        $buffer setLocation [ord::microns_to_dbu [lindex $center 0]] [ord::microns_to_dbu [lindex $center 1]]
-        $buffer setPlacementStatus PLACED
-        set group_net [odb::dbNet_create $block "${name}_clock"]
-        $group_net setSigType CLOCK
-        foreach iterm $group {
-          move_pin $iterm $group_net
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $group_net
-      }
-      puts "cts.tcl: $label slew pass $pass splits [$net getName] ([format %.1f $worst] ps) into $count"
+      set how [expr {[split_net $net [location_groups $sinks $count]] ? "copies of its driver" : "buffers"}]
+      puts "cts.tcl: $label slew pass $pass splits [$net getName] ([format %.1f $worst] ps) into $count by $how"
       incr split
     }
     puts "cts.tcl: $label slew pass $pass split $split tree nets"
@@ -449,22 +472,20 @@ proc gate_branches {root} {
 }
 
 # Gates take the slew filter, a short reach and one move a net in each
-# pass, so that they do not pile onto a net. Port leaves keep the reach of
-# 80 um and every net, as in run f3-cts: with the gates' rules a leaf hung
-# below another leaf and its port registers lay 115 ps after the free
-# mean (release trial of commit b425d5e).
+# pass, so that they do not pile onto a net. Port leaves take the filter
+# and a reach of 60 um, but may share a net. Without the filter a leaf on
+# a trunk net took 111 ps at its input (make signoff build of commit
+# 34845ad), and with the gates' reach a leaf hung below another leaf and
+# its port registers lay 115 ps after the free mean (release trial of
+# commit b425d5e).
 proc balance_branches {root branches label {kind gates}} {
   set history {}
   set saved_reach $::tap_reach
   if {$kind ne "gates"} {
-    set ::tap_reach 80.0
+    set ::tap_reach 60.0
   }
   foreach pass {1 2 3 4 5 6 7} {
-    if {$kind eq "gates"} {
-      set candidates [tap_candidates $root $::tap_slew_limit]
-    } else {
-      set candidates [tap_candidates $root]
-    }
+    set candidates [tap_candidates $root $::tap_slew_limit]
     set free_mean [mean_arrival [register_clock_pins [tree_nets $root]]]
     set moves 0
     foreach {input pins} $branches {
@@ -529,32 +550,36 @@ foreach port [all_outputs] {
 }
 
 # Register pins next to the ports, endpoints of the inputs' fanout and
-# startpoints of the outputs' fanin
-set port_clock_pins {}
+# startpoints of the outputs' fanin. Registers and leaves are kept in order
+# of their names, since object handles change from run to run and an order
+# that follows them made the tree differ between two builds of one commit.
+set port_registers [dict create]
 foreach pin [concat [sta::find_fanout_pins $data_inputs 1 1 0 0 0 0] \
                     [sta::find_fanin_pins $data_outputs 1 1 0 0 0 0]] {
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm ne "NULL"} {
-    lappend port_clock_pins [[$iterm getInst] findITerm CLK]
+    set register [$iterm getInst]
+    dict set port_registers [$register getName] [$register findITerm CLK]
   }
 }
 
 set free_nets [tree_nets $clock_root]
-array unset on_leaf
-foreach iterm [lsort -unique $port_clock_pins] {
+set on_leaf [dict create]
+foreach register [lsort [dict keys $port_registers]] {
+  set iterm [dict get $port_registers $register]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm getNet] ni $free_nets} {
     continue
   }
   set driver [[$iterm getNet] getFirstOutput]
   if {$driver ne "NULL" && [is_tree_cell [$driver getInst]]} {
-    lappend on_leaf([[$driver getInst] findITerm A]) $iterm
+    dict lappend on_leaf [[$driver getInst] getName] $iterm
   }
 }
 set port_leaves {}
-foreach input [array names on_leaf] {
-  lappend port_leaves $input $on_leaf($input)
+foreach leaf [lsort [dict keys $on_leaf]] {
+  lappend port_leaves [[$block findInst $leaf] findITerm A] [dict get $on_leaf $leaf]
 }
-puts "cts.tcl: [llength [array names on_leaf]] leaves clock port registers of clk"
+puts "cts.tcl: [dict size $on_leaf] leaves clock port registers of clk"
 balance_branches $clock_root $port_leaves "port leaves" leaves
 
 # ----------------------------------------------------------------------------
@@ -701,30 +726,21 @@ split_slow_nets "final"
 balance_branches $clock_root [gate_branches $clock_root] "gates after the split"
 balance_branches $clock_root $port_leaves "port leaves after the split" leaves
 
-# A pin still over the target after the balance gets a buffer of its own
-# halfway along its wire, which delays its branch by about one stage. Port
-# leaves are left out, because that stage put their registers 88 ps behind
-# the mean (run c2-cts), beyond the port skew that sign-off allows.
+# A pin still over the target after the balance gets a driver of its own
+# halfway along its wire, a copy of the net's driver where that is a tree
+# buffer. A buffer added below the driver put port registers 88 ps behind
+# the mean (run c2-cts), so port leaves join only where the driver can be
+# copied.
 set port_leaf_inputs [dict keys $port_leaves]
 set repeated 0
 foreach net [driven_tree_nets] {
-  set driver [$net getFirstOutput]
+  set driver [[$net getFirstOutput] getInst]
+  set copy [expr {[is_tree_cell $driver] && [[$driver findITerm A] getNet] ne "NULL"}]
   foreach iterm [loads $net] {
-    if {$iterm in $port_leaf_inputs || [pin_slew $iterm] <= $clock_slew_target} {
+    if {(!$copy && $iterm in $port_leaf_inputs) || [pin_slew $iterm] <= $clock_slew_target} {
       continue
     }
-    lassign [location $driver] driver_x driver_y
-    lassign [location $iterm] x y
-    set name "clock_split_$split_count"
-    incr split_count
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $split_buffer] $name]
-    $buffer setLocation [ord::microns_to_dbu [expr {($x + $driver_x) / 2}]] [ord::microns_to_dbu [expr {($y + $driver_y) / 2}]]
-    $buffer setPlacementStatus PLACED
-    set pin_net [odb::dbNet_create $block "${name}_clock"]
-    $pin_net setSigType CLOCK
-    move_pin $iterm $pin_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $pin_net
+    split_net $net [list [location $iterm] [list $iterm]] 0
     incr repeated
   }
 }

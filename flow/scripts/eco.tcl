@@ -33,8 +33,9 @@ proc extract_and_read {} {
 
 proc slack_line {label} {
   set report [open $::report_file a]
-  puts $report [format "%-12s setup SS %8.1f ps   hold SS %8.1f ps   hold FF %8.1f ps" $label \
-    [sta::worst_slack -max -scene SS] [sta::worst_slack -min -scene SS] [sta::worst_slack -min -scene FF]]
+  puts $report [format "%-12s setup SS %8.1f ps   hold SS %8.1f ps   hold FF %8.1f ps   slew %4d   cap %4d" $label \
+    [sta::worst_slack -max -scene SS] [sta::worst_slack -min -scene SS] [sta::worst_slack -min -scene FF] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   close $report
 }
 
@@ -76,6 +77,7 @@ global_route -start_incremental
 # func setup paths from the repair. Setup is repaired only where the
 # detailed-route margin is lost.
 set setup_target [expr {$::env(ROUTE_SETUP_MARGIN) + 3}]
+repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use $hold_buffers
 foreach mode {func flow} {
   if {$mode eq "flow"} {

@@ -32,8 +32,11 @@ global_route \
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
+# Slew and capacitance are repaired with margin, since a net that met the
+# Liberty limit of 320 ps on these estimates reached 339 ps at FF once
+# extracted (make signoff build of commit 34845ad).
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 
 global_route -start_incremental
 detailed_placement

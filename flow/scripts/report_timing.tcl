@@ -65,6 +65,8 @@ puts $report [format "%-28s %10.1f ps" "worst setup slack at SS" $setup_ss]
 puts $report [format "%-28s %10.1f ps" "total negative setup slack" $tns_ss]
 puts $report [format "%-28s %10.1f ps" "worst hold slack at SS" $hold_ss]
 puts $report [format "%-28s %10.1f ps" "worst hold slack at FF" $hold_ff]
+puts $report [format "%-28s %10d" "max slew violations" [sta::max_slew_violation_count]]
+puts $report [format "%-28s %10d" "max capacitance violations" [sta::max_capacitance_violation_count]]
 if {$margin ne ""} {
   set verdict [expr {$setup_ss >= $margin ? "met" : "missed by [format %.1f [expr {$margin - $setup_ss}]] ps"}]
   puts $report [format "%-28s %10s ps, %s" "stage setup margin" $margin $verdict]
@@ -77,6 +79,7 @@ puts $report ""
 close $report
 
 check_setup -verbose >> $report_file
+report_check_types -max_slew -max_capacitance -violators >> $report_file
 
 # ----------------------------------------------------------------------------
 # Worst setup paths at SS
