@@ -45,7 +45,9 @@ define stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-settings = $(sort $(filter $(1)_%,$(.VARIABLES)))
+# The checkout's own path is left out, so that a build folder serves any
+# checkout of the same content.
+settings = $(sort $(filter-out FLOW_ROOT,$(filter $(1)_%,$(.VARIABLES))))
 
 yosys_version = $(shell $(YOSYS) -V)
 openroad_version = $(shell $(OPENROAD) -version)

@@ -201,8 +201,8 @@ M5     vertical    0.120   0.072    5.40    0.300   core, and over each macro at
                                                     1.000 from its edge
 M6     horizontal  0.288   0.096    5.40    0.513   core
 M7     vertical    0.544   0.192    10.80   1.000   core
-M8     horizontal  1.600   2.000    21.60   2.000   core
-M9     vertical    1.600   2.000    21.60   2.000   core, block pins
+M8     horizontal  2.000   3.400    10.80   2.000   core
+M9     vertical    2.000   3.400    10.80   2.000   core, block pins
 =====  ==========  ======  =======  ======  ======  ====================================
 
 The rails follow the rows, so they stop at the macro halos and at the
@@ -214,13 +214,45 @@ against the deck's 45 nm, and their V8 arrays fail the wire check of
 sign-off. M8 and M9 are power layers only, so no signal track is made on
 them.
 
-The bump sites of the integration notes are 25 um pads on a 50 um grid for
-each rail. The M9 pitch of 21.6 um is below the pad width less one strap,
-so every pad covers at least one M9 strap of its own rail. ``check_power_grid``
-finds every shape of both nets connected. Static IR drop was not analysed
-at this stage. It is judged by sign-off on the routed database with the
-bump sites as sources, and the figure of 2% in the plan remains an
-estimate until then.
+M8 and M9 have 0.40 ohm a square in the sign-off resistances, no less
+than M5 to M7, so the top mesh is made as wide as the deck allows. Their
+straps are 2.0 um wide, the largest width of rules M8.W.5 and M9.W.5, and
+a pair of ``VDD`` and ``VSS`` straps repeats every 10.8 um, with 3.4 um
+between them against the 1.0 um that wide metal needs. Each rail then
+covers 18.5% of both layers. The first grid had 1.6 um straps at 21.6 um
+(7.4% a rail), and the release build of commit 9f3846c dropped 4.28% on
+``VDD`` and 7.27% on ``VSS``. The drop was read from the sign-off IR
+report on that routed database. With feed points on every strap at 10 um
+spacing, so that M9 carried no lateral current, the worst drop below M9
+was 1.22% and 1.38%, which left most of the drop on the M9 and M8 straps
+between the sparse bumps.
+
+The bump sites are derived in the integration notes, Section 7. Each rail
+has bumps on a 50 um grid, the other rail's grid is offset by half a pitch
+in both directions, and the array is centred with the same 4 x 2 sites
+for each rail. Along x, the pads of both rails span 50 (n - 1) + 25 + 25
+um for n columns a rail, which allows n = 4 on the 223.56 um die. Along y
+the same sum allows two rows a rail on 149.04 um, since three would need
+150 um. The first rule put the ``VDD`` grid at 25 um from the lower-left
+corner and gave 12 ``VDD`` sites against 8 ``VSS`` sites, none of them
+west of x = 46.8 um, beside the west macros. The M9 pitch of 10.8 um is
+under half the pad width, so every pad covers two or three straps of its
+own rail.
+
+The effect of the grid and of the sites was measured on the routed
+database of the release build of commit 9f3846c, with its grid rebuilt by
+``pdngen`` and the sign-off IR script run with the changed sources, as
+given in the following table.
+
+==============================  ================  =========  =========
+Grid                            Sites             VDD drop   VSS drop
+==============================  ================  =========  =========
+1.6 um at 21.6 um               12 and 8, corner  4.28%      7.27%
+2.0 um at 10.8 um               4 x 2, centred    2.31%      1.76%
+==============================  ================  =========  =========
+
+``check_power_grid`` finds every shape of both nets connected. The drop
+of the final database is judged by sign-off (``runs/signoff.rst``).
 
 8 Scan Flip-Flops
 =================

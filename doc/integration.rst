@@ -193,28 +193,30 @@ vertical M9 straps. Static IR drop is limited to 3% on each rail, with
 bump sites to the cells. Drop in the package and in the bumps themselves is
 outside it and must be budgeted at chip level.
 
-The block is analysed with assumed flip-chip bump sites, placed by the
-following rule from the lower-left corner of the die.
+The block is analysed with assumed flip-chip bump sites. Each rail has
+its bumps on a square 50 um grid, and the ``VSS`` grid is offset from the
+``VDD`` grid by half a pitch in both directions, so that the two rails
+form one checkerboard with 35.4 um between neighbouring bumps. Each pad is
+taken as a 25 um square on its centre. The array has the same number of
+columns and rows for both rails, as many as keep every pad wholly inside
+the die, and it is centred on the die. Every M9 strap of the bump's rail
+that passes under its pad gets one feed point, on the strap centre line at
+the height of the pad centre. A bump whose pad covers no strap of its
+rail stops the analysis.
 
-1. ``VDD`` bumps lie on a 50 um grid with centres at (25 + 50i, 25 + 50j) um.
-2. ``VSS`` bumps lie on the same grid offset by half a pitch in both
-   directions, with centres at (50 + 50i, 50 + 50j) um.
-3. Each pad is taken as a 25 um square on its centre, and a site is used
-   only where the pad lies wholly inside the die.
-4. Every M9 strap of the bump's rail that passes under its pad gets one
-   feed point, on the strap centre line at the height of the pad centre.
-   A bump whose pad covers no strap of its rail feeds nothing and must be
-   listed in the analysis.
+The sites on the 223.56 x 149.04 um die are given in the following table.
 
-The sites follow from the die outline, which the floorplan fixes. The
-following table is to be filled when the outline is fixed.
+========  ==================================  ===================  =========  ===========
+Rail      Bump centres x (um)                 Bump centres y (um)  Sites      Feed points
+========  ==================================  ===================  =========  ===========
+``VDD``   24.28, 74.28, 124.28, 174.28        37.02, 87.02         8          18
+``VSS``   49.28, 99.28, 149.28, 199.28        62.02, 112.02        8          20
+========  ==================================  ===================  =========  ===========
 
-========  ==========  ================  =================  ==============
-Rail      Die (um)    Columns of sites  Rows of sites      Sites
-========  ==========  ================  =================  ==============
-``VDD``   to be set   to be filled      to be filled       to be filled
-``VSS``   to be set   to be filled      to be filled       to be filled
-========  ==========  ================  =================  ==============
+``scripts/bump_sources.py`` writes the feed points into the sign-off
+configuration from the power grid of the flow, and the landing checks
+compare them with the committed ones. The static drop is judged at the
+power of the sign-off workload at TT, with 3.5 mW added for each macro.
 
 These sites stand in for the bump map of the chip, which will differ. The
 static drop must be checked again with the real sites when the chip bump

@@ -214,11 +214,24 @@ set built_registers [dict create clk [clocked_registers clk] ring_clk [clocked_r
 # far pins 165 ps at SS on the routed block (run f3-route). The SDC limits
 # the clock path to 60 ps. Each tree net over clock_slew_target at either
 # corner is split by location into groups of about clock_group_span um,
-# each behind a new buffer at its centroid. The split comes ahead of the
-# gate and port-leaf balance below, which absorbs the added stage.
+# each driven from its centroid. The split comes ahead of the gate and
+# port-leaf balance below, which absorbs any added stage.
 set clock_slew_target 45.0
 set clock_group_span 45.0
 set split_buffer [lsearch -inline $clock_buffers BUFx12f_*]
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst]} {
+    set gate_master [[$inst getMaster] getName]
+    break
+  }
+}
+set gate_sizes {}
+foreach drive {1 2 3 4 5} {
+  regsub {^ICGx[0-9]+_} $gate_master "ICGx${drive}_" size
+  if {[[ord::get_db] findMaster $size] ne "NULL"} {
+    lappend gate_sizes $size
+  }
+}
 
 proc pin_slew {iterm} {
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -296,17 +309,29 @@ proc location_groups {iterms count} {
   return $groups
 }
 
-# Where the driver is a tree buffer, the first group stays with it and
-# each other group gets a copy of it, so that every register keeps the
-# same number of stages. A buffer added below the driver put the groups
-# one stage behind the rest of the tree, and the free registers of clk
-# spread 86 ps at SS (release build of commit e4ab4e8). Groups on a clock
-# gate's output still get a buffer each.
+# Where the driver is a tree buffer fed by another tree buffer, the first
+# group stays with it and each other group gets a copy of it, so that every
+# register keeps the same number of stages. A buffer added below the driver
+# put the groups one stage behind the rest of the tree, and the free
+# registers of clk spread 86 ps at SS (release build of commit e4ab4e8).
+# Copies are kept off clock gates and ports, whose drive is weak, so below
+# those each group gets a buffer, which delays the whole branch alike.
+proc can_copy {driver} {
+  if {![is_tree_cell $driver]} {
+    return 0
+  }
+  set parent [[$driver findITerm A] getNet]
+  if {$parent eq "NULL" || [$parent getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  return [is_tree_cell [[$parent getFirstOutput] getInst]]
+}
+
 proc split_net {net groups {keep_first 1}} {
   set block [ord::get_db_block]
   set driver [[$net getFirstOutput] getInst]
   set input [$driver findITerm A]
-  set clone [expr {[is_tree_cell $driver] && $input ne "NULL" && [$input getNet] ne "NULL"}]
+  set clone [can_copy $driver]
   lassign [location [$net getFirstOutput]] driver_x driver_y
   set first $keep_first
   foreach {center group} $groups {
@@ -349,6 +374,22 @@ proc split_slow_nets {label} {
       set worst [tcl::mathfunc::max {*}[lmap iterm $sinks {pin_slew $iterm}]]
       if {$worst <= $::clock_slew_target} {
         continue
+      }
+      # A gate that drives only tree buffers is slow by its own drive, and
+      # a split there only added a stage in every pass, so it is upsized.
+      set driver [[$net getFirstOutput] getInst]
+      set tree_loads 0
+      foreach iterm $sinks {
+        incr tree_loads [is_tree_cell [$iterm getInst]]
+      }
+      if {[is_clock_gate $driver] && $tree_loads == [llength $sinks]} {
+        set size [lsearch -exact $::gate_sizes [[$driver getMaster] getName]]
+        if {$size >= 0 && $size < [llength $::gate_sizes] - 1} {
+          $driver swapMaster [[ord::get_db] findMaster [lindex $::gate_sizes [expr {$size + 1}]]]
+          puts "cts.tcl: $label slew pass $pass sizes [$driver getName] ([format %.1f $worst] ps) to [[$driver getMaster] getName]"
+          incr split
+          continue
+        }
       }
       set points [lmap iterm $sinks {location $iterm}]
       set xs [lmap point $points {lindex $point 0}]
@@ -880,6 +921,16 @@ repair_timing -hold -hold_margin 10 -setup_margin $setup_target
 unset ::SIGNOFF_MODE
 unset_case_analysis [get_ports scan_en]
 read_constraints
+set_dont_use $hold_buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Legalizing about 2,200 hold buffers, most of them on scan paths, moved
+# cells by up to 19 um and took setup from +55.2 to +37.7 ps (run
+# dev-cts), so setup is repaired once more and hold checked after it.
+repair_timing -setup -setup_margin $setup_target
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin 10 -setup_margin $setup_target
 set_dont_use $hold_buffers
 
 detailed_placement
