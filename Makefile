@@ -27,7 +27,7 @@ stamps      := $(BUILD)/stamps
 logs        := $(BUILD)/logs
 tech        := $(BUILD)/tech/files.tcl
 
-.PHONY: all tech synth scan-shift xcheck vt-mix check-floorplan check-bumps clock-slew correlation test-cases early ci signoff clean FORCE
+.PHONY: all tech synth scan-shift xcheck vt-mix check-floorplan check-bumps clock-slew correlation check-views test-cases early ci signoff clean FORCE
 all: finish
 
 # ----------------------------------------------------------------------------
@@ -197,9 +197,13 @@ clock-slew: $(BUILD)/final.odb
 correlation: $(BUILD)/6_grt.odb $(BUILD)/7_route.odb
 	CORRELATE_ACTION=check $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/correlate.tcl 2>&1 | tee $(logs)/correlation.log
 
+# Each view read back by the tool that takes it over
+check-views: $(BUILD)/views/canoas_tdl.lef
+	$(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_views.tcl 2>&1 | tee $(logs)/check_views.log
+
 # The whole level from RTL to views, then the sign-off command and the own
 # checks. Every step runs, and the target fails at the end if one failed.
-own_checks = check-floorplan scan-shift xcheck vt-mix check-bumps clock-slew correlation
+own_checks = check-floorplan scan-shift xcheck vt-mix check-bumps clock-slew correlation check-views
 
 signoff: finish views
 	@failed=""; \
