@@ -219,3 +219,52 @@ Rail      Die (um)    Columns of sites  Rows of sites      Sites
 These sites stand in for the bump map of the chip, which will differ. The
 static drop must be checked again with the real sites when the chip bump
 map is known.
+
+8 Hand-off Views
+================
+
+``make views`` writes the views of the block from its final database into
+``views/`` of the build folder, and ``make check-views`` reads each of them
+back. The views and the tools that read them are given in the following
+table.
+
+==============================  ======================================  ==================
+File                            Contents                                Read back by
+==============================  ======================================  ==================
+``final.gds``                   layout, beside the final database       not read back
+``canoas_tdl.lef``              abstract: pins, obstructions by layer   OpenROAD
+``canoas_tdl_SS.lib``,          timing model of one corner in           OpenROAD
+``canoas_tdl_FF.lib``,          ``func`` mode
+``canoas_tdl_TT.lib``
+``canoas_tdl.v``                netlist without fill, decap and taps    sta
+``canoas_tdl_physical.v``       netlist of every cell, with supplies    OpenROAD
+``canoas_tdl_SS.spef``,         parasitics of one corner                sta
+``canoas_tdl_FF.spef``,
+``canoas_tdl_TT.spef``
+``canoas_tdl_func.sdc``,        constraints of one mode as the timer    sta
+``canoas_tdl_shift.sdc``        holds them after the parasitics
+==============================  ======================================  ==================
+
+The finish stage writes the GDS, and the views stage leaves it as it is.
+The abstract obstructs M5 to M9 over the whole block. On M1 to M4 and on the
+implant layers it obstructs everything but the keep-out, so that the
+monitor can be placed there. The supply pins are the M9 straps, and the
+signal pins lie on M4 (east and west) and M5 (north and south) at the
+block edge. The abstract carries no antenna data.
+
+Each timing model is written in a session that loads its corner alone,
+from the constraints without ``set_driving_cell``, because the driving
+cell would count into every arc. The models hold no on-chip variation
+and no clock uncertainty, so the chip must apply its own derates to them.
+``VDD`` and ``VSS`` stand in the models as inputs without arcs, and the
+area of the model is the cell area, not the outline.
+
+The kit has one set of extraction rules, so the three SPEF files hold the
+same parasitics under the name of each corner. The SDC files keep the
+block's own driving cell (``BUFx4_ASAP7_75t_L``) and load (5 fF). Their
+port budgets count from the clock pin of the register nearest the mean
+clock arrival (``-reference_pin``), which exists only in the block's
+netlist, so they serve timing of the block from its netlist and SPEF and
+not timing of the model. Note that OpenSTA passes no clock through a clock
+gate whose test enable is held at 1, so in ``shift`` mode the registers
+behind clock gates are not timed from these files.

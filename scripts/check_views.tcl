@@ -181,6 +181,7 @@ if {$step eq "abstract"} {
   set pins {}
   set keepout_pins {}
   set empty_pins {}
+  set moved_pins {}
   foreach mterm [$master getMTerms] {
     set pin [$mterm getName]
     dict set pins $pin [list [string tolower [$mterm getIoType]] [$mterm getSigType]]
@@ -195,6 +196,8 @@ if {$step eq "abstract"} {
     }
     if {!$shapes} {
       lappend empty_pins $pin
+    } elseif {[dict exists $block_pin_boxes $pin] && [box_list [$mterm getBBox]] ne [dict get $block_pin_boxes $pin]} {
+      lappend moved_pins $pin
     }
   }
   set missing {}
@@ -214,8 +217,8 @@ if {$step eq "abstract"} {
   }
   finding "abstract pins" [expr {![llength $missing] && ![llength $extra] && ![llength $turned]}] \
     "[dict size $pins] pins for [dict size $block_ports] ports[listed missing $missing][listed extra $extra][listed {other direction or use} $turned]"
-  finding "abstract pin shapes" [expr {![llength $empty_pins] && ![llength $keepout_pins]}] \
-    "[dict size $pins] pins[listed {without shapes} $empty_pins][listed {inside the keep-out} $keepout_pins]"
+  finding "abstract pin shapes" [expr {![llength $empty_pins] && ![llength $keepout_pins] && ![llength $moved_pins]}] \
+    "[dict size $pins] pins[listed {without shapes} $empty_pins][listed {inside the keep-out} $keepout_pins][listed {away from the database pin} $moved_pins]"
 
   # Obstructions by layer
   set die_area [expr {double([lindex $block_size 0]) * [lindex $block_size 1]}]
@@ -364,8 +367,10 @@ load_design final.odb
 set block [ord::get_db_block]
 
 set block_ports {}
+set block_pin_boxes {}
 foreach bterm [$block getBTerms] {
   dict set block_ports [$bterm getName] [list [string tolower [$bterm getIoType]] [$bterm getSigType]]
+  dict set block_pin_boxes [$bterm getName] [box_list [$bterm getBBox]]
 }
 
 set block_clocks {}
@@ -435,7 +440,7 @@ foreach port [dict keys $block_ports] {
 }
 
 set facts [open $results/block.tcl w]
-foreach variable {block_ports block_clocks block_masters block_size block_keepout block_keepout_layers block_routing_layers block_paths} {
+foreach variable {block_ports block_pin_boxes block_clocks block_masters block_size block_keepout block_keepout_layers block_routing_layers block_paths} {
   puts $facts [list set $variable [set $variable]]
 }
 close $facts
