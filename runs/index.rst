@@ -47,6 +47,7 @@ rel-e4ab4e8     e4ab4e8   cts        +46.4     0         +24.4 / +10.0
 rel-e4ab4e8     e4ab4e8   grt        +38.4     0         +17.8 / +5.9    0
 rel-e4ab4e8     e4ab4e8   route      +2.0      0         +24.2 / +3.0    0         0
 rel-9f3846c     9f3846c   finish     +2.0      0         +24.2 / +3.0    0         0      47,119
+views-e89a547   e89a547   views      +2.0      0         +24.2 / +3.0                     47,119
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
 
 Runs f5 were made in the main checkout's build folder, and runs c1 and c2
@@ -58,7 +59,9 @@ builds in a clean checkout with an empty build folder on eight threads.
 Run rel-9f3846c continued rel-e4ab4e8 in the same folder after the ECO
 script changed, and its database was judged by sign-off
 (``signoff.rst``): setup +1.99 ps and hold +2.98 ps in sign-off, 0 DRC
-violations, SIGNOFF FAIL on IR drop and four data-pin slews.
+violations, SIGNOFF FAIL on IR drop and four data-pin slews. Run
+views-e89a547 made the hand-off views of that database in a build folder
+of its own on four threads and read them back (``views.rst``).
 
 Hold at FF is repaired after the clock tree, so the placement figures are
 not judged. Run flow-cts used the clock-tree script of commit b70f022 and
@@ -75,3 +78,4 @@ and the complete run have not been made. The records below describe the runs tha
 - ``scan.rst``: stitching of the 16 chains and the scan shift simulation.
 - ``cts.rst``, ``route.rst``, ``correlation.rst``: the clock trees, routing and finish, and the RC fit.
 - ``signoff.rst``: the complete sign-off runs, the release trials and the release build.
+- ``views.rst``: the hand-off views of the release database and their read-back.

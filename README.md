@@ -102,7 +102,7 @@ signed off.
 |---|---|
 | `make ci` | the test command: model tests, bench, coverage, mutants, flow through placement, early sign-off, floorplan, bump, scan-shift, reset X and Vt-mix checks |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow` |
-| `make signoff` | the whole flow to GDS and views, then `signoff run` and the own checks (floorplan, scan shift, reset X, Vt mix, bumps, clock-path slew, RC correlation) |
+| `make signoff` | the whole flow to GDS and views, then `signoff run` and the own checks (floorplan, scan shift, reset X, Vt mix, bumps, clock-path slew, RC correlation, views read-back) |
 
 `build/` holds every result and is not part of the repository. A stage is
 redone when the content of one of its inputs changes.
