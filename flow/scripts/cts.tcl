@@ -219,20 +219,6 @@ set built_registers [dict create clk [clocked_registers clk] ring_clk [clocked_r
 set clock_slew_target 45.0
 set clock_group_span 45.0
 set split_buffer [lsearch -inline $clock_buffers BUFx12f_*]
-foreach inst [$block getInsts] {
-  if {[is_clock_gate $inst]} {
-    set gate_master [[$inst getMaster] getName]
-    break
-  }
-}
-set gate_sizes {}
-foreach drive {1 2 3 4 5} {
-  regsub {^ICGx[0-9]+_} $gate_master "ICGx${drive}_" size
-  if {[[ord::get_db] findMaster $size] ne "NULL"} {
-    lappend gate_sizes $size
-  }
-}
-
 proc pin_slew {iterm} {
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set worst 0.0
@@ -374,22 +360,6 @@ proc split_slow_nets {label} {
       set worst [tcl::mathfunc::max {*}[lmap iterm $sinks {pin_slew $iterm}]]
       if {$worst <= $::clock_slew_target} {
         continue
-      }
-      # A gate that drives only tree buffers is slow by its own drive, and
-      # a split there only added a stage in every pass, so it is upsized.
-      set driver [[$net getFirstOutput] getInst]
-      set tree_loads 0
-      foreach iterm $sinks {
-        incr tree_loads [is_tree_cell [$iterm getInst]]
-      }
-      if {[is_clock_gate $driver] && $tree_loads == [llength $sinks]} {
-        set size [lsearch -exact $::gate_sizes [[$driver getMaster] getName]]
-        if {$size >= 0 && $size < [llength $::gate_sizes] - 1} {
-          $driver swapMaster [[ord::get_db] findMaster [lindex $::gate_sizes [expr {$size + 1}]]]
-          puts "cts.tcl: $label slew pass $pass sizes [$driver getName] ([format %.1f $worst] ps) to [[$driver getMaster] getName]"
-          incr split
-          continue
-        }
       }
       set points [lmap iterm $sinks {location $iterm}]
       set xs [lmap point $points {lindex $point 0}]
