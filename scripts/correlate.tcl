@@ -174,6 +174,7 @@ if {$action eq "fit"} {
   # The estimate applies the layer values to the global-route lengths, so
   # each net's extracted C and R is fitted against those. The routed
   # lengths are summed only for the record.
+  set samples {}
   foreach name $fit_layers {
     set layer_total($name) 0.0
     set routed_total($name) 0.0
@@ -187,32 +188,23 @@ if {$action eq "fit"} {
     set counts $global_counts([$net getName])
     set lengths {}
     set vias {}
-    set routed_lengths {}
-    set routed_vias {}
     for {set index 0} {$index < [llength $counts]} {incr index} {
       set name $number($index)
       set value [lindex $counts $index]
-      set routed_value [lindex $routed_counts $index]
       if {[info exists via_r($name)]} {
         if {$value > 0} {
           lappend vias $name $value
         }
-        if {$routed_value > 0} {
-          lappend routed_vias $name $routed_value
-        }
       } elseif {$name in $fit_layers} {
         set length [ord::dbu_to_microns $value]
         lappend lengths $name $length
-        lappend routed_lengths $name [ord::dbu_to_microns $routed_value]
         set layer_total($name) [expr {$layer_total($name) + $length}]
-        set routed_total($name) [expr {$routed_total($name) + [ord::dbu_to_microns $routed_value]}]
+        set routed_total($name) [expr {$routed_total($name) + [ord::dbu_to_microns [lindex $routed_counts $index]]}]
       }
     }
     set sta_net [sta::find_net [$net getName]]
-    set cap [wire_cap $net]
-    set res [sta::resistance_sta_ui [rsz::sum_parasitic_network_resist $sta_net]]
-    lappend samples(global) $lengths $vias $cap $res
-    lappend samples(routed) $routed_lengths $routed_vias $cap $res
+    lappend samples $lengths $vias [wire_cap $net] \
+      [sta::resistance_sta_ui [rsz::sum_parasitic_network_resist $sta_net]]
   }
 
   set all_wire 0.0
@@ -225,19 +217,12 @@ if {$action eq "fit"} {
       lappend free $name
     }
   }
-  # The global route counts the pin access of every net as M2 wire, about
-  # twice the routed M2, and a fit of every layer on the global lengths let
-  # the sparse upper layers absorb that error. M5 then took 34% under the
-  # kit's capacitance, and an 88 um M5 net of the make signoff build of
-  # commit 34845ad was estimated at 12.5 fF against 18.1 fF extracted, 24 ps
-  # on its path. Every layer is therefore fitted on its routed lengths, and
-  # M2 alone is fitted again on the global lengths with the other layers
-  # held, so that it carries the pin access. Resistance is fitted on the
-  # wire less the vias at the kit's values. A fit of V2 and V3 as well
-  # doubled their resistance and left 40 of the 500 endpoints beyond the
-  # bound, against 4 without it.
-  proc fit {samples unknowns held quantity} {
-    set size [llength $unknowns]
+  # Resistance is fitted on the wire less the vias at the kit's values. A
+  # fit of V2 and V3 as well doubled their resistance and left 40 of the 500
+  # endpoints beyond the bound, against 4 without it.
+  set unknowns $free
+  set size [llength $unknowns]
+  foreach quantity {c r} {
     set matrix [lrepeat $size [lrepeat $size 0.0]]
     set vector [lrepeat $size 0.0]
     foreach {lengths vias cap res} $samples {
@@ -247,13 +232,14 @@ if {$action eq "fit"} {
       foreach {name length} $lengths {
         set along($name) $length
         set weight [expr {$weight + $length}]
-        if {$name ni $unknowns} {
-          set target [expr {$target - $length * [dict get $held $name]}]
+        if {$name ni $free} {
+          set kit [expr {$quantity eq "c" ? $kit_c($name) : $kit_r($name)}]
+          set target [expr {$target - $length * $kit}]
         }
       }
       if {$quantity eq "r"} {
         foreach {name count} $vias {
-          set target [expr {$target - $count * $::via_r($name)}]
+          set target [expr {$target - $count * $via_r($name)}]
         }
       }
       for {set i 0} {$i < $size} {incr i} {
@@ -268,21 +254,7 @@ if {$action eq "fit"} {
         }
       }
     }
-    return [solve $matrix $vector $size]
-  }
-
-  foreach quantity {c r} {
-    set held [dict create]
-    foreach name $fit_layers {
-      dict set held $name [expr {$quantity eq "c" ? $kit_c($name) : $kit_r($name)}]
-    }
-    foreach name $free value [fit $samples(routed) $free $held $quantity] {
-      dict set held $name $value
-    }
-    if {"M2" in $free} {
-      dict set held M2 [lindex [fit $samples(global) M2 $held $quantity] 0]
-    }
-    set fitted($quantity) [lmap name $free {dict get $held $name}]
+    set fitted($quantity) [solve $matrix $vector $size]
   }
 
   # The file is written only once every value is known to be positive.
@@ -316,8 +288,7 @@ if {$action eq "fit"} {
   puts $out "# ============================================================================"
   puts $out ""
   puts $out "# Written by scripts/correlate.tcl from the extraction of $build/7_route.odb"
-  puts $out "# with the kit's rules, over the routed lengths and, for M2, the global-route"
-  puts $out "# lengths of $build/6_grt.odb."
+  puts $out "# with the kit's rules, over the global-route lengths of $build/6_grt.odb."
   puts $out "# Resistance in kohm/um, capacitance in fF/um. Layers with under 1% of the"
   puts $out "# wire keep the kit's values."
   puts $out [join $lines \n]
