@@ -9,7 +9,7 @@ source $build/tech/cell_lists.tcl
 
 file mkdir $build/reports $build/logs
 
-set clock_tree_checkpoints {5_cts.odb 6_grt.odb 7_route.odb final.odb}
+set clock_tree_checkpoints {5_cts.odb 6_grt.odb 7_route.odb 7_eco.odb final.odb}
 
 # ----------------------------------------------------------------------------
 # Constraints
