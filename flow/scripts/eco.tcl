@@ -75,9 +75,14 @@ global_route -start_incremental
 # which leave scan_en free and time the scan paths at the core period.
 # The shift constraints are not used, because their 10 ns period hides the
 # func setup paths from the repair. Setup is repaired only where the
-# detailed-route margin is lost.
+# detailed-route margin is lost, and slew and capacitance only where a pin
+# breaks its limit, because each change reroutes the die and a resized
+# cell once left a neighbour's scan-enable pin without access (DRT-1231,
+# run dev-eco, for a setup repair at +17.0 ps).
 set setup_target [expr {$::env(ROUTE_SETUP_MARGIN) + 3}]
-repair_design -slew_margin 10 -cap_margin 10
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 unset_dont_use $hold_buffers
 foreach mode {func flow} {
   if {$mode eq "flow"} {
@@ -85,7 +90,7 @@ foreach mode {func flow} {
     unset_case_analysis [get_ports scan_en]
   }
   read_constraints
-  if {[sta::worst_slack -max -scene SS] < $setup_target} {
+  if {[sta::worst_slack -max -scene SS] < $::env(ROUTE_SETUP_MARGIN)} {
     repair_timing -setup -setup_margin $setup_target
   }
   repair_timing -hold -hold_margin 4 -setup_margin $setup_target
