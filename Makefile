@@ -166,6 +166,7 @@ test-cases: $(BUILD)/4_place.odb
 	sh tests/cases/vt_mix_bad.sh
 	BUILD=$(BUILD) sh tests/cases/xcheck_bad.sh
 	BUILD=$(BUILD) sh tests/cases/scan_chain_bad.sh
+	BUILD=$(BUILD) sh tests/cases/bumps_bad.sh
 
 # Own checks of what sign-off does not measure
 xcheck:

@@ -1,0 +1,124 @@
+.. ============================================================================
+.. flow.rst    Canoas-TDL flow, set-up and stage margins
+.. ============================================================================
+
+==========================================
+Canoas-TDL Flow
+==========================================
+
+1 Design
+========
+
+The block is built by Yosys and OpenROAD Tcl, one script a stage, with a
+checkpoint after each, driven by ``make``. The stages are technology
+set-up, synthesis, floorplan, power grid, placement with scan stitching,
+clock tree, global route, detailed route, ECO, finish and views. Every
+stage reads the checkpoint before it, so a changed script reruns its own
+stage and those after it. A stage is redone when the content of one of its
+inputs changes, not its date, because each stage keeps a digest of its
+inputs, settings, thread count and tool version under ``stamps/``. The
+path of the checkout is not part of the digest, so a build folder serves
+any checkout of the same content.
+
+The stages repeat exactly at a fixed thread count. Two builds of one
+commit into empty folders on eight threads gave equal databases and
+reports at every stage (``runs/signoff.rst``). Every object that the
+scripts walk is ordered by name or by database order, never by object
+handle, because handles change from run to run.
+
+2 What a Block Sets
+===================
+
+A new block sets the items of the following table. The settings are
+grouped by stage in ``flow/config.mk``.
+
+======================  ==============================  ======================================
+Item                    Where                           Canoas-TDL value
+======================  ==============================  ======================================
+RTL and top             ``design.json``                 ``canoas_tdl`` and its file list
+Vt flavours             ``TECH_VT_*``                   LVT, repair SLVT, hold RVT
+Corners                 ``TECH_CORNERS``, ``FLOW_*``    SS and FF timed, TT for power
+Macros                  ``TECH_MACROS``                 ``fakeram_256x128``
+Layers                  ``TECH_*_LAYERS``               signals M2 to M7, power M8 and M9
+Synthesis               ``SYNTH_*``                     LANES=128, area script
+Outline                 ``FLOORPLAN_*``                 52% at 1.5:1, keep-out 0.2 H
+Scan                    ``FLOORPLAN_SCAN_CHAINS``       16 chains
+Stage margins           ``*_SETUP_MARGIN``              75, 50, 35 and 15 ps
+Constraints             ``constraints/``                clocks and port budgets
+Macro and pin places    ``macros.tcl``, ``pins.tcl``    four macro pairs, pins by edge
+Power grid              ``pdn.tcl``                     M1 to M9 mesh of Section 7 of the
+                                                        floorplan notes
+Sign-off                ``signoff/``                    limits, bumps, modes and ports
+======================  ==============================  ======================================
+
+The floorplan, macro and pin scripts find every object by query, so they
+follow the synthesized netlist. A block with other macros or edges
+rewrites ``macros.tcl`` and ``pins.tcl`` and keeps the rest.
+
+3 What a Block Inherits
+=======================
+
+**Technology set-up.** ``flow/scripts/tech.py`` writes the run-time set-up
+into ``build/flow/tech`` from the installed ASAP7 kit. It copies the
+technology LEF unchanged, joins the cell LEFs of each flavour, unpacks the
+Liberty of each corner and flavour, and writes the routing layers, the
+tracks, the layer and via resistance and capacitance of the kit, and the
+resistance of M8 and M9, which the kit leaves at zero. Nothing of the kit
+is copied into the repository.
+
+**Cell lists.** ``flow/scripts/cell_lists.py`` reads the Liberty and
+writes the don't-use list, the clock buffers, clock inverters, hold
+buffers, tie cells, fill and decap cells, and the scan twin of each flop.
+The smallest drives (``xp`` and ``x1p``) are barred, as are flops with no
+scan twin. The hold flavour is barred until hold repair. Synthesis maps to
+the primary flavour and leaves scan flops and clock gates to the later
+stages.
+
+**RC fit.** Pre-route estimates use the per-layer resistance and
+capacitance of ``flow/rc_fit.tcl``, which ``scripts/correlate.tcl`` fits
+to the extraction of a routed database (``runs/correlation.rst``). A new
+block uses the committed fit for its first build, then runs
+``CORRELATE_ACTION=fit`` on that build's ``6_grt.odb`` and ``7_route.odb``,
+commits the new file and checks the correlation with
+``CORRELATE_ACTION=check`` on a later build. The check fails when one of
+the 500 worst endpoints differs by more than 30 ps between the global-route
+estimate and extraction, or the total wire capacitance by more than 10%.
+
+**Own checks.** ``make signoff`` runs the sign-off command and then the
+floorplan check, the scan shift simulation, the reset X-check, the Vt
+mix, the bump sources, the clock-path slew, the RC correlation and the
+read-back of the views. Each has a case under ``tests/cases`` on which it
+is seen to fail. The cases of the floorplan, scan, X-check, Vt and bump
+checks run in the landing checks on the placed database, and those of
+the clock-path slew, the correlation and the views need a routed build
+and are run by hand.
+
+4 Stage Margins
+===============
+
+Each stage repairs setup to its own margin, so that the loss in the
+stages after it leaves sign-off with positive slack. A margin is the loss
+seen from that stage to sign-off with a few picoseconds to spare, and none
+may exceed 94 ps, 10% of the 941 ps period. The margins are derived in the
+following table from the losses of runs f3 and rel of ``runs/index.rst``.
+
+==============  ======  ==========================================  ====================
+Stage           Margin  Loss that the margin covers                 Largest loss seen
+==============  ======  ==========================================  ====================
+Placement       75 ps   clock insertion, skew and the hold buffers  +75.0 to +46.4 ps
+                        of the clock-tree stage                     (rel-e4ab4e8)
+Clock tree      50 ps   global-route detours and the first look     +55.7 to +39.4 ps
+                        at real wire lengths                        (f3-grt-final)
+Global route    35 ps   detailed route and extraction, within the   +39.4 to +24.1 ps
+                        30 ps of the correlation bound              (f3-route)
+Detailed route  15 ps   the ECO stage, fill and sign-off's own      +2.0 ps kept to
+                        extraction                                  sign-off (rel-9f3846c)
+==============  ======  ==========================================  ====================
+
+A margin that is missed is closed in the stage before it, never by
+lowering the margin. The clock-tree stage repairs setup a second time
+after its hold buffers are legalized, because their displacement took
+setup from +55.2 to +37.7 ps in run dev-cts. The stage reports
+(``reports/STAGE_timing.rpt``) give the slack of each mode in a session of
+its own, with the constraints read after the parasitics, as sign-off
+reads them.
