@@ -191,7 +191,55 @@ register spread of 96.0 ps, and the stage reads +46.4 ps against its 50 ps
 margin. On the final layout of that build no clock pin exceeds 60 ps at
 any corner, the worst being 58.1 ps at SS.
 
-6 Failed and Unchecked
+6 Repeatability, Driver Copies and Setup Recovery
+=================================================
+
+The release build of commit e4ab4e8 and the ``make signoff`` build of
+commit 34845ad were equal through placement and differed from the clock
+tree on. The script kept the port registers in the order of
+``lsort -unique`` over their object handles, and the port leaves in the
+order of ``array names`` keyed by handles. Handles change from run to run,
+so the leaves were balanced in another order. Both lists are now keyed by
+instance names (commit 8182aff). Run dev-cts and run dev2-cts then built
+the tree twice from one placed database on eight threads, in two build
+folders at once, and gave the same ``5_cts.odb`` (SHA-1 500bd72a) and the
+same ``cts.rpt``.
+
+A slow tree net was split by a new BUFx12f for each location group, which
+put those registers one stage behind the rest of the tree. Where the
+net's driver is a tree buffer fed by another tree buffer, the first group
+now stays with the driver and every other group gets a copy of it, so
+that no register gains a stage. Below a clock gate or a port, whose drive
+is weak, each group still gets a buffer, which delays the whole branch
+alike. A first trial that copied drivers onto gate outputs split the
+gate nets again in every pass and added a stage each time, which the rule
+prevents. Port leaves now take the 30 ps slew filter with a reach of
+60 um, and a pin still over 45 ps at the end gets a copy of its driver
+where the driver can be copied, port leaves included.
+
+The hold repair of the stage put 2,211 buffers on 2,716 endpoints, most of
+them scan inputs whose chain neighbours hang on other branches, and their
+legalization moved cells by up to 19 um. The chains are stitched by
+location before the tree is built, so a chain link between two leaves
+carries their skew, and the scan paths hold no logic to absorb it. The stage therefore repairs setup
+once more and checks hold after it. The runs are compared in the
+following table, with figures from the stage's own report at SS and FF.
+
+==============================  ==============  ==============  ==============
+Figure                          34845ad         dev-cts, no     dev-cts, with
+                                (make signoff)  recovery        recovery
+==============================  ==============  ==============  ==============
+clk register spread, SS         86.5 ps         57.5 ps         57.5 ps
+clk register spread, FF         54.3 ps         45.7 ps         45.7 ps
+Free registers, mean at SS      332.1 ps        312.9 ps        312.9 ps
+Port registers, offset at SS    -4.6 to 39.7    -6.4 to 31.8    -6.4 to 31.8
+Hold endpoints, worst at start  2,697, -89.1    2,716, -81.0    2,716, -81.0
+Setup after setup repair        +55.0 ps        +55.2 ps        +55.2 ps
+Setup at the end of the stage   +46.4 ps        +37.7 ps        +55.6 ps
+Hold at FF at the end           +1.7 ps         +10.0 ps        +10.0 ps
+==============================  ==============  ==============  ==============
+
+7 Failed and Unchecked
 ======================
 
 A trial that moved every register leaf buffer as well as the gates did not

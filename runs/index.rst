@@ -47,8 +47,25 @@ rel-e4ab4e8     e4ab4e8   cts        +46.4     0         +24.4 / +10.0
 rel-e4ab4e8     e4ab4e8   grt        +38.4     0         +17.8 / +5.9    0
 rel-e4ab4e8     e4ab4e8   route      +2.0      0         +24.2 / +3.0    0         0
 rel-9f3846c     9f3846c   finish     +2.0      0         +24.2 / +3.0    0         0      47,119
+dev-place       c3795c3   placement  +75.0     0         -1.5 / -15.0                     43,923
+dev-cts         trial     cts        +37.7     0         +22.3 / +10.0
+dev2-cts        trial     cts        +37.7     0         +22.3 / +10.0
+dev2-grt        8182aff   grt        +40.2     0         +26.0 / +10.0   0
+dev2-route      8182aff   route      +21.0     0         +20.4 / +5.9    0         0
+dev-cts-b       9dcb9ee   cts        +55.6     0         +22.3 / +10.0
+dev-grt         9dcb9ee   grt        +40.2     0         +26.0 / +10.0   0
+dev-route       9dcb9ee   route      +17.0     0         +20.7 / +5.7    0         0
 views-e89a547   e89a547   views      +2.0      0         +24.2 / +3.0                     47,119
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
+
+Runs dev and dev2 were made in two build folders at once on eight threads
+from one placed database of commit c3795c3. Runs dev-cts and dev2-cts used
+one working copy of the clock-tree script with names in place of handles
+and driver copies, and gave equal databases. Run dev2 then went on to the
+ECO stage with the scripts of commit 8182aff, and run dev-cts-b added the
+second setup repair. The ECO stage of run dev stopped with DRT-1231 after a
+setup repair at +17.0 ps (``route.rst``), and its scripts were changed
+before the release builds.
 
 Runs f5 were made in the main checkout's build folder, and runs c1 and c2
 ran the clock-tree script alone on the placements of f3-route and

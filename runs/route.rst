@@ -129,7 +129,44 @@ clock-tree script moved onto trunk nets, the worst at 127.2 ps. With the
 10 ps limit of ``tests/cases/clock_slew_tight.sdc`` the check failed in
 every mode and corner on run f3-route-b, with 7,472 to 9,063 pins over.
 
-6 Failed and Unchecked
+6 ECO Stage and Finish
+======================
+
+The ECO stage reads the detailed route's SPEF, repairs slew and
+capacitance where a pin breaks its limit, setup where the detailed-route
+margin of 15 ps is lost, and hold in ``func`` and in the flow's own mode,
+then reroutes the nets of every changed cell. Its report gives the slack
+and the slew and capacitance violations before and after, and the stage
+timing reports of detailed route and ECO (``route_timing.rpt`` and
+``eco_timing.rpt``) give both modes in sessions of their own.
+
+Three faults were found on runs dev and dev2 and fixed before the release
+builds.
+
+1. ``finish.tcl`` loaded ``7_route.odb`` and not ``7_eco.odb``, so no ECO
+   change ever reached the final database. The release build of commit
+   9f3846c was judged without its five ECO cells, and its sign-off slack
+   equalled the detailed route's (+2.0 ps). Finish now reads the ECO
+   database (commit 1741967).
+2. ``setup.tcl`` did not count ``7_eco.odb`` as a checkpoint after the
+   tree, so the stage report on it timed ideal clocks. Run dev2-eco read
+   +40.7 ps of setup and -15.0 ps of hold at FF there, against +21.0 and
+   +5.9 ps in the ECO session.
+3. In run dev-eco a setup repair at +17.0 ps, within the margin's own
+   target of 18 ps, resized one cell, and the ECO route stopped with::
+
+       [ERROR DRT-1231] Pin gen_group\[3\].u_group.gen_lane\[11\].u_lane.product\[4\]$_DFF_P_/SE does not have access point
+
+   The stage now changes the block only where a limit or the margin itself
+   is missed, and skips the route when nothing changed. A route failure
+   still stops the build.
+
+In run dev2-eco, with 0 slew and capacitance violations after global
+route's repair at 20% margin, the stage changed 4 cells, rerouted 8 nets
+with no router violation and left the slack unchanged. In the release
+builds of ``signoff.rst`` it changed nothing.
+
+7 Failed and Unchecked
 ======================
 
 One scan input misses hold by 0.44 ps at FF, and one register clock pin
@@ -140,3 +177,7 @@ placed after routing, and the routing check of sign-off passed with them.
 
 Hold repair after detailed route is now the ECO stage, ``eco.tcl``, which
 the release build of ``signoff.rst`` ran.
+
+The ECO route cannot be retried on a pin without access point, because the
+router names the pin only in its log. A build whose ECO stage must change
+the block can therefore still stop there.
