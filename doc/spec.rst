@@ -123,7 +123,10 @@ valid bits or by the handshake.
 A port accepts no transfer while the logic behind it is in reset. The
 synchronized reset is released at the second rising edge after the port
 reset rises, so the inputs sampled at the first two edges after release are
-ignored and those at the third are taken. ``pixel_ready`` and
+ignored and those at the third are taken. The synchronizers of a domain are
+held in reset with it. A request of the ring that is up while ``rst_n`` is
+low is therefore seen by the core at the fourth edge after ``rst_n`` rises
+and copied (C1, Section 6.3) at the fifth, never earlier. ``pixel_ready`` and
 ``entry_valid`` are gated by the synchronizer output, so they fall in the
 cycle in which ``rst_n`` is asserted.
 

@@ -642,11 +642,13 @@ package canoas_tdl_tb_pkg;
         complete.delete();
         return;
       end
+      // The request synchronizer leaves reset with the core, so a request
+      // that is already up is copied no earlier than the third edge.
       if (in_reset) begin
         in_reset = 0;
         if (!hold_valid && t <= request_tail + 4 * period && hold_cfg >= 0) begin
           copy_open     = 1;
-          copy_lo       = n + 1;
+          copy_lo       = n + 2;
           copy_hi       = n + (request_tail - t + period - 1) / period + 5;
           copy_may_skip = 1;
           copy_reload   = 1;
@@ -655,7 +657,7 @@ package canoas_tdl_tb_pkg;
           if (value_in(pending, t, t) == 0) pending = change_to(pending, 1, t, t + RELOAD_RISE);
           pending_t0    = t + RELOAD_RISE;
           copy_open     = 1;
-          copy_lo       = n + 1;
+          copy_lo       = n + 2;
           copy_hi       = n + RELOAD_EDGES;
           copy_may_skip = 0;
           copy_reload   = 1;
