@@ -233,6 +233,7 @@ package canoas_tdl_tb_pkg;
     int         stat_outside;
     int         stat_edge;
     int         stat_late_edge;
+    int         stat_far;
     int         stat_first_row;
     int         lookahead;
     int         cfg_shifts [int];
@@ -287,6 +288,7 @@ package canoas_tdl_tb_pkg;
       stat_outside   = 0;
       stat_edge      = 0;
       stat_late_edge = 0;
+      stat_far       = 0;
       stat_first_row = -1;
       lookahead      = 0;
       foreach (seen[g, k]) seen[g][k] = '0;
@@ -345,6 +347,7 @@ package canoas_tdl_tb_pkg;
       m.stat_outside     = stat_outside;
       m.stat_edge        = stat_edge;
       m.stat_late_edge   = stat_late_edge;
+      m.stat_far         = stat_far;
       m.stat_first_row   = stat_first_row;
       m.lookahead        = lookahead;
       m.cfg_shifts       = cfg_shifts;
@@ -521,6 +524,7 @@ package canoas_tdl_tb_pkg;
           stat_edge++;
           groups[2 * g +: 2] = 2'd3;
         end
+        if (in0 && written - int'(k0) == BUFFER_ROWS) stat_far++;
         for (int i = 0; i < 32; i++) begin
           column = 32 * g + i;
           a      = in0 ? int'(rows[k0[9:0]][4 * column +: 4]) : 0;
@@ -1988,6 +1992,11 @@ module canoas_tdl_tb;
       end
     end
     if (distinct < 6) fail($sformatf("only %0d configurations reached the shifts", distinct));
+
+    // Group 3 at slope -64 reads segment 15 exactly 512 rows behind W,
+    // the oldest row that presence still allows.
+    $display("%0d group segments read a row 512 rows behind the last written", model().stat_far);
+    if (model().stat_far == 0) fail("bench: no read at the 512-row limit of the skew buffer");
     expect_quiet("config_rate", 1, 1, 1);
     expect_flags(5'b01111, 5'b00000, "after the configuration updates");
   endtask
