@@ -857,7 +857,7 @@ module canoas_tdl_tb;
   real         ring_phase  = 3.217;
   longint      period_ps   = 941;
   bit [63:0]   rng_state   = 64'h9E37_79B9_7F4A_7C15;
-  longint      watchdog_ns = 60_000;   // every run ends near 30 us
+  longint      watchdog_ns = 120_000;  // the longest run, reset_core, ends near 62 us
 
   // no pixel beat from edge pix_stop_at, or stop_after edges after an update
   localparam int NO_STOP     = 1 << 30;
@@ -1557,6 +1557,17 @@ module canoas_tdl_tb;
     return states[0];
   endfunction
 
+  // no update is pending in any model state
+  task automatic wait_not_pending();
+    bit busy;
+    ring_align();
+    do begin
+      busy = 0;
+      foreach (states[i]) if (value_in(states[i].pending, now_ps(), now_ps()) != 0) busy = 1;
+      if (busy) ring_next();
+    end while (busy);
+  endtask
+
   function automatic void expect_quiet(string what, bit underflow, bit overrun, bit framing);
     foreach (states[i]) begin
       if (underflow && states[i].stat_underflow != 0) fail($sformatf("%s: %0d underflow segments", what, states[i].stat_underflow));
@@ -1607,6 +1618,26 @@ module canoas_tdl_tb;
     rst_n = 1'b1;
     repeat (5) ring_next();
     ring_rst_n = 1'b1;
+    ring_idle(4);
+  endtask
+
+  // both resets together at their minimum lengths
+  task automatic power_up_minimum();
+    #0.3;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_reset_event();
+    fork
+      begin
+        repeat (4) @(posedge clk);
+        #(clk_period * 0.25);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (4) ring_next();
+        ring_rst_n = 1'b1;
+      end
+    join
     ring_idle(4);
   endtask
 
@@ -2192,6 +2223,66 @@ module canoas_tdl_tb;
     wait_clk(600);
     if (model().core_cfg != configs.size() - 1) fail("the update while rst_n was low was not copied");
     note = "";
+
+    // first stage sample after a core reset
+    sample_after_reset(2, 0);
+    sample_after_reset(3, 1);
+
+    // core reset in each cycle of an update and of a reload
+    reset_in_copy(50);
+    reset_in_reload(100);
+  endtask
+
+  // One sample at the second or third edge after a core reset of minimum
+  // length. The stage stands one row past the reload's first shift row, so
+  // a sample that is taken gives exactly one shift.
+  task automatic sample_after_reset(int release_edge, int shifts);
+    int shifts_before;
+    stage_on = 0;
+    stage_rate(0.0);
+    stage_place(core_row - 193, 0.45);
+    wait_clk(30);
+    core_reset(4, 0.5);
+    if (release_edge == 3) begin
+      @(posedge clk);
+      #(clk_period * 0.5);
+    end
+    stage_force = 1;
+    shifts_before = model().stat_shifts;
+    wait_clk(600);
+    $display("sample at edge %0d after the core reset: %0d shifts", release_edge, model().stat_shifts - shifts_before);
+    if (model().stat_shifts - shifts_before != shifts) begin
+      fail($sformatf("bench: %0d shifts after a sample at edge %0d, expected %0d", model().stat_shifts - shifts_before, release_edge, shifts));
+    end
+  endtask
+
+  // rst_n for 4 cycles, starting offset core cycles after the ring edge
+  // that takes an update
+  task automatic reset_in_copy(int last);
+    for (int offset = 0; offset <= last; offset++) begin
+      stage_place(core_row - 196, 0.4);
+      stage_rate(20.0);
+      stage_on = 1;
+      wait_not_pending();
+      ring_update_now();
+      while (now_ps() < last_update_ps + longint'(offset) * period_ps) #0.1;
+      core_reset(4, 0.3);
+      wait_clk(220);
+    end
+    $display("core reset in each of %0d cycles after an update", last + 1);
+  endtask
+
+  // a second rst_n of 4 cycles, offset cycles after the first has ended
+  task automatic reset_in_reload(int last);
+    for (int offset = 0; offset <= last; offset++) begin
+      stage_place(core_row - 196, 0.6);
+      wait_not_pending();
+      core_reset(4, 0.3);
+      wait_clk(offset);
+      core_reset(4, 0.3);
+      wait_clk(220);
+    end
+    $display("core reset in each of %0d cycles after a core reset", last + 1);
   endtask
 
   // ==========================================================================
@@ -2242,6 +2333,49 @@ module canoas_tdl_tb;
       if (seen[4] != 0 || seen[0] != 0) fail("ring reset left refused or pending set");
       wait_clk(200);
     end
+
+    // ring reset of minimum length in each ring cycle of an update
+    for (int offset = 0; offset <= 13; offset++) begin
+      wait_not_pending();
+      ring_update_now();
+      ring_idle(offset);
+      ring_reset(4);
+      ring_idle(4);
+    end
+    $display("ring reset in each of 14 ring cycles after an update");
+
+    // ring reset of minimum length in each ring cycle of a reload, which
+    // then waits for the next update
+    for (int offset = 0; offset <= 13; offset++) begin
+      wait_not_pending();
+      stage_place(start_row - 196, 0.8);
+      core_reset(4, 0.3);
+      ring_idle(offset);
+      ring_reset(4);
+      ring_idle(4);
+      ring_update_now();
+      ring_idle(16);
+      wait_clk(200);
+    end
+    $display("ring reset in each of 14 ring cycles after a core reset");
+
+    // The first two ring edges after the reset ignore an update with a
+    // shift, and the third takes the update.
+    wait_not_pending();
+    ring_reset(4);
+    ring_update  = 1'b1;
+    ring_shift   = 1'b1;
+    ring_in      = stream_bit(ring_shifts);
+    repeat (2) ring_next();
+    ring_shift = 1'b0;
+    ring_next();
+    ring_quiet();
+    if (model().hold_cfg != configs.size() - 1) fail("bench: the update at the third ring edge after the reset was not taken");
+    ring_idle(16);
+    ring_read(seen);
+    $display("flags after an update at the first ring edge out of reset: %s", flag_text(seen));
+    if (seen[4] != 0 || seen[0] != 0) fail("an update at the first ring edge out of reset left refused or pending set");
+    wait_clk(200);
   endtask
 
   // ==========================================================================
@@ -2294,6 +2428,24 @@ module canoas_tdl_tb;
       ring_idle(16);
       wait_clk(900);
     end
+
+    // both resets at their minimum lengths in each ring cycle of an update
+    for (int offset = 0; offset <= 12; offset++) begin
+      wait_not_pending();
+      ring_update_now();
+      ring_idle(offset);
+      fork
+        ring_reset(4);
+        core_reset(4, 0.4);
+      join
+      stage_place(start_row - 196, 0.3);
+      stage_rate(20.0);
+      ring_idle(3);
+      ring_update_now();
+      ring_idle(16);
+      wait_clk(300);
+    end
+    $display("both resets of minimum length in each of 13 ring cycles after an update");
   endtask
 
   // ==========================================================================
@@ -2370,7 +2522,10 @@ module canoas_tdl_tb;
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD6E8_FEB8_6659_FD93);
     void'(rnd());
     $display("run %s, seed %0d, clk %0.3f ns, ring_clk offset %0.3f ns", test_name, seed, clk_period, ring_phase);
-    power_up();
+    // reset_both leaves the start state of the simulator through both
+    // resets at their minimum lengths
+    if (test_name == "reset_both") power_up_minimum();
+    else power_up();
     case (test_name)
       "workload":     run_workload();
       "latency":      run_latency();
