@@ -165,8 +165,8 @@ test-cases: $(BUILD)/4_place.odb
 	BUILD=$(BUILD) sh tests/cases/scan_chain_bad.sh
 
 # Own checks of what sign-off does not measure
-xcheck:
-	BUILD=$(BUILD) sh scripts/xcheck_reset.sh
+xcheck: $(BUILD)/1_synth.v
+	BUILD=$(BUILD) sh scripts/xcheck_reset.sh $<
 
 scan-shift: $(BUILD)/$(check_db)
 	BUILD=$(BUILD) $(PYTHON) scripts/scan_shift_sim.py --database $<

@@ -1,12 +1,12 @@
 #!/bin/sh
 # ============================================================================
-# xcheck_reset.sh    Four-state reset simulation of the RTL
+# xcheck_reset.sh    Four-state reset simulation of the synthesized netlist
 # ============================================================================
 #
-# Run as: sh scripts/xcheck_reset.sh [FILE.sv ...]
-# Each FILE replaces the RTL file of the same name (tests/cases/xcheck_bad.sh).
+# Run as: sh scripts/xcheck_reset.sh [NETLIST], by default $BUILD/1_synth.v
 
 build=${BUILD:-build/flow}
+netlist=${1:-$build/1_synth.v}
 out=$build/xcheck
 mkdir -p $out
 export TMPDIR=/tmp
@@ -16,19 +16,27 @@ fail() {
   exit 1
 }
 
+test -s "$netlist" || fail "$netlist is missing (make synth)"
+
 # ----------------------------------------------------------------------------
-# Sources
+# Cell and macro models
 # ----------------------------------------------------------------------------
 
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
-  fail "cannot read the file list of design.json"
-for replacement in "$@"; do
-  test -f "$replacement" || fail "$replacement is missing"
-  name=$(basename "$replacement")
-  case " $files " in
-    *"/$name "*) files=$(echo " $files " | sed "s# [^ ]*/$name # $replacement #") ;;
-    *) fail "no RTL file is named $name" ;;
-  esac
+# The kit models the RVT cells, and the netlist uses the LVT cells of the
+# same functions. Icarus leaves the delayed pins of the timing checks
+# undriven, so the specify blocks are removed and each delayed pin is
+# driven by the pin itself.
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+ls $cells/asap7sc7p5t_*_RVT_*.v > /dev/null 2>&1 || fail "no cell models in $cells"
+for model in $cells/asap7sc7p5t_*_RVT_*.v; do
+  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' \
+      -e '/^\s*specify/,/^\s*endspecify/d' \
+      -e '/^\s*wire delayed_/s/delayed_\([A-Za-z0-9]*\)\([,;]\)/delayed_\1 = \1\2/g' $model
+done > $out/cells.v
+grep -q '^module DFFHQNx1_ASAP7_75t_L ' $out/cells.v || fail "the flip-flop model was not renamed"
+
+for cell in $(grep -o '^ *[A-Za-z0-9]*_ASAP7_75t_[A-Z]* ' $netlist | sort -u); do
+  grep -q "^module $cell " $out/cells.v || fail "no model of $cell"
 done
 
 # The kit's SRAM model ORs a written word into the old one, and Icarus
@@ -39,29 +47,13 @@ sed -e 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/'
 grep -q 'mem\[addr_in\] <= wd_in;' $out/fakeram_256x128.v || fail "the write of $model was not corrected"
 
 # ----------------------------------------------------------------------------
-# Elaboration
-# ----------------------------------------------------------------------------
-
-# Icarus cannot index the packed group arrays of the phase tracker, so the
-# design is elaborated by read_slang and written as flat Verilog. An if
-# becomes a multiplexer there, which passes an unknown select on as X, so
-# the check is never less strict than the RTL.
-lib=$FLOW_HOME/platforms/asap7/lib/NLDM
-yosys -q -l $out/elaborate.log -p "
-  read_liberty -lib $lib/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib $lib/fakeram_256x128.lib
-  read_slang $files --top canoas_tdl
-  hierarchy -top canoas_tdl
-  write_verilog -noattr $out/canoas_tdl.v" > /dev/null 2>&1 ||
-  fail "elaboration stopped ($out/elaborate.log)"
-
-# ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
 
 iverilog -g2012 -o $out/xcheck.vvp -s xcheck_tb \
-  $out/canoas_tdl.v $out/fakeram_256x128.v tests/xcheck_tb.sv > $out/compile.log 2>&1 ||
+  $out/cells.v $out/fakeram_256x128.v $netlist tests/xcheck_tb.sv > $out/compile.log 2>&1 ||
   fail "compilation stopped ($out/compile.log)"
-timeout 600 vvp -n $out/xcheck.vvp > $out/simulate.log 2>&1 ||
+timeout 900 vvp -n $out/xcheck.vvp > $out/simulate.log 2>&1 ||
   fail "the simulation stopped ($out/simulate.log)"
 
 grep -v '^VCD\|\$finish' $out/simulate.log

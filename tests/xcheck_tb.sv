@@ -4,26 +4,6 @@
 
 `timescale 1ns/1ps
 
-// Kit clock gate: the enable is latched while the clock is low
-module ICGx1_ASAP7_75t_L (
-  output GCLK,
-  input  ENA,
-  input  SE,
-  input  CLK
-);
-
-  reg open;
-
-  always @(CLK or ENA or SE) begin
-    if (!CLK) begin
-      open = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & open;
-
-endmodule
-
 module xcheck_tb;
 
   localparam realtime CORE_PERIOD  = 0.941;

@@ -15,7 +15,21 @@ if cmp -s rtl/tdl_config_ring.sv $case_dir/tdl_config_ring.sv; then
   exit 1
 fi
 
-report=$(BUILD=$case_dir sh scripts/xcheck_reset.sh $case_dir/tdl_config_ring.sv)
+# The flow's own synthesis of the design with that copy
+python3 - $case_dir <<'EOF' || exit 1
+import json, sys
+case_dir = sys.argv[1]
+design = json.load(open("design.json"))
+design["files"] = [f"{case_dir}/tdl_config_ring.sv" if f.endswith("/tdl_config_ring.sv") else f
+                   for f in design["files"]]
+json.dump(design, open(f"{case_dir}/design.json", "w"), indent=2)
+EOF
+if ! make --no-print-directory synth BUILD=$case_dir DESIGN_JSON=$case_dir/design.json > $case_dir/make.log 2>&1; then
+  echo "xcheck_bad: synthesis of the changed ring stopped ($case_dir/make.log)"
+  exit 1
+fi
+
+report=$(BUILD=$case_dir sh scripts/xcheck_reset.sh)
 status=$?
 echo "$report"
 if [ $status -eq 0 ]; then
