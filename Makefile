@@ -27,7 +27,7 @@ stamps      := $(BUILD)/stamps
 logs        := $(BUILD)/logs
 tech        := $(BUILD)/tech/files.tcl
 
-.PHONY: all tech synth scan-shift xcheck vt-mix check-floorplan check-bumps clock-slew correlation test-cases early ci signoff clean FORCE
+.PHONY: all tech synth scan-shift xcheck mutant-proofs vt-mix check-floorplan check-bumps clock-slew correlation test-cases early ci signoff clean FORCE
 all: finish
 
 # ----------------------------------------------------------------------------
@@ -163,10 +163,15 @@ test-cases: $(BUILD)/4_place.odb
 	sh tests/cases/vt_mix_bad.sh
 	BUILD=$(BUILD) sh tests/cases/xcheck_bad.sh
 	BUILD=$(BUILD) sh tests/cases/scan_chain_bad.sh
+	BUILD=$(BUILD) sh tests/cases/shift_timer_bad.sh
 
 # Own checks of what sign-off does not measure
 xcheck: $(BUILD)/1_synth.v
 	BUILD=$(BUILD) sh scripts/xcheck_reset.sh $<
+
+# Mutants that no bench run can catch, each proved unseen at its unit
+mutant-proofs:
+	BUILD=$(BUILD) sh tests/formal/shift_timer.sh
 
 scan-shift: $(BUILD)/$(check_db)
 	BUILD=$(BUILD) $(PYTHON) scripts/scan_shift_sim.py --database $<
@@ -183,7 +188,7 @@ ci:
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(SIGNOFF) run signoff/canoas_tdl.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(MAKE) place
-	$(MAKE) early check-floorplan test-cases check-bumps scan-shift xcheck vt-mix
+	$(MAKE) early check-floorplan test-cases check-bumps scan-shift xcheck mutant-proofs vt-mix
 
 # The committed bump sources must follow the grid that the flow builds.
 check-bumps: $(BUILD)/3_pdn.odb
