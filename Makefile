@@ -164,6 +164,7 @@ test-cases: $(BUILD)/4_place.odb
 	BUILD=$(BUILD) sh tests/cases/xcheck_bad.sh
 	BUILD=$(BUILD) sh tests/cases/scan_chain_bad.sh
 	BUILD=$(BUILD) sh tests/cases/shift_timer_bad.sh
+	BUILD=$(BUILD) sh tests/cases/pair_write_bad.sh
 
 # Own checks of what sign-off does not measure
 xcheck: $(BUILD)/1_synth.v
@@ -172,6 +173,7 @@ xcheck: $(BUILD)/1_synth.v
 # Mutants that no bench run can catch, each proved unseen at its unit
 mutant-proofs:
 	BUILD=$(BUILD) sh tests/formal/shift_timer.sh
+	BUILD=$(BUILD) sh tests/formal/pair_write.sh
 
 scan-shift: $(BUILD)/$(check_db)
 	BUILD=$(BUILD) $(PYTHON) scripts/scan_shift_sim.py --database $<
