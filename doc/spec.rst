@@ -474,3 +474,141 @@ SS (+75 ps), so the flow maps for area. With that script the 128-lane
 count lies below 50,000, and a 64-lane build, which has fewer cells, lies
 further from it. LANES is therefore 128, and the placed netlist holds
 44,853 standard cells and 4,533 tap cells before the clock tree.
+
+10 Test Plan
+============
+
+10.1 Testbench
+--------------
+
+The self-checking testbench ``canoas_tdl_tb`` drives every port of the
+block and compares every output port in every cycle with a reference model
+written from this specification. Where the specification leaves an edge
+open, as at the clock crossings, the model keeps one state for each edge
+that it allows and drops every state that a port value contradicts. A run
+fails when no state is left. The runs are selected by ``+test`` and are
+given in the following table.
+
+================  ============================================================
+Run               Content
+================  ============================================================
+workload          sustained exposure at 20 cycles a row, shift interval
+latency           sample-to-entry-row latency, stage parked and moving back,
+                  an empty image and a six-row image
+pixel_gaps        gaps of 40 to 100 cycles in the pixel stream, lookahead
+start_row         first shift row, every image row read by every segment
+stage_motion      19.9 cycles a row, skipped rows, backward motion, sparse
+                  samples
+ring              capture, refused update, updates with shift and capture,
+                  an update that clears ``enable``
+config_rate       six updates during an exposure, slopes of +64 and -64,
+                  reads 512 rows behind W
+errors            underflow, overrun, framing and blanking, flag clears
+reset_core        ``rst_n`` alone, Section 10.2
+reset_ring        ``ring_rst_n`` alone, Section 10.2
+reset_both        both resets, Section 10.2, with seed 3
+random            random updates, stage motion and pixel stream, seed 7
+================  ============================================================
+
+10.2 Resets
+-----------
+
+After power-up, every core reset of the reset runs lasts 4 ``clk`` cycles
+and every ring reset 4 ``ring_clk`` cycles, the minimum lengths of Section
+3.2. The exceptions are one core reset of 2 us in reset_core and the
+random lengths of 4 to 30 and 4 to 5 cycles in the first part of
+reset_both. The power-up of every run but reset_both holds ``rst_n`` for 8
+cycles and ``ring_rst_n`` for 5. Traffic runs through every reset, and the
+reference model checks the ports before, during and after it. The reset
+requirements are mapped to the runs in the following table.
+
+==============================  ============  ================================================
+Requirement                     Run           Case
+==============================  ============  ================================================
+``rst_n`` alone in              reset_core    eight resets, one inside each pixel beat 0 to
+mid-traffic                                   7, and one of 2 us while the ring takes an
+                                              update
+``ring_rst_n`` alone in         reset_ring    three resets 1 to 8 ring cycles into an update,
+mid-traffic                                   every ring control held high, shifts running
+Access at the first edge        reset_core    one stage sample at the second edge after
+after ``rst_n``                               release, which starts no shift, and one at the
+                                              third, which starts exactly one
+Access at the first edge        reset_ring    ``ring_update`` and ``ring_shift`` at the first
+after ``ring_rst_n``                          two ring edges after release, which are ignored,
+                                              and ``ring_update`` at the third, which is taken
+                                              and leaves pending and refused at 0
+``rst_n`` at minimum length,    reset_core    every core reset but the one of 2 us
+alone
+``ring_rst_n`` at minimum       reset_ring    every ring reset
+length, alone
+Both at minimum length,         reset_both    power-up, and 13 resets of both in ring cycles
+together                                      0 to 12 of an update
+From a random start state       reset_both    power-up from the random register values of
+                                              the simulator (Verilator ``--x-initial
+                                              unique``), repeated by the gate-level runs of
+                                              sign-off from three random states and all ones
+``rst_n`` in each cycle of an   reset_core    resets 0 to 50 ``clk`` cycles after the ring
+update                                        edge that takes the update, one a cycle
+``rst_n`` in each cycle of a    reset_core    a second reset 0 to 100 ``clk`` cycles after
+reload                                        the first ends, one a cycle
+``ring_rst_n`` in each cycle    reset_ring    resets 0 to 13 ring cycles after the ring edge
+of an update                                  that takes the update
+``ring_rst_n`` in each cycle    reset_ring    resets 0 to 13 ring cycles after a core reset,
+of a reload                                   followed by the update that the reload waits for
+Both in each cycle of an        reset_both    as for minimum length together
+update
+==============================  ============  ================================================
+
+10.3 Mutants
+------------
+
+The mutants check of sign-off runs every bench run against each drawn
+mutant. A mutant that no run catches is answered by a stronger run or, if
+it cannot change any output that the rest of the core reads, by a proof of
+that with SymbiYosys (k-induction, Yices). Each proof compares the RTL
+unit with a copy that holds the mutant, both started from one state at a
+reset, with every other input of the unit free and ``scan_en`` held at 0
+as in sign-off. The survivors of the current draw are given in the
+following table.
+
+==========================  ==========================================  ===============================
+Mutant                      Reason                                      Check
+==========================  ==========================================  ===============================
+``shift_timer`` reset to 2  The timer runs down to 0 at the second      ``tests/formal/shift_timer.sh``
+instead of 0                edge after the synchronized reset rises.    over the sequencer and the
+                            Until then ``enable`` is 0, the copy is     configuration copy, which fails
+                            idle and the request synchronizer holds 0,  with a reset value of 4
+                            so no shift, read or dose copy can use it.
+``next_room`` stuck at 0,   Both row buffers are full in a write slot   ``tests/formal/pair_write.sh``
+no pair write in one slot   with room for two rows only in the first    over the configuration copy,
+                            slot after a read window. The second row    sequencer and row assembler,
+                            is then written one cycle later, in the     with one tracked macro word;
+                            second of the four slots, before the next   it fails with ``next_room``
+                            read. W and the macro words of present      stuck at 1
+                            rows agree in every read and check cycle,
+                            and ``pixel_ready`` in every cycle.
+Request synchronizer of     A request that is up through a core reset   reset_core and reset_both fail
+the core without reset      is copied at the fourth edge after          on it
+                            ``rst_n`` rises instead of the fifth
+                            (Section 3.2).
+==========================  ==========================================  ===============================
+
+A presence compare that admits fewer than 512 rows is caught by
+config_rate, which must read a row exactly 512 rows behind W. One that
+admits more cannot be seen, because the stall rule keeps every read of a
+row inside the image within 512 rows of W. A pixel beat that is not stored
+changes its image row, and every run fails on it.
+
+10.4 Reset X-check
+------------------
+
+``scripts/xcheck_reset.sh`` simulates the synthesized netlist
+(``1_synth.v``) in Icarus with the kit's Verilog cell models, in which
+every flip-flop and latch starts unknown. The models are written for the
+RVT cells, so they are renamed to the LVT cells of the netlist, and their
+timing checks are removed. Both resets are asserted together for 4 cycles
+of their own clocks, followed by 300 idle cycles. ``pixel_ready``,
+``entry_valid``, ``entry_segment`` and ``scan_out`` must be known in every
+core cycle from the second edge in reset on, and ``ring_out`` in the five
+status bits after a capture. A ring whose reset does not clear the refused
+flag makes it fail at status bit 4.
