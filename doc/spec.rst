@@ -595,9 +595,11 @@ the core without reset      is copied at the fourth edge after          on it
 
 A presence compare that admits fewer than 512 rows is caught by
 config_rate, which must read a row exactly 512 rows behind W. One that
-admits more cannot be seen, because the stall rule keeps every read of a
-row inside the image within 512 rows of W. A pixel beat that is not stored
-changes its image row, and every run fails on it.
+admits more is not caught. The stall rule keeps every read of an image
+row within 512 rows of W until the shift row has advanced 2^20 rows in one
+exposure and the image rows wrap (Section 4.4), which takes over 2^20
+shifts, about 21 million cycles, and is not run. A pixel beat that is not
+stored changes its image row, and every run fails on it.
 
 10.4 Reset X-check
 ------------------

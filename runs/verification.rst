@@ -1,0 +1,100 @@
+.. ============================================================================
+.. verification.rst    Record of the mutant, reset and X-check work
+.. ============================================================================
+
+==========================================
+Verification of Resets and Mutants
+==========================================
+
+1 Runs
+======
+
+``signoff run signoff/canoas_tdl.toml --only bench,coverage,mutants -j 4``
+was run in build folder ``verif`` at commit c3795c3, before the work, and
+at the commit that added this record, after it. The machine was shared
+with layout runs at a load average of 5 to 9, so the wall times are
+indicative. The reset X-check, the two mutant proofs and their bad cases
+were run on the netlist of ``make synth`` in the same folder.
+
+2 Cause and Fix
+===============
+
+**Request synchronizer of the core.** Mutant 98 removes the reset of the
+first stage of ``u_config.u_request_sync``. A request that stays up
+through a core reset is then copied at the fourth edge after ``rst_n``
+rises instead of the fifth. The model allowed a copy from the fourth edge
+on, so no run saw it. The specification now states the fifth edge
+(Section 3.2), and the model opens its copy window there. reset_core fails
+on the mutant at the update made while ``rst_n`` is held low::
+
+    BENCH FAIL reset_core: cycle 21075: pixel_ready high while enable is 0
+    (at 19832000 ps, in an update while rst_n is held low)
+
+**Shift timer and pair writes.** Mutants 28 (``shift_timer`` reset to 2)
+and 90 (``next_room`` stuck at 0) change no output that the rest of the
+core reads. Each is now shown so by a proof with SymbiYosys over the RTL
+unit and a copy with the mutant (specification, Section 10.3). For mutant
+90 a cover run reaches, from reset at step 43, the state in which the copy
+still holds a row that the RTL has written with the row before it::
+
+    SBY summary: successful proof by k-induction.
+    SBY summary: reached cover statement ... pair_write_miter.sv:499.7-499.26 step 43
+
+**Presence compare and dropped beats.** Neither is in the current draw.
+Hand-made copies were run through the twelve runs. A compare of fewer than
+512 rows failed config_rate alone, which now must read a row exactly 512
+rows behind W (106 such reads). A compare of 513 rows with the upper test
+removed passed every run, as Section 10.3 explains. A copy that never
+stores beat 7 of an even row failed all twelve runs.
+
+**Reset runs.** reset_core, reset_ring and reset_both gained the cases of
+the reset table (Section 10.2). reset_core now ends at 62 us of simulated
+time, so the bench watchdog was raised from 60 us to 120 us.
+
+**Reset X-check.** The check simulated the RTL as elaborated and written
+by ``read_slang``, where Yosys had already replaced each ``if`` by a
+multiplexer. It now simulates ``1_synth.v`` with the kit's cell models, in
+which every flip-flop and latch starts unknown, and ``make xcheck``
+builds the netlist first. The bad case synthesizes the ring without the
+reset of refused through the flow's own ``make synth``::
+
+    XCHECK PASS: control outputs known in 392 core samples and 5 ring_out bits
+    370.000 ns: ring_out, status bit 4, is x
+
+3 Figures
+=========
+
+The figures before and after the work are given in the following table.
+
+===============================  ====================  ====================
+Figure                           c3795c3               after
+===============================  ====================  ====================
+Mutants caught, all              29 of 30              29 of 30
+Mutants caught, control          18 of 20              19 of 20
+Survivors                        28, 90, 98            28, 90 (proved)
+Line and branch coverage         100%, 100%            100%, 100%
+Bench check, wall time           45 s                  40 s
+Coverage check, wall time        44 s                  40 s
+Mutants check, wall time         351 s                 250 s
+Whole command, wall time         5 min 52 s            4 min 12 s
+Simulated time of all runs       217 us                279 us
+``make mutant-proofs``           none                  1 min 31 s
+Reset X-check                    RTL, 392 samples      netlist, 6 s
+Bad cases added                  none                  2, 1 s and 59 s
+===============================  ====================  ====================
+
+The bench check is mostly the Verilator build, and the twelve runs take
+about 2 s together in both states. The shorter mutants check is not
+explained by the bench alone and rests partly on the load of the machine.
+The bad case of the X-check now takes 1 min, for its own synthesis.
+
+4 Not Checked
+=============
+
+``make ci`` and ``make test-cases`` were not run, because they need the
+placed database, which was not built in this folder. Their new and changed
+parts were run one by one. The gate-level runs of sign-off were not run, so the longer reset
+runs have not been timed on the netlists. Both proofs start the two units
+from one state at a reset and hold ``scan_en`` at 0. Resets at the
+minimum length from a random start state rest on the single random state
+of Verilator's seed in the RTL bench.
