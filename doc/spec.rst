@@ -539,8 +539,11 @@ after ``ring_rst_n``                          two ring edges after release, whic
                                               and leaves pending and refused at 0
 ``rst_n`` at minimum length,    reset_core    every core reset but the one of 2 us
 alone
-``ring_rst_n`` at minimum       reset_ring    every ring reset
-length, alone
+``ring_rst_n`` at minimum       reset_ring    every ring reset, four of them asserted at
+length, alone                                 once after an update with a shift while the
+                                              dose copy waits for a shift, with
+                                              ``ring_update`` held high, so that the holding
+                                              register must keep the update
 Both at minimum length,         reset_both    power-up, and 13 resets of both in ring cycles
 together                                      0 to 12 of an update
 From a random start state       reset_both    power-up from the random register values of

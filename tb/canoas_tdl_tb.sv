@@ -647,7 +647,8 @@ package canoas_tdl_tb_pkg;
         return;
       end
       // The request synchronizer leaves reset with the core, so a request
-      // that is already up is copied no earlier than the third edge.
+      // that is already up is copied two edges after this one at the
+      // earliest, at the fifth edge after rst_n rises.
       if (in_reset) begin
         in_reset = 0;
         if (!hold_valid && t <= request_tail + 4 * period && hold_cfg >= 0) begin
@@ -857,7 +858,7 @@ module canoas_tdl_tb;
   real         ring_phase  = 3.217;
   longint      period_ps   = 941;
   bit [63:0]   rng_state   = 64'h9E37_79B9_7F4A_7C15;
-  longint      watchdog_ns = 120_000;  // the longest run, reset_core, ends near 62 us
+  longint      watchdog_ns = 120_000;  // the longest run, reset_core, ends near 69 us
 
   // no pixel beat from edge pix_stop_at, or stop_after edges after an update
   localparam int NO_STOP     = 1 << 30;
@@ -1042,6 +1043,8 @@ module canoas_tdl_tb;
     return !rst_n || since_release < 3;
   endfunction
 
+  longint   core_edge_ps  = 0;
+
   // figures seen at the entry port
   longint   seg0_cycles [$];
   longint   entry_rows_seen = 0;
@@ -1054,6 +1057,7 @@ module canoas_tdl_tb;
     bit       judge;
     t = now_ps();
     edge_n++;
+    core_edge_ps = t;
     if (!smp_rst_n) begin
       since_release = 0;
       reset_edge    = 1;
@@ -1556,6 +1560,30 @@ module canoas_tdl_tb;
   function automatic model_c model();
     return states[0];
   endfunction
+
+  // Wait for a drive point from which ring_update_now updates at a ring edge
+  // U such that a shift starts at or before the control copy, the third core
+  // edge after U, and ends its compares more than two ring cycles after U.
+  // The dose copy then waits for that shift beyond the second ring edge.
+  task automatic ring_before_shift();
+    real    first_edge, update_at, shift_at, copy_at;
+    longint shift_edge;
+    first_edge = clk_period - $floor(clk_period * 500.0) / 1000.0;
+    ring_align();
+    repeat (400) begin
+      // ring_update_now aligns again, which costs a ring cycle when the
+      // rounded time is off the drive point
+      update_at = ring_phase + real'(ring_n) * ring_period;
+      if (now_ps() != ring_edge_ps + longint'(RING_DRIVE * 1000.0)) update_at += ring_period;
+      shift_edge = model().last_start + SHIFT_CYCLES;
+      while (first_edge + real'(shift_edge - 1) * clk_period < update_at) shift_edge += SHIFT_CYCLES;
+      shift_at = first_edge + real'(shift_edge - 1) * clk_period;
+      copy_at  = first_edge + ($floor((update_at - first_edge) / clk_period) + 3.0) * clk_period;
+      if (shift_at <= copy_at && shift_at + real'(SHIFT_CYCLES) * clk_period > update_at + 2.0 * ring_period + 0.3 * clk_period) return;
+      ring_next();
+    end
+    fail("bench: no ring edge found just before a shift");
+  endtask
 
   // no update is pending in any model state
   task automatic wait_not_pending();
@@ -2228,6 +2256,14 @@ module canoas_tdl_tb;
     sample_after_reset(2, 0);
     sample_after_reset(3, 1);
 
+    // A new plan, since the status read above has shifted the ring. At the
+    // largest slope group 3 exposes image rows from the first shifts after
+    // each reset.
+    words.delete();
+    words.push_back(ring_word(1, 20'(core_row), 20'd5000, SLOPE_MAX, ramp(20, 12), dither_random(), 4'b0000));
+    stream_plans(words);
+    ring_to_plan(0);
+
     // core reset in each cycle of an update and of a reload
     reset_in_copy(50);
     reset_in_reload(100);
@@ -2334,6 +2370,14 @@ module canoas_tdl_tb;
       wait_clk(200);
     end
 
+    // A new plan, since each status read has shifted the ring by five bits
+    words.delete();
+    for (int j = 0; j < 5; j++) begin
+      words.push_back(ring_word(1, 20'(start_row), 20'd4000, rows_to_slope(slopes[j % 4]), ramp(60 - 11 * j, 9 + j), '0, 4'b0000));
+    end
+    stream_plans(words);
+    ring_to_plan(0);
+
     // ring reset of minimum length in each ring cycle of an update
     for (int offset = 0; offset <= 13; offset++) begin
       wait_not_pending();
@@ -2376,6 +2420,26 @@ module canoas_tdl_tb;
     $display("flags after an update at the first ring edge out of reset: %s", flag_text(seen));
     if (seen[4] != 0 || seen[0] != 0) fail("an update at the first ring edge out of reset left refused or pending set");
     wait_clk(200);
+
+    // An update with a shift leaves the ring register unlike the holding
+    // register, and ring_update stays high through a ring reset that starts
+    // at once. The holding register must keep the update while the core
+    // may still copy its thresholds and dither.
+    for (int j = 1; j < 5; j++) begin
+      ring_to_plan(j);
+      wait_not_pending();
+      ring_before_shift();
+      ring_update_now(1, 0);
+      ring_update = 1'b1;
+      ring_rst_n  = 1'b0;
+      ring_reset_event();
+      repeat (4) ring_next();
+      ring_rst_n = 1'b1;
+      repeat (2) ring_next();
+      ring_quiet();
+      wait_clk(300);
+    end
+    $display("ring_update held through 4 ring resets right after an update with a shift");
   endtask
 
   // ==========================================================================
