@@ -11,8 +11,8 @@ Verification of Resets and Mutants
 
 ``signoff run signoff/canoas_tdl.toml --only bench,coverage,mutants -j 4``
 was run in build folder ``verif`` at commit c3795c3, before the work, and
-at the commit that added this record, after it. The machine was shared
-with layout runs at a load average of 5 to 9, so the wall times are
+at commit fdf7e22, after it, where the bench and RTL are those of this
+record. The machine was shared with layout runs, so the wall times are
 indicative. The reset X-check, the two mutant proofs and their bad cases
 were run on the netlist of ``make synth`` in the same folder.
 
@@ -48,8 +48,34 @@ removed passed every run, as Section 10.3 explains. A copy that never
 stores beat 7 of an even row failed all twelve runs.
 
 **Reset runs.** reset_core, reset_ring and reset_both gained the cases of
-the reset table (Section 10.2). reset_core now ends at 62 us of simulated
-time, so the bench watchdog was raised from 60 us to 120 us.
+the reset table (Section 10.2). Each status read shifts the ring by five
+bits, so the updates of the first sweeps took configurations from shifted
+ring contents. In reset_core the stage then stood far behind the new start
+row, and no shift ran in the sweeps. Both runs now take a fresh plan before
+their sweeps, and reset_core lights about 7,400 entry rows in them.
+reset_core now ends at 69 us of simulated time, so the bench watchdog was
+raised from 60 us to 120 us.
+
+Hand-made copies of reset faults were run through reset_core, reset_ring
+and reset_both before and after the change, with the results in the
+following table.
+
+====================================================  ======================  ======================
+Fault                                                 Before                  After
+====================================================  ======================  ======================
+ring takes ``ring_update`` while in reset             not caught              reset_ring
+no reload request after a core reset                  reset_core              reset_core, reset_ring
+stage sample taken while in reset                     reset_core              reset_core
+request synchronizer of the core without reset        not caught              reset_core, reset_both
+acknowledge kept through a core reset                 not caught              not caught
+====================================================  ======================  ======================
+
+The ring fault shows only while the core still copies thresholds and
+dither after the ring reset has begun, so reset_ring now times an update
+with a shift to land just before a shift starts and holds ``ring_update``
+through the reset. The kept acknowledge is missed, because the model
+accepts either outcome at the ring when the acknowledge meets a core
+reset, and no run times that meeting to a ring edge.
 
 **Reset X-check.** The check simulated the RTL as elaborated and written
 by ``read_slang``, where Yosys had already replaced each ``if`` by a
@@ -65,6 +91,8 @@ reset of refused through the flow's own ``make synth``::
 =========
 
 The figures before and after the work are given in the following table.
+The load average of the machine was 5 to 8 in the first run and 10 to 12
+in the second.
 
 ===============================  ====================  ====================
 Figure                           c3795c3               after
@@ -73,20 +101,22 @@ Mutants caught, all              29 of 30              29 of 30
 Mutants caught, control          18 of 20              19 of 20
 Survivors                        28, 90, 98            28, 90 (proved)
 Line and branch coverage         100%, 100%            100%, 100%
-Bench check, wall time           45 s                  40 s
-Coverage check, wall time        44 s                  40 s
-Mutants check, wall time         351 s                 250 s
-Whole command, wall time         5 min 52 s            4 min 12 s
-Simulated time of all runs       217 us                279 us
+Bench check, wall time           45 s                  43 s
+Coverage check, wall time        44 s                  60 s
+Mutants check, wall time         351 s                 320 s
+Whole command, wall time         5 min 52 s            5 min 21 s
+Simulated time of all runs       217 us                303 us
+Wall time of all runs            2.0 s                 2.5 s
 ``make mutant-proofs``           none                  1 min 31 s
 Reset X-check                    RTL, 392 samples      netlist, 6 s
 Bad cases added                  none                  2, 1 s and 59 s
 ===============================  ====================  ====================
 
-The bench check is mostly the Verilator build, and the twelve runs take
-about 2 s together in both states. The shorter mutants check is not
-explained by the bench alone and rests partly on the load of the machine.
-The bad case of the X-check now takes 1 min, for its own synthesis.
+The bench check is mostly the Verilator build, so the longer reset runs
+cost about half a second of simulation. The changes of the check times
+follow the load of the machine more than the runs. The bad case of the
+X-check now takes 1 min for its own synthesis, so ``make ci`` grows by
+about 3.5 min with the proofs and the two new bad cases.
 
 4 Not Checked
 =============
