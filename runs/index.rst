@@ -75,3 +75,4 @@ and the complete run have not been made. The records below describe the runs tha
 - ``scan.rst``: stitching of the 16 chains and the scan shift simulation.
 - ``cts.rst``, ``route.rst``, ``correlation.rst``: the clock trees, routing and finish, and the RC fit.
 - ``signoff.rst``: the complete sign-off runs, the release trials and the release build.
+- ``verification.rst``: the reset runs, the mutant proofs and the netlist X-check.
