@@ -40,6 +40,9 @@ still holds a row that the RTL has written with the row before it::
     SBY summary: successful proof by k-induction.
     SBY summary: reached cover statement ... pair_write_miter.sv:499.7-499.26 step 43
 
+Both proofs use Yices in ``make mutant-proofs``. Run once on smtbmc with z3
+as a cross-check, they passed as well, in 8.5 s and 3 min 56 s.
+
 **Presence compare and dropped beats.** Neither is in the current draw.
 Hand-made copies were run through the twelve runs. A compare of fewer than
 512 rows failed config_rate alone, which now must read a row exactly 512
