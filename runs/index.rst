@@ -96,3 +96,4 @@ and the complete run have not been made. The records below describe the runs tha
 - ``cts.rst``, ``route.rst``, ``correlation.rst``: the clock trees, routing and finish, and the RC fit.
 - ``signoff.rst``: the complete sign-off runs, the release trials and the release build.
 - ``views.rst``: the hand-off views of the release database and their read-back.
+- ``verification.rst``: the reset runs, the mutant proofs and the netlist X-check.

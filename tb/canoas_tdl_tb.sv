@@ -233,6 +233,7 @@ package canoas_tdl_tb_pkg;
     int         stat_outside;
     int         stat_edge;
     int         stat_late_edge;
+    int         stat_far;
     int         stat_first_row;
     int         lookahead;
     int         cfg_shifts [int];
@@ -287,6 +288,7 @@ package canoas_tdl_tb_pkg;
       stat_outside   = 0;
       stat_edge      = 0;
       stat_late_edge = 0;
+      stat_far       = 0;
       stat_first_row = -1;
       lookahead      = 0;
       foreach (seen[g, k]) seen[g][k] = '0;
@@ -345,6 +347,7 @@ package canoas_tdl_tb_pkg;
       m.stat_outside     = stat_outside;
       m.stat_edge        = stat_edge;
       m.stat_late_edge   = stat_late_edge;
+      m.stat_far         = stat_far;
       m.stat_first_row   = stat_first_row;
       m.lookahead        = lookahead;
       m.cfg_shifts       = cfg_shifts;
@@ -521,6 +524,7 @@ package canoas_tdl_tb_pkg;
           stat_edge++;
           groups[2 * g +: 2] = 2'd3;
         end
+        if (in0 && written - int'(k0) == BUFFER_ROWS) stat_far++;
         for (int i = 0; i < 32; i++) begin
           column = 32 * g + i;
           a      = in0 ? int'(rows[k0[9:0]][4 * column +: 4]) : 0;
@@ -642,11 +646,14 @@ package canoas_tdl_tb_pkg;
         complete.delete();
         return;
       end
+      // The request synchronizer leaves reset with the core, so a request
+      // that is already up is copied two edges after this one at the
+      // earliest, at the fifth edge after rst_n rises.
       if (in_reset) begin
         in_reset = 0;
         if (!hold_valid && t <= request_tail + 4 * period && hold_cfg >= 0) begin
           copy_open     = 1;
-          copy_lo       = n + 1;
+          copy_lo       = n + 2;
           copy_hi       = n + (request_tail - t + period - 1) / period + 5;
           copy_may_skip = 1;
           copy_reload   = 1;
@@ -655,7 +662,7 @@ package canoas_tdl_tb_pkg;
           if (value_in(pending, t, t) == 0) pending = change_to(pending, 1, t, t + RELOAD_RISE);
           pending_t0    = t + RELOAD_RISE;
           copy_open     = 1;
-          copy_lo       = n + 1;
+          copy_lo       = n + 2;
           copy_hi       = n + RELOAD_EDGES;
           copy_may_skip = 0;
           copy_reload   = 1;
@@ -851,7 +858,7 @@ module canoas_tdl_tb;
   real         ring_phase  = 3.217;
   longint      period_ps   = 941;
   bit [63:0]   rng_state   = 64'h9E37_79B9_7F4A_7C15;
-  longint      watchdog_ns = 60_000;   // every run ends near 30 us
+  longint      watchdog_ns = 120_000;  // the longest run, reset_core, ends near 69 us
 
   // no pixel beat from edge pix_stop_at, or stop_after edges after an update
   localparam int NO_STOP     = 1 << 30;
@@ -1036,6 +1043,8 @@ module canoas_tdl_tb;
     return !rst_n || since_release < 3;
   endfunction
 
+  longint   core_edge_ps  = 0;
+
   // figures seen at the entry port
   longint   seg0_cycles [$];
   longint   entry_rows_seen = 0;
@@ -1048,6 +1057,7 @@ module canoas_tdl_tb;
     bit       judge;
     t = now_ps();
     edge_n++;
+    core_edge_ps = t;
     if (!smp_rst_n) begin
       since_release = 0;
       reset_edge    = 1;
@@ -1551,6 +1561,41 @@ module canoas_tdl_tb;
     return states[0];
   endfunction
 
+  // Wait for a drive point from which ring_update_now updates at a ring edge
+  // U such that a shift starts at or before the control copy, the third core
+  // edge after U, and ends its compares more than two ring cycles after U.
+  // The dose copy then waits for that shift beyond the second ring edge.
+  task automatic ring_before_shift();
+    real    first_edge, update_at, shift_at, copy_at;
+    longint shift_edge;
+    first_edge = clk_period - $floor(clk_period * 500.0) / 1000.0;
+    ring_align();
+    repeat (400) begin
+      // ring_update_now aligns again, which costs a ring cycle when the
+      // rounded time is off the drive point
+      update_at = ring_phase + real'(ring_n) * ring_period;
+      if (now_ps() != ring_edge_ps + longint'(RING_DRIVE * 1000.0)) update_at += ring_period;
+      shift_edge = model().last_start + SHIFT_CYCLES;
+      while (first_edge + real'(shift_edge - 1) * clk_period < update_at) shift_edge += SHIFT_CYCLES;
+      shift_at = first_edge + real'(shift_edge - 1) * clk_period;
+      copy_at  = first_edge + ($floor((update_at - first_edge) / clk_period) + 3.0) * clk_period;
+      if (shift_at <= copy_at && shift_at + real'(SHIFT_CYCLES) * clk_period > update_at + 2.0 * ring_period + 0.3 * clk_period) return;
+      ring_next();
+    end
+    fail("bench: no ring edge found just before a shift");
+  endtask
+
+  // no update is pending in any model state
+  task automatic wait_not_pending();
+    bit busy;
+    ring_align();
+    do begin
+      busy = 0;
+      foreach (states[i]) if (value_in(states[i].pending, now_ps(), now_ps()) != 0) busy = 1;
+      if (busy) ring_next();
+    end while (busy);
+  endtask
+
   function automatic void expect_quiet(string what, bit underflow, bit overrun, bit framing);
     foreach (states[i]) begin
       if (underflow && states[i].stat_underflow != 0) fail($sformatf("%s: %0d underflow segments", what, states[i].stat_underflow));
@@ -1601,6 +1646,26 @@ module canoas_tdl_tb;
     rst_n = 1'b1;
     repeat (5) ring_next();
     ring_rst_n = 1'b1;
+    ring_idle(4);
+  endtask
+
+  // both resets together at their minimum lengths
+  task automatic power_up_minimum();
+    #0.3;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_reset_event();
+    fork
+      begin
+        repeat (4) @(posedge clk);
+        #(clk_period * 0.25);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (4) ring_next();
+        ring_rst_n = 1'b1;
+      end
+    join
     ring_idle(4);
   endtask
 
@@ -1986,6 +2051,11 @@ module canoas_tdl_tb;
       end
     end
     if (distinct < 6) fail($sformatf("only %0d configurations reached the shifts", distinct));
+
+    // Group 3 at slope -64 reads segment 15 exactly 512 rows behind W,
+    // the oldest row that presence still allows.
+    $display("%0d group segments read a row 512 rows behind the last written", model().stat_far);
+    if (model().stat_far == 0) fail("bench: no read at the 512-row limit of the skew buffer");
     expect_quiet("config_rate", 1, 1, 1);
     expect_flags(5'b01111, 5'b00000, "after the configuration updates");
   endtask
@@ -2181,6 +2251,74 @@ module canoas_tdl_tb;
     wait_clk(600);
     if (model().core_cfg != configs.size() - 1) fail("the update while rst_n was low was not copied");
     note = "";
+
+    // first stage sample after a core reset
+    sample_after_reset(2, 0);
+    sample_after_reset(3, 1);
+
+    // A new plan, since the status read above has shifted the ring. At the
+    // largest slope group 3 exposes image rows from the first shifts after
+    // each reset.
+    words.delete();
+    words.push_back(ring_word(1, 20'(core_row), 20'd5000, SLOPE_MAX, ramp(20, 12), dither_random(), 4'b0000));
+    stream_plans(words);
+    ring_to_plan(0);
+
+    // core reset in each cycle of an update and of a reload
+    reset_in_copy(50);
+    reset_in_reload(100);
+  endtask
+
+  // One sample at the second or third edge after a core reset of minimum
+  // length. The stage stands one row past the reload's first shift row, so
+  // a sample that is taken gives exactly one shift.
+  task automatic sample_after_reset(int release_edge, int shifts);
+    int shifts_before;
+    stage_on = 0;
+    stage_rate(0.0);
+    stage_place(core_row - 193, 0.45);
+    wait_clk(30);
+    core_reset(4, 0.5);
+    if (release_edge == 3) begin
+      @(posedge clk);
+      #(clk_period * 0.5);
+    end
+    stage_force = 1;
+    shifts_before = model().stat_shifts;
+    wait_clk(600);
+    $display("sample at edge %0d after the core reset: %0d shifts", release_edge, model().stat_shifts - shifts_before);
+    if (model().stat_shifts - shifts_before != shifts) begin
+      fail($sformatf("bench: %0d shifts after a sample at edge %0d, expected %0d", model().stat_shifts - shifts_before, release_edge, shifts));
+    end
+  endtask
+
+  // rst_n for 4 cycles, starting offset core cycles after the ring edge
+  // that takes an update
+  task automatic reset_in_copy(int last);
+    for (int offset = 0; offset <= last; offset++) begin
+      stage_place(core_row - 196, 0.4);
+      stage_rate(20.0);
+      stage_on = 1;
+      wait_not_pending();
+      ring_update_now();
+      while (now_ps() < last_update_ps + longint'(offset) * period_ps) #0.1;
+      core_reset(4, 0.3);
+      wait_clk(220);
+    end
+    $display("core reset in each of %0d cycles after an update", last + 1);
+  endtask
+
+  // a second rst_n of 4 cycles, offset cycles after the first has ended
+  task automatic reset_in_reload(int last);
+    for (int offset = 0; offset <= last; offset++) begin
+      stage_place(core_row - 196, 0.6);
+      wait_not_pending();
+      core_reset(4, 0.3);
+      wait_clk(offset);
+      core_reset(4, 0.3);
+      wait_clk(220);
+    end
+    $display("core reset in each of %0d cycles after a core reset", last + 1);
   endtask
 
   // ==========================================================================
@@ -2231,6 +2369,77 @@ module canoas_tdl_tb;
       if (seen[4] != 0 || seen[0] != 0) fail("ring reset left refused or pending set");
       wait_clk(200);
     end
+
+    // A new plan, since each status read has shifted the ring by five bits
+    words.delete();
+    for (int j = 0; j < 5; j++) begin
+      words.push_back(ring_word(1, 20'(start_row), 20'd4000, rows_to_slope(slopes[j % 4]), ramp(60 - 11 * j, 9 + j), '0, 4'b0000));
+    end
+    stream_plans(words);
+    ring_to_plan(0);
+
+    // ring reset of minimum length in each ring cycle of an update
+    for (int offset = 0; offset <= 13; offset++) begin
+      wait_not_pending();
+      ring_update_now();
+      ring_idle(offset);
+      ring_reset(4);
+      ring_idle(4);
+    end
+    $display("ring reset in each of 14 ring cycles after an update");
+
+    // ring reset of minimum length in each ring cycle of a reload, which
+    // then waits for the next update
+    for (int offset = 0; offset <= 13; offset++) begin
+      wait_not_pending();
+      stage_place(start_row - 196, 0.8);
+      core_reset(4, 0.3);
+      ring_idle(offset);
+      ring_reset(4);
+      ring_idle(4);
+      ring_update_now();
+      ring_idle(16);
+      wait_clk(200);
+    end
+    $display("ring reset in each of 14 ring cycles after a core reset");
+
+    // The first two ring edges after the reset ignore an update with a
+    // shift, and the third takes the update.
+    wait_not_pending();
+    ring_reset(4);
+    ring_update  = 1'b1;
+    ring_shift   = 1'b1;
+    ring_in      = stream_bit(ring_shifts);
+    repeat (2) ring_next();
+    ring_shift = 1'b0;
+    ring_next();
+    ring_quiet();
+    if (model().hold_cfg != configs.size() - 1) fail("bench: the update at the third ring edge after the reset was not taken");
+    ring_idle(16);
+    ring_read(seen);
+    $display("flags after an update at the first ring edge out of reset: %s", flag_text(seen));
+    if (seen[4] != 0 || seen[0] != 0) fail("an update at the first ring edge out of reset left refused or pending set");
+    wait_clk(200);
+
+    // An update with a shift leaves the ring register unlike the holding
+    // register, and ring_update stays high through a ring reset that starts
+    // at once. The holding register must keep the update while the core
+    // may still copy its thresholds and dither.
+    for (int j = 1; j < 5; j++) begin
+      ring_to_plan(j);
+      wait_not_pending();
+      ring_before_shift();
+      ring_update_now(1, 0);
+      ring_update = 1'b1;
+      ring_rst_n  = 1'b0;
+      ring_reset_event();
+      repeat (4) ring_next();
+      ring_rst_n = 1'b1;
+      repeat (2) ring_next();
+      ring_quiet();
+      wait_clk(300);
+    end
+    $display("ring_update held through 4 ring resets right after an update with a shift");
   endtask
 
   // ==========================================================================
@@ -2283,6 +2492,24 @@ module canoas_tdl_tb;
       ring_idle(16);
       wait_clk(900);
     end
+
+    // both resets at their minimum lengths in each ring cycle of an update
+    for (int offset = 0; offset <= 12; offset++) begin
+      wait_not_pending();
+      ring_update_now();
+      ring_idle(offset);
+      fork
+        ring_reset(4);
+        core_reset(4, 0.4);
+      join
+      stage_place(start_row - 196, 0.3);
+      stage_rate(20.0);
+      ring_idle(3);
+      ring_update_now();
+      ring_idle(16);
+      wait_clk(300);
+    end
+    $display("both resets of minimum length in each of 13 ring cycles after an update");
   endtask
 
   // ==========================================================================
@@ -2359,7 +2586,10 @@ module canoas_tdl_tb;
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD6E8_FEB8_6659_FD93);
     void'(rnd());
     $display("run %s, seed %0d, clk %0.3f ns, ring_clk offset %0.3f ns", test_name, seed, clk_period, ring_phase);
-    power_up();
+    // reset_both leaves the start state of the simulator through both
+    // resets at their minimum lengths
+    if (test_name == "reset_both") power_up_minimum();
+    else power_up();
     case (test_name)
       "workload":     run_workload();
       "latency":      run_latency();
