@@ -214,7 +214,7 @@ check-views: $(BUILD)/views/canoas_tdl.lef
 
 # The whole level from RTL to views, then the sign-off command and the own
 # checks. Every step runs, and the target fails at the end if one failed.
-own_checks = check-floorplan scan-shift xcheck vt-mix check-bumps clock-slew correlation check-views
+own_checks = check-floorplan scan-shift xcheck mutant-proofs vt-mix check-bumps clock-slew correlation check-views
 
 signoff: place cts grt route eco finish views
 	@failed=""; \
