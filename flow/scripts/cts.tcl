@@ -482,13 +482,12 @@ proc gate_branches {root} {
   return $found
 }
 
-# Gates take the slew filter, a short reach and one move a net in each
-# pass, so that they do not pile onto a net. Port leaves take the filter
-# and a reach of 60 um, but may share a net. Without the filter a leaf on
-# a trunk net took 111 ps at its input (make signoff build of commit
-# 34845ad), and with the gates' reach a leaf hung below another leaf and
-# its port registers lay 115 ps after the free mean (release trial of
-# commit b425d5e).
+# Gates and port leaves take the slew filter and one move a net in each
+# pass, so that they do not pile onto a net. Gates reach 40 um and port
+# leaves 60 um. Without the filter a leaf on a trunk net took 111 ps at its
+# input (make signoff build of commit 34845ad), and without the one move a
+# net ten leaves joined one net 55 um from its driver, at up to 88 ps
+# (run dev-route).
 proc balance_branches {root branches label {kind gates}} {
   set history {}
   set saved_reach $::tap_reach
@@ -516,9 +515,7 @@ proc balance_branches {root branches label {kind gates}} {
       set best [best_tap [$input getNet] $allowed [location $input] [expr {$free_mean - $stage}]]
       if {$best ne [$input getNet]} {
         move_pin $input $best
-        if {$kind eq "gates"} {
-          set candidates [lsearch -all -inline -not -exact $candidates $best]
-        }
+        set candidates [lsearch -all -inline -not -exact $candidates $best]
         incr moves
       }
     }
@@ -741,18 +738,68 @@ balance_branches $clock_root $port_leaves "port leaves after the split" leaves
 # halfway along its wire, a copy of the net's driver where that is a tree
 # buffer. A buffer added below the driver put port registers 88 ps behind
 # the mean (run c2-cts), so port leaves join only where the driver can be
-# copied.
+# copied. The worst pin of each net is taken in each pass, with the wires
+# estimated again between passes, since the slews of a net's other pins are
+# stale once one has moved.
 set port_leaf_inputs [dict keys $port_leaves]
 set repeated 0
-foreach net [driven_tree_nets] {
-  set driver [[$net getFirstOutput] getInst]
-  set copy [expr {[is_tree_cell $driver] && [[$driver findITerm A] getNet] ne "NULL"}]
-  foreach iterm [loads $net] {
-    if {(!$copy && $iterm in $port_leaf_inputs) || [pin_slew $iterm] <= $clock_slew_target} {
+foreach pass {1 2 3 4} {
+  set moved 0
+  foreach net [driven_tree_nets] {
+    set copy [can_copy [[$net getFirstOutput] getInst]]
+    set worst_pin ""
+    set worst $clock_slew_target
+    foreach iterm [loads $net] {
+      if {!$copy && $iterm in $port_leaf_inputs} {
+        continue
+      }
+      set slew [pin_slew $iterm]
+      if {$slew > $worst} {
+        set worst_pin $iterm
+        set worst $slew
+      }
+    }
+    if {$worst_pin ne ""} {
+      split_net $net [list [location $worst_pin] [list $worst_pin]] 0
+      incr moved
+    }
+  }
+  incr repeated $moved
+  if {$moved == 0} {
+    break
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# The port wire to the root buffer of each clock is buffered halfway where
+# it is slow, which delays the whole tree alike. The clk port lies 93 um of
+# wire from the tree builder's root buffer, whose input took 65.7 ps (run
+# dev-route).
+foreach port {clk ring_clk} {
+  set bterm [$block findBTerm $port]
+  set root_net [$bterm getNet]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set port_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set port_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  foreach iterm [loads $root_net] {
+    set slew [pin_slew $iterm]
+    if {$slew <= $clock_slew_target} {
       continue
     }
-    split_net $net [list [location $iterm] [list $iterm]] 0
+    lassign [location $iterm] x y
+    set name "clock_port_$port"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $chain_buffer] $name]
+    $buffer setLocation [ord::microns_to_dbu [expr {($x + $port_x) / 2}]] [ord::microns_to_dbu [expr {($y + $port_y) / 2}]]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_clock"]
+    $net setSigType CLOCK
+    move_pin $iterm $net
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
     incr repeated
+    puts "cts.tcl: $port port wire buffered at its middle ([format %.1f $slew] ps at [[$iterm getInst] getName])"
   }
 }
 puts "cts.tcl: $repeated clock pins over [format %.0f $clock_slew_target] ps get a buffer of their own"
