@@ -31,7 +31,12 @@ source $::env(FLOW_ROOT)/flow/scripts/scan_stitch.tcl
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# Broadcast nets are buffered to 24 loads. A select net of 45 loads across
+# a lane group read 31 ps more wire delay to its far pin once routed than
+# its global-route estimate (run dev-route), the largest error of the RC
+# correlation. The limit is the flow's own and not in the SDC.
 estimate_parasitics -placement
+set_max_fanout 24 [current_design]
 repair_design
 detailed_placement
 
