@@ -270,3 +270,28 @@ netlist, so they serve timing of the block from its netlist and SPEF and
 not timing of the model. Note that OpenSTA passes no clock through a clock
 gate whose test enable is held at 1, so in ``shift`` mode the registers
 behind clock gates are not timed from these files.
+
+9 Estimates
+===========
+
+The ``fakeram_256x128`` macros have a typical Liberty view only, with no
+power beyond what that view states. Sign-off times the paths that touch
+them from that view at every corner, with the 5% derate of the other
+cells, and adds 3.5 mW to each macro for power and static IR drop. The
+following figures of the block therefore rest on that view and are
+estimates until the memory is characterized at SS and FF.
+
+=====================================  ================================================
+Figure                                 Part that rests on the typical macro view
+=====================================  ================================================
+Setup and hold at SS and FF            every path into and out of a macro, and the
+                                       macro clock pins' 50 ps lead at FF
+Power                                  52.0 mW of the 67.1 mW are the macros
+Static IR drop                         the macro currents, 28 mW of them as 3.5 mW
+                                       a macro
+Timing models of the block             arcs through the macro read and write paths
+=====================================  ================================================
+
+The bump sites of Section 7 stand in for the bump map of the chip, so the
+static drop is also an estimate until the drop is analysed with the chip's
+own bumps and package.

@@ -106,3 +106,41 @@ estimate does not.
 Item 3 of the statement of work is therefore not met on run f3-route by
 one endpoint. Upsizing the drivers of long single nets in the global-route
 repair would reduce their coupling share, and it is the next attempt.
+
+5 Clock Trees of Commit 8182aff and Later
+=========================================
+
+The committed fit of run f3-route was kept, and the check was run again
+on the builds that followed. Its results are given in the following
+table, together with the largest error of each build.
+
+==================  ==========  ===========  ==============  =========  ==========================================
+Build               Cap error   Mean diff    Largest diff    Beyond 30  Largest error
+==================  ==========  ===========  ==============  =========  ==========================================
+34845ad             +4.4%       +8.7 ps      +48.7 ps        67 of 500  88 um M5 net, 12.5 fF of coupling to
+                                                                        two parallel neighbours
+dev2-route          +4.5%       +8.0 ps      +28.8 ps        0 of 500
+dev-route           +4.4%       +6.8 ps      +31.8 ps        4 of 500   select net of 45 loads, 31 ps more wire
+                                                                        delay to its far pin
+==================  ==========  ===========  ==============  =========  ==========================================
+
+The errors of each endpoint were split into the launch clock, the capture
+clock and the data path by timing both databases with the same script. On
+the release database of commit 34845ad the clock arrivals were 19 ps
+later in the estimate than extracted, at launch and capture alike, so they
+cancel, and the data paths were 9 ps slower once extracted. Its largest
+error came from one long M5 net whose extraction held 12.5 of its 16.0 fF
+as coupling to two bus neighbours that run beside it for its whole length.
+A fit of every layer on the routed lengths, with M2 alone on the global
+lengths, gave M5 0.112 fF/um against the committed 0.114 and left 62 of 500
+endpoints beyond the bound, so it was not kept. A fit on the nets of 30 um
+and more gave the same values. The per-layer averages are therefore right,
+and the outliers are single nets.
+
+On run dev-route the clock parts differ by under 7 ps and the largest
+errors lie on the data path through one BUFx5 that drives a lane-select
+net of 45 loads across a lane group. Extraction gives its far pin 31 ps
+more wire delay than the global-route estimate of the same net. Placement
+now buffers every net to 24 loads (commit 5f58532), which takes such nets
+apart, and the check of the release builds in ``signoff.rst`` uses that
+placement.
