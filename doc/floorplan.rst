@@ -220,8 +220,8 @@ straps are 2.0 um wide, the largest width of rules M8.W.5 and M9.W.5, and
 a pair of ``VDD`` and ``VSS`` straps repeats every 10.8 um, with 3.4 um
 between them against the 1.0 um that wide metal needs. Each rail then
 covers 18.5% of both layers. The first grid had 1.6 um straps at 21.6 um
-(7.4% a rail), and the release build of commit 9f3846c dropped 4.28% on
-``VDD`` and 7.27% on ``VSS``. The drop was read from the sign-off IR
+(7.4% a rail), and the ``make signoff`` build of commit 34845ad dropped
+4.28% on ``VDD`` and 7.27% on ``VSS``. The drop was read from the sign-off IR
 report on that routed database. With feed points on every strap at 10 um
 spacing, so that M9 carried no lateral current, the worst drop below M9
 was 1.22% and 1.38%, which left most of the drop on the M9 and M8 straps
@@ -240,7 +240,7 @@ under half the pad width, so every pad covers two or three straps of its
 own rail.
 
 The effect of the grid and of the sites was measured on the routed
-database of the release build of commit 9f3846c, with its grid rebuilt by
+database of that build, with its grid rebuilt by
 ``pdngen`` and the sign-off IR script run with the changed sources, as
 given in the following table.
 
