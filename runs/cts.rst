@@ -239,8 +239,28 @@ Setup at the end of the stage   +46.4 ps        +37.7 ps        +55.6 ps
 Hold at FF at the end           +1.7 ps         +10.0 ps        +10.0 ps
 ==============================  ==============  ==============  ==============
 
+On the routed layout of run dev-route two faults of the script remained
+for the clock-path slew check, 6 pins over 60 ps at SS. Ten port leaves
+had joined one copied driver's net, 55 um from it, in one pass of the last
+port-leaf balance, and reached 88 ps, and the 93 um of wire from the
+``clk`` port to the root buffer gave that buffer 65.7 ps. Port leaves now
+move one to a net in each pass, the last slow pins are taken one a net in
+each pass with the wires estimated again in between, and a slow port wire
+gets a BUFx24 at its middle, which delays the whole tree alike. In the
+release builds of commit 5f58532 the stage read +55.5 ps of setup and
++10.0 ps of hold at FF. The registers of ``clk`` spread 64.1 ps at SS and
+41.9 ps at FF, the port registers of ``clk`` lay 26.1 ps before to
+27.5 ps after the free mean at SS, and on the final layout no clock-path
+pin exceeds 60 ps at any corner, the worst being 49.0 ps at SS.
+
 7 Failed and Unchecked
 ======================
+
+The chains are not stitched again after the tree, so the scan paths
+still take about 2,200 hold buffers. The ``ring_clk`` port wire is
+buffered only on its way to the chain of the free ring registers, which
+delays those 16 registers by one stage against the gated ones. Both
+clocks keep 41.9 and 31.5 ps of register spread at FF.
 
 A trial that moved every register leaf buffer as well as the gates did not
 settle. It moved about 190 of 215 branches in each pass, and the groups

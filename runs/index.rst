@@ -55,6 +55,12 @@ dev2-route      8182aff   route      +21.0     0         +20.4 / +5.9    0      
 dev-cts-b       9dcb9ee   cts        +55.6     0         +22.3 / +10.0
 dev-grt         9dcb9ee   grt        +40.2     0         +26.0 / +10.0   0
 dev-route       9dcb9ee   route      +17.0     0         +20.7 / +5.7    0         0
+rel-A, rel-B    5f58532   placement  +75.2     0         -1.5 / -15.0                     44,479
+rel-A, rel-B    5f58532   cts        +55.5     0         +18.3 / +10.0
+rel-A, rel-B    5f58532   grt        +40.1     0         +18.9 / +8.0    0
+rel-A, rel-B    5f58532   route      +18.5     0         +18.7 / +3.8    0         0
+rel-A, rel-B    5f58532   eco        +18.5     0         +18.7 / +5.7    0         0
+rel-A, rel-B    5f58532   finish     +18.5     0         +18.7 / +5.7    0         0      48,029
 views-e89a547   e89a547   views      +2.0      0         +24.2 / +3.0                     47,119
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
 
@@ -66,6 +72,12 @@ ECO stage with the scripts of commit 8182aff, and run dev-cts-b added the
 second setup repair. The ECO stage of run dev stopped with DRT-1231 after a
 setup repair at +17.0 ps (``route.rst``), and its scripts were changed
 before the release builds.
+
+Runs rel-A and rel-B are the two release builds of ``signoff.rst``,
+Section 7, made at once into empty build folders on eight threads. They
+gave equal databases and reports at every stage, so each row holds both.
+Their figures come from the stage reports, in which the constraints are
+read after the parasitics.
 
 Runs f5 were made in the main checkout's build folder, and runs c1 and c2
 ran the clock-tree script alone on the placements of f3-route and

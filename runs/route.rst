@@ -164,7 +164,9 @@ builds.
 In run dev2-eco, with 0 slew and capacitance violations after global
 route's repair at 20% margin, the stage changed 4 cells, rerouted 8 nets
 with no router violation and left the slack unchanged. In the release
-builds of ``signoff.rst`` it changed nothing.
+builds of commit 5f58532 (``signoff.rst``, Section 7) it found hold at FF
+at +3.8 ps, under its 4 ps target, added two cells, rerouted three nets
+with no router violation and left +5.7 ps.
 
 7 Failed and Unchecked
 ======================

@@ -215,3 +215,91 @@ filter. The correlation found 67 of the 500 worst endpoints beyond 30 ps
 difference 8.7 ps and the capacitance 4.4% apart. The pending list was
 then rewritten to cover the items of both builds (``slew/*``, record,
 clock-path slew, correlation), and ``make signoff`` was not run again.
+
+7 Release Builds of Commit 5f58532
+==================================
+
+Builds A and B were made at once from commit 5f58532, each in a clean
+checkout with an empty build folder, on eight threads. Build A ran
+``make views`` and then ``signoff run --record``, which wrote
+``runs/signoff.csv``. Build B ran ``make views`` and the stage timing
+targets, after which its checkout was moved to commit f7dd21b, which adds
+only that record, the pending list and documents, and ran
+``make signoff THREADS=8``. The stage digests were unchanged by the move,
+so ``make signoff`` rebuilt nothing before the command and the own checks.
+
+The builds were compared by ``scripts/compare_builds.sh``, which compares
+every checkpoint, DEF and netlist byte for byte, the SPEF but for its
+``*DATE`` line, the GDS by its shapes with ``strmcmp``, and the stage
+reports. It found every item equal::
+
+    4_place.odb                              equal
+    5_cts.odb                                equal
+    7_route.spef                             equal but for *DATE
+    final.gds                                equal shapes (strmcmp)
+    reports/route_timing.rpt                 equal
+    compare_builds: PASS
+
+On runs dev and relA of other commits it reports every stage from
+placement on as different, as it must.
+
+The verdict of build B::
+
+    PASS  slack        42 of 42 items passed, 105 s
+    PASS  electrical   13 of 13 items passed, 102 s
+    PASS  clocks       16 of 16 items passed, 312 s
+    PASS  ir           2 of 2 items passed, 519 s
+    SIGNOFF PASS canoas_tdl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The main figures are given in the following table beside those of the
+release build of commit 9f3846c.
+
+=========================  ==================  ==================
+Figure                     9f3846c (release)   5f58532 (build B)
+=========================  ==================  ==================
+Setup at SS                +2.0 ps             +18.5 ps
+Hold at FF                 +3.0 ps             +5.7 ps
+Stage margins              +75.0 / +46.4 /     +75.2 / +55.5 /
+                           +38.4 / +2.0 ps     +40.1 / +18.5 ps
+IR drop VDD / VSS          4.28% / 7.25%       2.37% / 1.81%
+Data slew, worst           375.9 ps            285.7 ps
+Clock-pin slew at TT       41.4 ps             45.7 ps
+Port-register skew         34.6 ps             31.4 ps
+Placed cells               47,119              48,029
+Power at TT                67.1 mW             67.4 mW
+RC correlation             not run             3 of 500 beyond 30 ps
+=========================  ==================  ==================
+
+The worst setup path runs from ``u_sequencer.read_segment[2]`` to the
+address input ``addr_in[6]`` of the even macro of group 0. The worst hold
+path at SS is a lane register pair in group 3. The ECO stage found hold at
+FF at +3.8 ps, under its 4 ps target, added two cells, rerouted three nets
+with no router violation and left +5.7 ps. The sign-off IR report puts the
+worst ``VDD`` node at ``macro_tap_6`` (187.11, 115.83) um and the worst
+``VSS`` node at ``clkbuf_4_0__f_clk`` (41.63, 10.80) um.
+
+The own checks of build B gave::
+
+    check_floorplan: PASS
+    SCAN SHIFT PASS: 16 chains, 538 shift cycles
+    XCHECK PASS: control outputs known in 392 core samples and 5 ring_out bits
+    PROOF PASS: a shift timer reset to 2 changes no output of the sequencer unit
+    PROOF PASS: a sequencer with next_room = 1'b0 changes no output that the core reads (prove)
+    check_vt_mix: PASS, SLVT 1.53% of 48029 cells, limit 35%
+    check_clock_slew: func   SS         60.0     49.0      0      0  gen_group\[1\].u_group.gen_lane\[30\].u_lane.odd_pixel\[2\]$_DFF_P_/CLK
+    check_clock_slew: PASS
+    largest slack difference                           40.2 ps  gen_group[3].u_group.u_buffer.u_odd.macro/addr_in[6]
+    endpoints beyond 30.0 ps                              3 of 500
+    capacitance difference                              3.6 %
+    correlate: FAIL
+    check_views: PASS, 29 checks (build/flow/reports/check_views.txt)
+    make signoff: failed:  correlation
+
+The bump comparison found the committed sources equal to those of the
+grid. The correlation misses its slack bound on 3 of the 500 endpoints,
+all of them macro address inputs fed from ``u_sequencer.read_segment``.
+Split as in ``correlation.rst``, Section 5, their data paths are 36 to
+48 ps slower once extracted, and the launch clock 21 ps earlier. It is the
+one open item of the run, and it stands in ``signoff/pending``.
+
+The routed layout of build B is drawn in ``doc/images/final_routed.png``.
