@@ -43,4 +43,4 @@ for layer in sorted(layout.layer_indexes(), key=lambda i: layout.get_info(i).lay
 
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_path, 1800, 1200)
+view.save_image(png_path, 1200, 800)
