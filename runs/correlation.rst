@@ -144,3 +144,30 @@ more wire delay than the global-route estimate of the same net. Placement
 now buffers every net to 24 loads (commit 5f58532), which takes such nets
 apart, and the check of the release builds in ``signoff.rst`` uses that
 placement.
+
+6 Release Builds of Commit 5f58532
+==================================
+
+On the release builds the check found 3 of 500 endpoints beyond 30 ps,
+the worst 40.2 ps, with the mean difference 5.0 ps and the total wire
+capacitance 3.6% apart (40,424 fF estimated, 39,016 fF extracted). All
+three misses are address inputs of macros fed from
+``u_sequencer.read_segment``. Along the worst path the estimate and the
+extraction agree within 2 ps up to the fanout buffers, and then part in
+the last three stages, as the following lines of the path at SS show
+(estimate left, extraction right, load in fF, slew and delay in ps)::
+
+    fanout6463/Y (BUFx2)   24 loads  19.8  128.6  80.1   |  21.7  142.3  82.9
+    _40678_/Y (AND2x2)                8.1   58.6  68.3   |  10.9   77.4  82.8
+    place5455/Y (BUFx2)              15.6  102.8  61.3   |  21.1  140.5  69.8
+    macro/addr_in[6]                       79.7  10.8    |        110.9  18.3
+
+The net from ``place5455`` to the macro pin carries 35% more capacitance
+once routed, and the weak repair buffers turn that into 27 ps of extra
+delay and 31 ps of extra slew. The placement's fanout limit inserted the
+BUFx2 fanout buffers, and global-route repair left them at that size. A
+third attempt would size the drivers of the nets into macro pins for
+their routed load before detailed route. It was not made, because a
+further pair of release builds did not fit in the session, and the item
+stays in ``signoff/pending``.
+

@@ -19,8 +19,9 @@ of M2 to M7 in its GDS, drawn by `flow/scripts/layout_png.py`.
 
 Release 1.0 is the block as built from commit f7dd21b, whose flow scripts,
 constraints and RTL equal those of commit 5f58532. Later commits change
-only documents and run records. Two builds of commit 5f58532 were made at
-once into empty build folders on eight threads (`runs/signoff.rst`):
+only documents, run records and the picture script. Two builds of commit
+5f58532 were made at once into empty build folders on eight threads
+(`runs/signoff.rst`):
 
 - Build A ran to the views, and `signoff run --record` on it wrote
   `runs/signoff.csv`.
