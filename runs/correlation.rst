@@ -167,7 +167,6 @@ once routed, and the weak repair buffers turn that into 27 ps of extra
 delay and 31 ps of extra slew. The placement's fanout limit inserted the
 BUFx2 fanout buffers, and global-route repair left them at that size. A
 third attempt would size the drivers of the nets into macro pins for
-their routed load before detailed route. It was not made, because a
-further pair of release builds did not fit in the session, and the item
-stays in ``signoff/pending``.
+their routed load before detailed route. It was not made for this
+release, and the item stays in ``signoff/pending``.
 
