@@ -115,7 +115,22 @@ Detailed route  15 ps   the ECO stage, fill and sign-off's own      +2.0 ps kept
                         extraction                                  sign-off (rel-9f3846c)
 ==============  ======  ==========================================  ====================
 
-A margin that is missed is closed in the stage before it, never by
+The release builds of commit 5f58532 (runs rel-A and rel-B, which were
+equal) met every margin, as given in the following table, with figures
+from the stage reports of ``func`` at SS.
+
+==============  ======  ==========  ============  ============
+Stage           Margin  Setup       Hold at FF    State
+==============  ======  ==========  ============  ============
+Placement       75 ps   +75.2 ps    -15.0 ps      met
+Clock tree      50 ps   +55.5 ps    +10.0 ps      met
+Global route    35 ps   +40.1 ps    +8.0 ps       met
+Detailed route  15 ps   +18.5 ps    +3.8 ps       met
+ECO and finish          +18.5 ps    +5.7 ps
+==============  ======  ==========  ============  ============
+
+Hold at FF is repaired from the clock tree on, so the placement figure is
+not judged. A margin that is missed is closed in the stage before it, never by
 lowering the margin. The clock-tree stage repairs setup a second time
 after its hold buffers are legalized, because their displacement took
 setup from +55.2 to +37.7 ps in run dev-cts. The stage reports
