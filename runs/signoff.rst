@@ -302,4 +302,9 @@ Split as in ``correlation.rst``, Section 5, their data paths are 36 to
 48 ps slower once extracted, and the launch clock 21 ps earlier. It is the
 one open item of the run, and it stands in ``signoff/pending``.
 
+``signoff run --release`` on build B, with its own output folder, then
+gave ``SIGNOFF PASS canoas_tdl: 29 passed`` with the release bars. The
+own RC correlation check is not part of that verdict, so the block is
+released with that item open.
+
 The routed layout of build B is drawn in ``doc/images/final_routed.png``.

@@ -33,7 +33,8 @@ The two builds gave equal databases, netlists, parasitics, GDS shapes and
 stage reports at every stage (`scripts/compare_builds.sh`).
 
 The sign-off command gave **SIGNOFF PASS** on build B, with every check
-passed. The block is nevertheless not complete by the statement of work,
+passed, and `signoff run --release` on the same build gave SIGNOFF PASS
+with the release bars. The block is nevertheless not complete by the statement of work,
 because its own RC correlation check fails on the same run: 3 of the 500
 worst setup endpoints differ by more than 30 ps between the global-route
 estimate and extraction (worst 40.2 ps, on the macro address paths from
