@@ -138,3 +138,23 @@ The following items were not checked or remain open.
 - The TT SPEF and model are written but not timed against the database.
 - The clock period is written as 940.9999 ps in the ``func`` SDC, which
   moves no slack by more than 0.001 ps.
+
+Release Build of Commit 5f58532
+===============================
+
+``make signoff`` on release build B (``signoff.rst``, Section 7) built the
+views from its final database and ran the read-back, which passed all 29
+checks. The abstract had 277 pins for 277 ports, the models 151
+clock-to-output, 121 setup and 119 hold arcs, and the netlist 48,037
+instances, equal to the database without its physical cells. The slack of
+the netlist, SPEF and SDC agreed with the database within 0.001 ps in
+both modes and both corners, as given in the following table in ps.
+
+=====  ======  ==========  ==========
+Mode   Corner  Setup       Hold
+=====  ======  ==========  ==========
+func   SS      18.542      18.699
+func   FF      226.033     5.703
+shift  SS      4322.208    27.075
+shift  FF      4625.725    6.316
+=====  ======  ==========  ==========
