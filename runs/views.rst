@@ -139,8 +139,8 @@ The following items were not checked or remain open.
 - The clock period is written as 940.9999 ps in the ``func`` SDC, which
   moves no slack by more than 0.001 ps.
 
-Release Build of Commit 5f58532
-===============================
+6 Release Build of Commit 5f58532
+=================================
 
 ``make signoff`` on release build B (``signoff.rst``, Section 7) built the
 views from its final database and ran the read-back, which passed all 29
