@@ -169,6 +169,7 @@ test-cases: $(BUILD)/4_place.odb
 	BUILD=$(BUILD) sh tests/cases/bumps_bad.sh
 	BUILD=$(BUILD) sh tests/cases/shift_timer_bad.sh
 	BUILD=$(BUILD) sh tests/cases/pair_write_bad.sh
+	BUILD=$(BUILD) sh tests/cases/ready_reset_bad.sh
 
 # Own checks of what sign-off does not measure
 xcheck: $(BUILD)/1_synth.v
@@ -178,6 +179,7 @@ xcheck: $(BUILD)/1_synth.v
 mutant-proofs:
 	BUILD=$(BUILD) sh tests/formal/shift_timer.sh
 	BUILD=$(BUILD) sh tests/formal/pair_write.sh
+	BUILD=$(BUILD) sh tests/formal/ready_reset.sh
 
 scan-shift: $(BUILD)/$(check_db)
 	BUILD=$(BUILD) $(PYTHON) scripts/scan_shift_sim.py --database $<
