@@ -568,11 +568,12 @@ update
 The mutants check of sign-off runs every bench run against each drawn
 mutant. A mutant that no run catches is answered by a stronger run or, if
 it cannot change any output that the rest of the core reads, by a proof of
-that with SymbiYosys (k-induction, Yices). Each proof compares the RTL
-unit with a copy that holds the mutant, both started from one state at a
-reset, with every other input of the unit free and ``scan_en`` held at 0
-as in sign-off. The survivors of the current draw are given in the
-following table.
+that with SymbiYosys (k-induction, on Yices unless the table gives z3).
+Each proof compares the RTL unit with a copy that holds the mutant, both
+started from one state, with every other input of the unit free and
+``scan_en`` held at 0 as in sign-off. That state is taken at a reset
+unless the table says otherwise. The survivors of the current draw are
+given in the following table.
 
 ==========================  ==========================================  ===============================
 Mutant                      Reason                                      Check
@@ -594,6 +595,16 @@ Request synchronizer of     A request that is up through a core reset   reset_co
 the core without reset      is copied at the fourth edge after          on it
                             ``rst_n`` rises instead of the fifth
                             (Section 3.2).
+``ready_register`` reset    The register loads ``ready_next`` at the    ``tests/formal/ready_reset.sh``
+stuck inactive              first edge of a core reset, where it can    on z3 over the configuration
+                            be 1. That edge clears ``enable``,          copy, sequencer and row
+                            ``control_copy`` and the request            assembler, from any one state
+                            synchronizer, so ``ready_next`` is 0 at     and with every reset held for
+                            the second edge. ``pixel_ready`` is gated   4 edges or more; it fails with
+                            by the reset until then, and a core reset   resets of one edge
+                            of the minimum length holds the
+                            synchronized reset for more than four
+                            edges (Section 3.2).
 ==========================  ==========================================  ===============================
 
 A presence compare that admits fewer than 512 rows is caught by

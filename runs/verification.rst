@@ -43,6 +43,26 @@ still holds a row that the RTL has written with the row before it::
 Both proofs use Yices in ``make mutant-proofs``. Run once on smtbmc with z3
 as a cross-check, they passed as well, in 8.5 s and 3 min 56 s.
 
+**Ready register in reset.** Mutant 24 removes the reset of
+``ready_register`` in the row assembler, so the register loads
+``ready_next`` in reset as well. The first reset edge clears ``enable``,
+``control_copy`` and the request synchronizer, so from the second edge on
+both copies load 0, and ``pixel_ready`` is gated by the reset until then.
+``tests/formal/ready_reset.sh`` proves that every output of the
+configuration copy, sequencer and row assembler agrees in every cycle,
+from any one state and with every reset held for 4 edges or more. It runs
+on smtbmc with z3 and took 7 min 36 s on two threads::
+
+    summary: successful proof by k-induction.
+    PROOF PASS: a ready register without reset changes no output of the unit in resets of 4 edges
+
+With resets of one edge, the bad case fails in the base case at the first
+edge after release, where the copy with the mutant raises ``pixel_ready``
+from a running state (9 s)::
+
+    summary:   failed assertion ready_reset_miter._witness_.check_assert_ready_reset_miter_sv_383_828 at ready_reset_miter.sv:383.5-383.27 step 1
+    ready_reset_bad: the proof failed on a reset of one edge, as it must
+
 **Presence compare and dropped beats.** Neither is in the current draw.
 Hand-made copies were run through the twelve runs. A compare of fewer than
 512 rows failed config_rate alone, which now must read a row exactly 512
@@ -124,6 +144,8 @@ about 3.5 min with the proofs and the two new bad cases.
 4 Not Checked
 =============
 
+The mutants check of sign-off was not run again after the proof of
+mutant 24 was added, and ``make mutant-proofs`` now takes about 9 min.
 ``make ci`` and ``make test-cases`` were not run, because they need the
 placed database, which was not built in this folder. Their new and changed
 parts were run one by one. The gate-level runs of sign-off were not run, so the longer reset
