@@ -27,7 +27,7 @@ stamps      := $(BUILD)/stamps
 logs        := $(BUILD)/logs
 tech        := $(BUILD)/tech/files.tcl
 
-.PHONY: all tech synth scan-shift xcheck mutant-proofs vt-mix check-floorplan check-bumps clock-slew correlation check-views test-cases early ci signoff clean FORCE
+.PHONY: all tech synth scan-shift xcheck mutant-proofs mutant-proofs-all vt-mix check-floorplan check-bumps clock-slew correlation check-views test-cases early ci signoff clean FORCE
 all: finish
 
 # ----------------------------------------------------------------------------
@@ -179,6 +179,10 @@ xcheck: $(BUILD)/1_synth.v
 mutant-proofs:
 	BUILD=$(BUILD) sh tests/formal/shift_timer.sh
 	BUILD=$(BUILD) sh tests/formal/pair_write.sh
+
+# The proof for the ready register takes about 8 minutes on two cores, so
+# it runs in make signoff and not in the landing checks, which run its case.
+mutant-proofs-all: mutant-proofs
 	BUILD=$(BUILD) sh tests/formal/ready_reset.sh
 
 scan-shift: $(BUILD)/$(check_db)
@@ -216,7 +220,7 @@ check-views: $(BUILD)/views/canoas_tdl.lef
 
 # The whole level from RTL to views, then the sign-off command and the own
 # checks. Every step runs, and the target fails at the end if one failed.
-own_checks = check-floorplan scan-shift xcheck mutant-proofs vt-mix check-bumps clock-slew correlation check-views
+own_checks = check-floorplan scan-shift xcheck mutant-proofs-all vt-mix check-bumps clock-slew correlation check-views
 
 signoff: place cts grt route eco finish views
 	@failed=""; \
