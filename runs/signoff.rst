@@ -302,6 +302,13 @@ Split as in ``correlation.rst``, Section 5, their data paths are 36 to
 48 ps slower once extracted, and the launch clock 21 ps earlier. It is the
 one open item of the run, and it stands in ``signoff/pending``.
 
+The mutants check caught 28 of 30 mutants and 19 of 20 control mutants.
+Its survivors are mutants 24, 28 and 90. Mutants 28 and 90 are proved
+unseen at the ports by the mutant proofs of the run above, and mutant 24,
+a ready register without its reset, by a third proof that was written
+after the run. That proof passed on its own in 7 min 36 s on two cores
+(``verification.rst``), and ``make signoff`` now runs it with the others.
+
 ``signoff run --release`` on build B, with its own output folder, then
 gave ``SIGNOFF PASS canoas_tdl: 29 passed`` with the release bars. The
 own RC correlation check is not part of that verdict, so the block is

@@ -68,7 +68,7 @@ stage reports at commit 5f58532.
 | Data slew | Liberty 320 ps | worst 285.7 ps at SS | met |
 | Power | reported | 67.4 mW at TT, 52.0 mW in the macros | estimate |
 | DRC, LVS | kit deck, no new class of error | 0 violations, LVS trace passes | met |
-| Bench, coverage, mutants | all pass, 90%, 85% and 70% | 12 of 12 runs, 100% lines and branches, 93.3% and 95.0% | met |
+| Bench, coverage, mutants | all pass, 90%, 85% and 70% | 12 of 12 runs, 100% lines and branches, 93.3% and 95.0%; survivors 24, 28 and 90 proved unseen at the ports | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | met |
 
 The macro figures rest on the typical-only `fakeram_256x128` views and
