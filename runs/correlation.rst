@@ -167,6 +167,35 @@ once routed, and the weak repair buffers turn that into 27 ps of extra
 delay and 31 ps of extra slew. The placement's fanout limit inserted the
 BUFx2 fanout buffers, and global-route repair left them at that size. A
 third attempt would size the drivers of the nets into macro pins for
-their routed load before detailed route. It was not made for this
-release, and the item stays in ``signoff/pending``.
+their routed load before detailed route.
+
+7 Trial of a Slew Limit at Global Route
+=======================================
+
+The third attempt was made as a trial (run trial3) after the release, on
+a copy of the build folder of release build B, from its clock-tree
+database on. A working copy of ``grt.tcl`` set a design-wide maximum
+transition of 120 ps ahead of the global-route ``repair_design``, with its
+20% margin, so that no signal net is left with a slow edge whose delay
+follows every error of its capacitance. The repair found 1,412 slew
+violations, resized 1,119 cells and inserted 2,050 buffers (+1.6% of cell
+area). The results are compared in the following table.
+
+=============================  ==================  ==================
+Figure                         Release build B     trial3
+=============================  ==================  ==================
+Global route, setup at SS      +40.1 ps            +40.1 ps
+Detailed route, setup at SS    +18.5 ps            +26.5 ps
+Detailed route, hold at FF     +3.8 ps             +6.2 ps
+Endpoints beyond 30 ps         3 of 500            0 of 500
+Largest slack difference       +40.2 ps            -27.7 ps
+Mean slack difference          +5.0 ps             +5.7 ps
+Capacitance difference         3.6%                2.8%
+=============================  ==================  ==================
+
+The trial meets the correlation bound and gains 8 ps of setup after
+detailed route. It ran only through detailed route and the correlation
+check, and not through the ECO stage, finish or sign-off, so the change is
+not in the released flow. It is the next change for a release build, and
+the item stays in ``signoff/pending`` until a release build meets it.
 

@@ -61,6 +61,8 @@ rel-A, rel-B    5f58532   grt        +40.1     0         +18.9 / +8.0    0
 rel-A, rel-B    5f58532   route      +18.5     0         +18.7 / +3.8    0         0
 rel-A, rel-B    5f58532   eco        +18.5     0         +18.7 / +5.7    0         0
 rel-A, rel-B    5f58532   finish     +18.5     0         +18.7 / +5.7    0         0      48,029
+trial3          trial     grt        +40.1     0         +18.9 / +8.0    0
+trial3          trial     route      +26.5     0         +23.2 / +6.2    0         0
 views-e89a547   e89a547   views      +2.0      0         +24.2 / +3.0                     47,119
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
 
@@ -78,6 +80,10 @@ Section 7, made at once into empty build folders on eight threads. They
 gave equal databases and reports at every stage, so each row holds both.
 Their figures come from the stage reports, in which the constraints are
 read after the parasitics.
+
+Run trial3 reran global and detailed route on a copy of the build folder
+of rel-B with a 120 ps slew limit at global route (``correlation.rst``,
+Section 7).
 
 Runs f5 were made in the main checkout's build folder, and runs c1 and c2
 ran the clock-tree script alone on the placements of f3-route and

@@ -39,7 +39,10 @@ because its own RC correlation check fails on the same run: 3 of the 500
 worst setup endpoints differ by more than 30 ps between the global-route
 estimate and extraction (worst 40.2 ps, on the macro address paths from
 the sequencer), while the capacitance agrees within 3.6%. That item stands
-in `signoff/pending` with its cause. Every other own check passed, and all
+in `signoff/pending` with its cause. A slew limit of 120 ps at global route
+met the bound (0 of 500) in a trial rerun of global and detailed route on
+build B's clock tree, and is the next change for a release build
+(`runs/correlation.rst`, Section 7). Every other own check passed, and all
 four stage margins were met on the same run.
 
 The targets of the specification are compared with the measured figures of
