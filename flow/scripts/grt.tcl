@@ -35,7 +35,18 @@ global_route \
 # Slew and capacitance are repaired with margin, since a net that met the
 # Liberty limit of 320 ps on these estimates reached 339 ps at FF once
 # extracted (make signoff build of commit 34845ad).
+#
+# A design-wide transition limit of 120 ps holds every signal net to a fast
+# edge, so that a net whose routed capacitance exceeds its estimate gains
+# little delay. Without it, weak fanout and repair buffers left slow edges
+# on the nets into macro address pins, which read up to 35% more
+# capacitance once routed, and 3 of 500 endpoints of the RC correlation
+# were beyond 30 ps (release build of commit 5f58532). With it, run trial3
+# repaired 1,412 nets and met the bound (0 of 500, largest 27.7 ps); see
+# the correlation record, Section 7. The limit applies in this session
+# only: later stages read the constraints again.
 estimate_parasitics -global_routing
+set_max_transition 120 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 
 global_route -start_incremental
