@@ -83,6 +83,11 @@ commits the new file and checks the correlation with
 ``CORRELATE_ACTION=check`` on a later build. The check fails when one of
 the 500 worst endpoints differs by more than 30 ps between the global-route
 estimate and extraction, or the total wire capacitance by more than 10%.
+The fit alone did not bring the last endpoints within the bound: the
+global-route repair now also holds every signal net to a transition of
+120 ps, so that a net whose routed capacitance exceeds its estimate gains
+little delay (``runs/correlation.rst``, Sections 7 and 8). A new block
+keeps that limit unless its own correlation shows it needs another.
 
 **Own checks.** ``make signoff`` runs the sign-off command and then the
 floorplan check, the scan shift simulation, the reset X-check, the Vt
@@ -115,18 +120,18 @@ Detailed route  15 ps   the ECO stage, fill and sign-off's own      +2.0 ps kept
                         extraction                                  sign-off (rel-9f3846c)
 ==============  ======  ==========================================  ====================
 
-The release builds of commit 5f58532 (runs rel-A and rel-B, which were
-equal) met every margin, as given in the following table, with figures
-from the stage reports of ``func`` at SS.
+The release build of commit d6c5f19 (run relA3) met every margin, as
+given in the following table, with figures from the stage reports of
+``func`` at SS.
 
 ==============  ======  ==========  ============  ============
 Stage           Margin  Setup       Hold at FF    State
 ==============  ======  ==========  ============  ============
 Placement       75 ps   +75.2 ps    -15.0 ps      met
 Clock tree      50 ps   +55.5 ps    +10.0 ps      met
-Global route    35 ps   +40.1 ps    +8.0 ps       met
-Detailed route  15 ps   +18.5 ps    +3.8 ps       met
-ECO and finish          +18.5 ps    +5.7 ps
+Global route    35 ps   +40.0 ps    +9.8 ps       met
+Detailed route  15 ps   +26.5 ps    +6.2 ps       met
+ECO and finish          +26.5 ps    +6.2 ps
 ==============  ======  ==========  ============  ============
 
 Hold at FF is repaired from the clock tree on, so the placement figure is

@@ -178,8 +178,9 @@ database on. A working copy of ``grt.tcl`` set a design-wide maximum
 transition of 120 ps ahead of the global-route ``repair_design``, with its
 20% margin, so that no signal net is left with a slow edge whose delay
 follows every error of its capacitance. The repair found 1,412 slew
-violations, resized 1,119 cells and inserted 2,050 buffers (+1.6% of cell
-area). The results are compared in the following table.
+violations, resized 1,119 cells and inserted 2,050 buffers (+1.6% of the
+design area that the repair reports, macros included; sign-off's
+standard-cell area grew 4.3%, Section 8). The results are compared in the following table.
 
 =============================  ==================  ==================
 Figure                         Release build B     trial3
@@ -195,7 +196,32 @@ Capacitance difference         3.6%                2.8%
 
 The trial meets the correlation bound and gains 8 ps of setup after
 detailed route. It ran only through detailed route and the correlation
-check, and not through the ECO stage, finish or sign-off, so the change is
-not in the released flow. It is the next change for a release build, and
-the item stays in ``signoff/pending`` until a release build meets it.
+check, so the change went into ``grt.tcl`` at commit d6c5f19 and then
+through a release build (Section 8).
 
+8 Release Build of Commit d6c5f19
+=================================
+
+Commit d6c5f19 sets the 120 ps transition limit in ``grt.tcl`` ahead of
+the global-route repair, as in the trial. Its release build (run relA3,
+``signoff.rst``, Section 8) started from an empty build folder. Its
+clock-tree database equals that of release build B, and its global-route
+guides, routed database, routed SPEF (but for its date) and stage reports
+equal those of the trial. The check on it gave::
+
+    mean slack difference, estimate - extracted         5.7 ps
+    largest slack difference                          -27.7 ps  gen_group[0].u_group.gen_lane[27].u_lane.product[4]$_DFF_P_/SI
+    endpoints beyond 30.0 ps                              0 of 500
+    wire capacitance, global-route estimate         40750.7 fF
+    wire capacitance, extracted                     39623.0 fF
+    capacitance difference                              2.8 %
+    correlate: PASS
+
+The largest difference is now on a scan input, where the estimate is the
+slower, and the macro address paths of Section 6 lie within the bound.
+The limit cost 4.3% of standard-cell area (6,945.8 to 7,247.1 um2 in
+sign-off), 2,081 placed cells (48,029 to 50,110) and 0.2 mW of power
+(67.4 to 67.7 mW), and it took the worst data-pin slew at SS from 285.7
+to 151.8 ps. The correlation bound of 30 ps is met with 2.3 ps to spare,
+so a later change of the netlist or the floorplan may take it over again.
+The fit of ``flow/rc_fit.tcl`` was not changed.

@@ -64,6 +64,12 @@ rel-A, rel-B    5f58532   finish     +18.5     0         +18.7 / +5.7    0      
 trial3          trial     grt        +40.1     0         +18.9 / +8.0    0
 trial3          trial     route      +26.5     0         +23.2 / +6.2    0         0
 views-e89a547   e89a547   views      +2.0      0         +24.2 / +3.0                     47,119
+relA3           d6c5f19   placement  +75.2     0         -1.5 / -15.0                     44,479
+relA3           d6c5f19   cts        +55.5     0         +18.3 / +10.0
+relA3           d6c5f19   grt        +40.0     0         +22.3 / +9.8    0
+relA3           d6c5f19   route      +26.5     0         +23.2 / +6.2    0         0
+relA3           d6c5f19   eco        +26.5     0         +23.2 / +6.2    0         0
+relA3           d6c5f19   finish     +26.5     0         +23.2 / +6.2    0         0      50,110
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
 
 Runs dev and dev2 were made in two build folders at once on eight threads
@@ -84,6 +90,11 @@ read after the parasitics.
 Run trial3 reran global and detailed route on a copy of the build folder
 of rel-B with a 120 ps slew limit at global route (``correlation.rst``,
 Section 7).
+
+Run relA3 is the release build of commit d6c5f19, which adds that limit to
+the flow, made by ``make signoff`` in a clean checkout with an empty build
+folder on eight threads (``signoff.rst``, Section 8). Its clock-tree
+database equals rel-B's, and its routed database equals trial3's.
 
 Runs f5 were made in the main checkout's build folder, and runs c1 and c2
 ran the clock-tree script alone on the placements of f3-route and

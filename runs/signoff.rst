@@ -315,3 +315,88 @@ own RC correlation check is not part of that verdict, so the block is
 released with that item open.
 
 The routed layout of build B is drawn in ``doc/images/final_routed.png``.
+
+8 Release Build of Commit d6c5f19
+=================================
+
+Commit d6c5f19 adds the 120 ps transition limit of the global-route
+repair (``correlation.rst``, Sections 7 and 8) to the flow of commit
+5f58532. Run relA3 is ``make signoff THREADS=8`` in a clean checkout of
+that commit with an empty build folder. Once its views were written,
+``signoff run --record`` ran on the same build with an output folder of
+its own and wrote ``runs/signoff.csv``, which the next commit holds.
+
+``scripts/compare_builds.sh`` found every file up to the clock-tree
+database and report equal to those of release build B of commit 5f58532,
+and the global-route guides, the routed database, the routed SPEF (but
+for its date) and the stage reports up to detailed route equal to those
+of run trial3. The global-route database differs from trial3's by 88
+bytes with equal strings; that cause was not found.
+
+The verdict of ``make signoff`` on relA3, which still compared the record
+of build B, and that of the recording run::
+
+    PASS  electrical   13 of 13 items passed, 92 s
+    PASS  slack        42 of 42 items passed, 93 s
+    PASS  clocks       16 of 16 items passed, 240 s
+    PASS  ir           2 of 2 items passed, 364 s
+    FAIL  record       16 of 17 items passed, 0 s
+            fail cell_area_um2: 7247.1, recorded as 6945.8 (within 139)
+    SIGNOFF FAIL canoas_tdl (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    SIGNOFF PASS canoas_tdl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed on relA3::
+
+    check_floorplan: PASS
+    SCAN SHIFT PASS: 16 chains, 538 shift cycles
+    XCHECK PASS: control outputs known in 392 core samples and 5 ring_out bits
+    PROOF PASS: a shift timer reset to 2 changes no output of the sequencer unit
+    PROOF PASS: a sequencer with next_room = 1'b0 changes no output that the core reads (prove)
+    PROOF PASS: a ready register without reset changes no output of the unit in resets of 4 edges
+    check_vt_mix: PASS, SLVT 1.93% of 50110 cells, limit 35%
+    check_clock_slew: PASS
+    correlate: PASS
+    check_views: PASS, 29 checks (build/flow/reports/check_views.txt)
+
+The main figures are given in the following table beside those of
+release build B.
+
+=========================  ==================  ==================
+Figure                     5f58532 (build B)   d6c5f19 (relA3)
+=========================  ==================  ==================
+Setup at SS                +18.5 ps            +26.5 ps
+Hold at FF / SS            +5.7 / +18.7 ps     +6.2 / +23.2 ps
+Stage margins              +75.2 / +55.5 /     +75.2 / +55.5 /
+                           +40.1 / +18.5 ps    +40.0 / +26.5 ps
+IR drop VDD / VSS          2.37% / 1.81%       2.37% / 1.82%
+Data slew, worst at SS     285.7 ps            151.8 ps
+Clock-pin slew at TT       45.7 ps             49.4 ps
+Clock-path slew (own)      49.0 ps             52.5 ps
+Port-register skew         31.4 ps             32.7 ps
+Placed cells               48,029              50,110
+Cell area                  6,945.8 um2         7,247.1 um2
+Power at TT                67.4 mW             67.7 mW
+RC correlation             3 of 500 beyond     0 of 500 beyond
+                           30 ps (40.2 ps)     30 ps (27.7 ps)
+=========================  ==================  ==================
+
+The worst setup path at SS runs, as in build B, from
+``u_sequencer.read_segment[2]`` to a macro address input, now
+``addr_in[4]`` of the odd macro of group 3. The worst hold path at FF is
+a lane register pair in group 0. The ECO stage found the routed database
+within every limit in ``func`` and repaired hold in the flow's own mode,
+which added two cells and rerouted three nets with no router violation;
+the sign-off figures did not move. ``runs/excerpts.txt`` holds the worst
+setup and hold paths of each mode, the IR summary and worst node of each
+rail, the clock-tree arrival table and the own checks of clock-path slew
+and correlation of this run, written by ``scripts/excerpts.py``.
+
+The mutants check caught 29 of 30 mutants and 19 of 20 control mutants,
+with mutants 28 and 90 left. The command proved mutant 24 equivalent,
+in 8.3 s of its 14 s CPU limit, where on build B the same proof was cut
+off at that limit and the mutant counted as a survivor. The project's own
+proof of mutant 24 passed on relA3 as well.
+
+The routed layout of relA3 is drawn in ``doc/images/final_routed.png`` and
+its placement in ``doc/images/final.png``.

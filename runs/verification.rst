@@ -68,6 +68,14 @@ the proof passed as well, in 6 min 13 s. The margin of the mutant is
 therefore one edge against the four or more that a core reset of the
 minimum length gives.
 
+The sign-off command also tries to prove each survivor equivalent, with
+ABC's ``pdr`` under a CPU limit of 14 s. On release build B of commit
+5f58532 that proof of mutant 24 was cut off at the limit, and the mutant
+counted as a survivor (28 of 30 caught). On run relA3 of commit d6c5f19
+the same proof ended in 7.6 to 8.3 s, and the command counted mutant 24
+as equivalent (29 of 30 caught). The mutants check passes either way, and
+the project's own proof above does not depend on that limit.
+
 **Presence compare and dropped beats.** Neither is in the current draw.
 Hand-made copies were run through the twelve runs. A compare of fewer than
 512 rows failed config_rate alone, which now must read a row exactly 512

@@ -5,78 +5,84 @@ electron-beam direct-write tool. In each shift it takes one 512-bit image
 row of 4-bit gray pixels and emits 16 entry rows of 128 on/off bits, so
 that every pixel builds up its dose over 16 row segments in step with the
 stage. The block is one flat level, `canoas_tdl`, on ASAP7 at 1.0625 GHz,
-with 48,029 placed standard cells, eight `fakeram_256x128` macros as the
+with 50,110 placed standard cells, eight `fakeram_256x128` macros as the
 skew buffer, 128 blend lanes and a configuration ring on its own 100 MHz
 clock.
 
 ![Final layout, cells coloured by unit, row fill grey, keep-out hatched](doc/images/final.png)
 
 The picture is drawn by `flow/scripts/picture.py` from the final database
-of release build B below. `doc/images/final_routed.png` shows the routing
-of M2 to M7 in its GDS, drawn by `flow/scripts/layout_png.py`.
+of run relA3 below. `doc/images/final_routed.png` shows the routing of M2
+to M7 in its GDS, drawn by `flow/scripts/layout_png.py`.
 
 ## Status
 
-Release 1.0 is the block as built from commit f7dd21b, whose flow scripts,
-constraints and RTL equal those of commit 5f58532. Later commits change
-only documents, run records and the picture script. Two builds of commit
-5f58532 were made at once into empty build folders on eight threads
-(`runs/signoff.rst`):
+Release 1.1 is the block as built from commit d6c5f19, which adds to
+release 1.0 (commit 5f58532) a 120 ps transition limit on the repair at
+global route. Run relA3 is `make signoff THREADS=8` in a clean checkout of
+commit d6c5f19 with an empty build folder (`runs/signoff.rst`, Section 8).
+`signoff run --record` on the same build wrote `runs/signoff.csv`. The
+commit after d6c5f19 adds only that record, the excerpt script, documents
+and pictures, and removes the pending list, which is now empty.
 
-- Build A ran to the views, and `signoff run --record` on it wrote
-  `runs/signoff.csv`.
-- Build B ran to the views, its checkout was then moved to commit f7dd21b,
-  which adds only that record, the pending list and documents, and
-  `make signoff` ran the sign-off command and every own check on it.
+On relA3 the sign-off command passed every check but the record, which
+still held the figures of release 1.0 (cell area 7,247.1 against
+6,945.8 um2), and the recording run gave **SIGNOFF PASS**. Every own
+check passed on the same build: the RC correlation now meets its bound (0
+of 500 endpoints beyond 30 ps, largest 27.7 ps, capacitance 2.8% apart),
+and all four stage margins were met. Nothing is open. The release check
+of this status, `make signoff` of this commit into an empty build folder,
+is recorded in `runs/signoff.rst` once it has run.
 
-The two builds gave equal databases, netlists, parasitics, GDS shapes and
-stage reports at every stage (`scripts/compare_builds.sh`).
+The targets of the specification are compared with the figures of relA3
+in the following table, from its sign-off report, its stage reports and
+its own checks at commit d6c5f19. `runs/excerpts.txt` holds the worst
+paths, the IR summary, the clock-tree arrivals and the own checks'
+figures of the same run.
 
-The sign-off command gave **SIGNOFF PASS** on build B, with every check
-passed, and `signoff run --release` on the same build gave SIGNOFF PASS
-with the release bars. The block is nevertheless not complete by the statement of work,
-because its own RC correlation check fails on the same run: 3 of the 500
-worst setup endpoints differ by more than 30 ps between the global-route
-estimate and extraction (worst 40.2 ps, on the macro address paths from
-the sequencer), while the capacitance agrees within 3.6%. That item stands
-in `signoff/pending` with its cause. A slew limit of 120 ps at global route
-met the bound (0 of 500) in a trial rerun of global and detailed route on
-build B's clock tree, and is the next change for a release build
-(`runs/correlation.rst`, Section 7). Every other own check passed, and all
-four stage margins were met on the same run.
-
-The targets of the specification are compared with the measured figures of
-build B in the following table. Figures come from its sign-off report and
-stage reports at commit 5f58532.
-
-| Target | Limit | Build B | State |
+| Target | Limit | relA3 | State |
 |---|---|---|---|
-| Core clock | 941 ps at SS, 5% OCV, 28 ps uncertainty | setup +18.5 ps (sequencer to macro address) | met |
-| Hold | 8 ps uncertainty, SS and FF | +5.7 ps at FF, +18.7 ps at SS | met |
-| Stage margins | 75 / 50 / 35 / 15 ps, each at most 94 ps | +75.2 / +55.5 / +40.1 / +18.5 ps | met |
-| RC correlation | 500 worst endpoints within 30 ps, capacitance within 10% | 3 of 500 beyond (worst 40.2 ps), capacitance 3.6% | open |
+| Core clock | 941 ps at SS, 5% OCV, 28 ps uncertainty | setup +26.5 ps (sequencer to macro address) | met |
+| Hold | 8 ps uncertainty, SS and FF | +6.2 ps at FF, +23.2 ps at SS | met |
+| Stage margins | 75 / 50 / 35 / 15 ps, each at most 94 ps | +75.2 / +55.5 / +40.0 / +26.5 ps | met |
+| RC correlation | 500 worst endpoints within 30 ps, capacitance within 10% | 0 of 500 beyond (largest 27.7 ps), capacitance 2.8% | met |
 | Ring clock, scan shift | 10 ns | met in shift mode | met |
 | Throughput | 20 cycles a shift | 20 (bench run workload) | met |
 | Sample-to-entry-row latency | 9 cycles | 8 (bench run latency) | met |
-| Cells | about 50,000 | 42,586 synthesized, 48,029 placed | met |
+| Cells | about 50,000 | 42,586 synthesized, 50,110 placed | met |
 | Outline | 1.5:1 at 52% starting utilization | 223.56 x 149.04 um die (33,319 um2), 220.32 x 146.88 um core, 52.08% | met |
 | Keep-out | H/5 square at the north-east corner | no cells, no M1 to M4 shapes | met |
 | Routing layers | M1 to M7 signals, M8 and M9 power | no overflow, 0 router violations | met |
-| Vt mix | SLVT at most 35% | SLVT 1.53% of 48,029 cells | met |
-| Static IR drop | 3% per rail, 3.5 mW per macro | VDD 2.37% (16.6 mV), VSS 1.81% (12.7 mV) | met |
+| Vt mix | SLVT at most 35% | SLVT 1.93% of 50,110 cells | met |
+| Static IR drop | 3% per rail, 3.5 mW per macro | VDD 2.37% (16.6 mV), VSS 1.82% (12.7 mV) | met |
 | Scan | 16 chains with clock gating | shift simulation of the final netlist passes | met |
-| Port budgets | 425 / 515 / 375 ps, ring 5 ns | slack met, port-register skew 31.4 ps (limit 47) | met |
-| Clock-pin slew | 60 ps at TT | 45.7 ps | met |
-| Clock-path slew (SDC) | 60 ps at every pin, corner and mode | worst 49.0 ps at SS, 0 pins over, both modes and all corners | met |
-| Data slew | Liberty 320 ps | worst 285.7 ps at SS | met |
-| Power | reported | 67.4 mW at TT, 52.0 mW in the macros | estimate |
+| Port budgets | 425 / 515 / 375 ps, ring 5 ns | slack met, port-register skew 32.7 ps (limit 47) | met |
+| Clock-pin slew | 60 ps at TT | 49.4 ps | met |
+| Clock-path slew (SDC) | 60 ps at every pin, corner and mode | worst 52.5 ps at SS, 0 pins over, both modes and all corners | met |
+| Data slew | Liberty 320 ps | worst 151.8 ps at SS | met |
+| Power | reported | 67.7 mW at TT, 52.0 mW in the macros | estimate |
 | DRC, LVS | kit deck, no new class of error | 0 violations, LVS trace passes | met |
-| Bench, coverage, mutants | all pass, 90%, 85% and 70% | 12 of 12 runs, 100% lines and branches, 93.3% and 95.0%; survivors 24, 28 and 90 proved unseen at the ports | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | met |
+| Bench, coverage, mutants | all pass, 90%, 85% and 70% | 12 of 12 runs, 100% lines and branches, 96.7% and 95.0%; survivors 28 and 90 proved unseen at the ports, 24 proved equivalent by the command and by an own proof | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (recording run) | met |
 
 The macro figures rest on the typical-only `fakeram_256x128` views and
 its LEF, so timing through the macros, power and IR drop are estimates
 (`doc/integration.rst`, Section 9).
+
+Known weaknesses, none of which fails a check:
+
+- The scan chains are not restitched after the clock tree, so hold repair
+  adds about 2,200 buffers, mostly on scan inputs.
+- The `ring_clk` port-wire buffer delays only the 16 free ring registers.
+- A presence compare looser than 512 rows is not caught by the bench, as
+  it needs 2^20 shifts (`runs/verification.rst`).
+- The ECO stage's detailed route has no retry when a pin loses its access
+  (DRT-1231); it stops the build instead.
+- The correlation bound is met with 2.3 ps to spare.
+- The command's equivalence proof of mutant 24 ends near its CPU limit, so
+  on a loaded machine the mutant may count as a survivor (the check still
+  passes).
+- `make ci` takes about 20 minutes, 30 on a loaded machine.
 
 ## Documents
 
@@ -108,6 +114,7 @@ signed off.
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow` |
 | `make signoff` | the whole flow to GDS and views with every stage report, then `signoff run` and the own checks (floorplan, scan shift, reset X, mutant proofs, Vt mix, bumps, clock-path slew, RC correlation, views read-back) |
 | `bash scripts/compare_builds.sh A/flow B/flow` | compares two build folders stage by stage |
+| `python3 scripts/excerpts.py BUILD NAME > runs/excerpts.txt` | writes the report excerpts of a build folder that holds `flow/` and `signoff/` |
 
 `build/` holds every result and is not part of the repository. A stage is
 redone when the content of one of its inputs changes.
