@@ -286,7 +286,8 @@ Figure                                 Part that rests on the typical macro view
 =====================================  ================================================
 Setup and hold at SS and FF            every path into and out of a macro, and the
                                        macro clock pins' 50 ps lead at FF
-Power                                  52.0 mW of the 67.4 mW are the macros
+Power                                  52.0 mW of the 67.7 mW of run relA3
+                                       (``runs/signoff.rst``) are the macros
 Static IR drop                         the macro currents, 28 mW of them as 3.5 mW
                                        a macro
 Timing models of the block             arcs through the macro read and write paths

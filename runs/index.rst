@@ -70,6 +70,7 @@ relA3           d6c5f19   grt        +40.0     0         +22.3 / +9.8    0
 relA3           d6c5f19   route      +26.5     0         +23.2 / +6.2    0         0
 relA3           d6c5f19   eco        +26.5     0         +23.2 / +6.2    0         0
 relA3           d6c5f19   finish     +26.5     0         +23.2 / +6.2    0         0      50,110
+relC            bee7a80   finish     +26.5     0         +23.2 / +6.2    0         0      50,110
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
 
 Runs dev and dev2 were made in two build folders at once on eight threads
@@ -95,6 +96,10 @@ Run relA3 is the release build of commit d6c5f19, which adds that limit to
 the flow, made by ``make signoff`` in a clean checkout with an empty build
 folder on eight threads (``signoff.rst``, Section 8). Its clock-tree
 database equals rel-B's, and its routed database equals trial3's.
+Run relC is ``make signoff`` of commit bee7a80, which holds relA3's
+record, in a clean checkout with an empty build folder on eight threads
+(``signoff.rst``, Section 9). Its stage reports equal relA3's at every
+stage, so its row gives only the final figures.
 
 Runs f5 were made in the main checkout's build folder, and runs c1 and c2
 ran the clock-tree script alone on the placements of f3-route and

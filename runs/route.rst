@@ -166,7 +166,12 @@ route's repair at 20% margin, the stage changed 4 cells, rerouted 8 nets
 with no router violation and left the slack unchanged. In the release
 builds of commit 5f58532 (``signoff.rst``, Section 7) it found hold at FF
 at +3.8 ps, under its 4 ps target, added two cells, rerouted three nets
-with no router violation and left +5.7 ps.
+with no router violation and left +5.7 ps. In run relA3 of commit d6c5f19
+(``signoff.rst``, Section 8), with the 120 ps transition limit at global
+route, it found no miss in ``func`` (setup +26.5 ps, hold at FF +6.2 ps),
+inserted one hold buffer for the flow's own mode (two cells added or
+changed in its report), rerouted three nets with no router violation and
+left the slack as it was.
 
 7 Failed and Unchecked
 ======================

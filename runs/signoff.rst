@@ -386,8 +386,9 @@ The worst setup path at SS runs, as in build B, from
 ``addr_in[4]`` of the odd macro of group 3. The worst hold path at FF is
 a lane register pair in group 0. The ECO stage found the routed database
 within every limit in ``func`` and repaired hold in the flow's own mode,
-which added two cells and rerouted three nets with no router violation;
-the sign-off figures did not move. ``runs/excerpts.txt`` holds the worst
+where it inserted one hold buffer (two cells added or changed in its
+report) and rerouted three nets with no router violation; the slack in
+``func`` did not move. ``runs/excerpts.txt`` holds the worst
 setup and hold paths of each mode, the IR summary and worst node of each
 rail, the clock-tree arrival table and the own checks of clock-path slew
 and correlation of this run, written by ``scripts/excerpts.py``.
@@ -400,3 +401,67 @@ proof of mutant 24 passed on relA3 as well.
 
 The routed layout of relA3 is drawn in ``doc/images/final_routed.png`` and
 its placement in ``doc/images/final.png``.
+
+9 Release Check of Commit bee7a80
+=================================
+
+Commit bee7a80 holds the record of run relA3 and differs from d6c5f19
+only in that record, documents, pictures and the excerpt script. Run relC
+is ``make signoff THREADS=8`` in a clean checkout of bee7a80 with an empty
+build folder. It started at 14:27 UTC and wrote its views an hour later.
+The sign-off command then gave::
+
+    PASS  electrical   13 of 13 items passed, 137 s
+    PASS  slack        42 of 42 items passed, 141 s
+    PASS  clocks       16 of 16 items passed, 318 s
+    PASS  ir           2 of 2 items passed, 493 s
+    PASS  mutants      2 of 2 items passed, 631 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS canoas_tdl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and every own check passed on the same build::
+
+    check_floorplan: PASS
+    SCAN SHIFT PASS: 16 chains, 538 shift cycles
+    XCHECK PASS: control outputs known in 392 core samples and 5 ring_out bits
+    PROOF PASS: a shift timer reset to 2 changes no output of the sequencer unit
+    PROOF PASS: a sequencer with next_room = 1'b0 changes no output that the core reads (prove)
+    PROOF PASS: a ready register without reset changes no output of the unit in resets of 4 edges
+    check_vt_mix: PASS, SLVT 1.93% of 50110 cells, limit 35%
+    check_clock_slew: PASS
+    correlate: PASS
+    check_views: PASS, 29 checks (build/flow/reports/check_views.txt)
+    make signoff: signoff and own checks passed
+
+All 94 figures of the sign-off report of relC equal those of relA3 but
+the RTL simulation time (1.88 against 1.89 s), so the table of Section 8
+holds for relC as well. ``scripts/compare_builds.sh`` on the two build
+folders found every checkpoint, netlist, DEF, GDS shape and stage report
+equal but one file::
+
+    5_cts.odb                                equal
+    6_grt.odb                                DIFFERENT
+    6_grt.guide                              equal
+    7_route.odb                              equal
+    final.odb                                equal
+    7_route.spef                             equal but for *DATE
+    final.gds                                equal shapes (strmcmp)
+    reports/grt_timing.rpt                   equal
+    compare_builds: FAIL
+
+The global-route database differs in one list of object ids, which holds
+1,048 entries in relA3 and 1,047 in relC, and in the file offsets after
+it. Read back in OpenROAD, both databases have equal nets, route guides
+in the same order, instances with equal masters and placements, and
+equal preferred pin access points. Every later database is equal, since
+the detailed route reads the guides. The list was not identified, so the
+global-route checkpoint is not repeatable byte for byte, and the cause is
+open. The same comparison had found 6_grt.odb equal in the two release
+builds of commit 5f58532.
+
+``signoff run --release`` on relC, with an output folder of its own,
+then gave ``SIGNOFF PASS canoas_tdl: 29 passed`` with the release bars.
+
+The command counted mutant 24 as equivalent again (its proof ended in
+9.4 s). ``runs/excerpts.txt`` was written again from relC, and differs
+from that of relA3 only in the run named in its first line.

@@ -158,3 +158,23 @@ func   FF      226.033     5.703
 shift  SS      4322.208    27.075
 shift  FF      4625.725    6.316
 =====  ======  ==========  ==========
+
+7 Release Build of Commit d6c5f19
+=================================
+
+``make signoff`` of run relA3 (``signoff.rst``, Section 8) built the
+views from its final database and ran the read-back, which passed all 29
+checks. The abstract had 277 pins for 277 ports, the models the same 151
+clock-to-output, 121 setup and 119 hold arcs, and the netlist 50,118
+instances, equal to the database without its physical cells. The slack of
+the netlist, SPEF and SDC agreed with the database within 0.001 ps, as
+given in the following table in ps.
+
+=====  ======  ==========  ==========
+Mode   Corner  Setup       Hold
+=====  ======  ==========  ==========
+func   SS      26.494      23.200
+func   FF      225.251     6.167
+shift  SS      4350.727    27.138
+shift  FF      4633.481    6.348
+=====  ======  ==========  ==========

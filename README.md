@@ -12,35 +12,45 @@ clock.
 ![Final layout, cells coloured by unit, row fill grey, keep-out hatched](doc/images/final.png)
 
 The picture is drawn by `flow/scripts/picture.py` from the final database
-of run relA3 below. `doc/images/final_routed.png` shows the routing of M2
-to M7 in its GDS, drawn by `flow/scripts/layout_png.py`.
+of run relA3 below, which equals that of run relC.
+`doc/images/final_routed.png` shows the routing of M2 to M7 in its GDS,
+drawn by `flow/scripts/layout_png.py`.
 
 ## Status
 
 Release 1.1 is the block as built from commit d6c5f19, which adds to
 release 1.0 (commit 5f58532) a 120 ps transition limit on the repair at
-global route. Run relA3 is `make signoff THREADS=8` in a clean checkout of
-commit d6c5f19 with an empty build folder (`runs/signoff.rst`, Section 8).
-`signoff run --record` on the same build wrote `runs/signoff.csv`. The
-commit after d6c5f19 adds only that record, the excerpt script, documents
-and pictures, and removes the pending list, which is now empty.
+global route. Later commits change only the sign-off record, documents,
+pictures and the excerpt script, and the final commit only documents.
 
-On relA3 the sign-off command passed every check but the record, which
-still held the figures of release 1.0 (cell area 7,247.1 against
-6,945.8 um2), and the recording run gave **SIGNOFF PASS**. Every own
-check passed on the same build: the RC correlation now meets its bound (0
-of 500 endpoints beyond 30 ps, largest 27.7 ps, capacitance 2.8% apart),
-and all four stage margins were met. Nothing is open. The release check
-of this status, `make signoff` of this commit into an empty build folder,
-is recorded in `runs/signoff.rst` once it has run.
+- Run relA3 is `make signoff THREADS=8` in a clean checkout of commit
+  d6c5f19 with an empty build folder. `signoff run --record` on the same
+  build wrote `runs/signoff.csv` (`runs/signoff.rst`, Section 8).
+- Run relC is `make signoff THREADS=8` in a clean checkout of commit
+  bee7a80, which holds that record, with an empty build folder
+  (`runs/signoff.rst`, Section 9). The final commit differs from bee7a80
+  only in documents and the run records.
 
-The targets of the specification are compared with the figures of relA3
+On relC the sign-off command gave **SIGNOFF PASS** with all 29 checks
+passed, the record included, and every own check passed on the same
+build: the RC correlation meets its bound (0 of 500 endpoints beyond
+30 ps, largest 27.7 ps, capacitance 2.8% apart), and all four stage
+margins were met. `signoff run --release` on relC also gave SIGNOFF
+PASS. Nothing stands in a pending list. The block
+is signed off at its targets, with the estimates and weaknesses below.
+
+The sign-off figures of relC equal those of relA3, and its databases,
+netlists, GDS shapes and stage reports equal relA3's but for the
+global-route checkpoint, which differs in one list of object ids with the
+same nets, guides and placement (`runs/signoff.rst`, Section 9).
+
+The targets of the specification are compared with the figures of relC
 in the following table, from its sign-off report, its stage reports and
-its own checks at commit d6c5f19. `runs/excerpts.txt` holds the worst
-paths, the IR summary, the clock-tree arrivals and the own checks'
-figures of the same run.
+its own checks at commit bee7a80 (flow of commit d6c5f19).
+`runs/excerpts.txt` holds the worst paths, the IR summary, the
+clock-tree arrivals and the own checks' figures of the same run.
 
-| Target | Limit | relA3 | State |
+| Target | Limit | relC | State |
 |---|---|---|---|
 | Core clock | 941 ps at SS, 5% OCV, 28 ps uncertainty | setup +26.5 ps (sequencer to macro address) | met |
 | Hold | 8 ps uncertainty, SS and FF | +6.2 ps at FF, +23.2 ps at SS | met |
@@ -62,8 +72,8 @@ figures of the same run.
 | Data slew | Liberty 320 ps | worst 151.8 ps at SS | met |
 | Power | reported | 67.7 mW at TT, 52.0 mW in the macros | estimate |
 | DRC, LVS | kit deck, no new class of error | 0 violations, LVS trace passes | met |
-| Bench, coverage, mutants | all pass, 90%, 85% and 70% | 12 of 12 runs, 100% lines and branches, 96.7% and 95.0%; survivors 28 and 90 proved unseen at the ports, 24 proved equivalent by the command and by an own proof | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (recording run) | met |
+| Bench, coverage, mutants | all pass, 90%, 85% and 70% | 12 of 12 runs, 100% lines and branches, 96.7% and 95.0%; survivors 28 and 90 proved unseen at the ports; 24 proved equivalent by the command and unseen at the ports by an own proof | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met |
 
 The macro figures rest on the typical-only `fakeram_256x128` views and
 its LEF, so timing through the macros, power and IR drop are estimates
@@ -79,6 +89,8 @@ Known weaknesses, none of which fails a check:
 - The ECO stage's detailed route has no retry when a pin loses its access
   (DRT-1231); it stops the build instead.
 - The correlation bound is met with 2.3 ps to spare.
+- The global-route checkpoint is not repeatable byte for byte (one list of
+  object ids); every later checkpoint is.
 - The command's equivalence proof of mutant 24 ends near its CPU limit, so
   on a loaded machine the mutant may count as a survivor (the check still
   passes).
