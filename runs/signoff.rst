@@ -450,8 +450,8 @@ equal but one file::
     compare_builds: FAIL
 
 The global-route database differs in one list of object ids, which holds
-1,048 entries in relA3 and 1,047 in relC, and in the file offsets after
-it. Read back in OpenROAD, both databases have equal nets, route guides
+1,048 entries in relA3 and 1,047 in relC with the same set of ids (ids
+recur in both lists), and in the file offsets after it. Read back in OpenROAD, both databases have equal nets, route guides
 in the same order, instances with equal masters and placements, and
 equal preferred pin access points. Every later database is equal, since
 the detailed route reads the guides. The list was not identified, so the
