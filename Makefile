@@ -27,7 +27,7 @@ stamps      := $(BUILD)/stamps
 logs        := $(BUILD)/logs
 tech        := $(BUILD)/tech/files.tcl
 
-.PHONY: all tech synth scan-shift xcheck mutant-proofs mutant-proofs-all vt-mix check-floorplan check-bumps clock-slew correlation check-views test-cases early ci signoff clean FORCE
+.PHONY: all tech synth hold-buffers clock-insertion scan-shift xcheck mutant-proofs mutant-proofs-all vt-mix check-floorplan check-bumps clock-slew correlation check-views test-cases early ci signoff clean FORCE
 all: finish
 
 # ----------------------------------------------------------------------------
@@ -135,11 +135,11 @@ upper = $(shell echo $(1) | tr a-z A-Z)
 $(eval $(call openroad_stage,floorplan,2_floorplan.odb,1_synth.v,FLOORPLAN,floorplan.tcl macros.tcl pins.tcl scan_swap.tcl))
 $(eval $(call openroad_stage,pdn,3_pdn.odb,2_floorplan.odb,PDN,pdn.tcl))
 $(eval $(call openroad_stage,place,4_place.odb,3_pdn.odb,PLACE,place.tcl scan_stitch.tcl))
-$(eval $(call openroad_stage,cts,5_cts.odb,4_place.odb,CTS,cts.tcl))
+$(eval $(call openroad_stage,cts,5_cts.odb,4_place.odb,CTS,cts.tcl scan_reorder.tcl))
 $(eval $(call openroad_stage,grt,6_grt.odb,5_cts.odb,GRT,grt.tcl))
 $(eval $(call openroad_stage,route,7_route.odb,6_grt.odb,ROUTE,route.tcl))
 $(eval $(call openroad_stage,eco,7_eco.odb,7_route.odb,ECO,eco.tcl))
-$(eval $(call openroad_stage,finish,final.odb,7_eco.odb,FINISH,finish.tcl))
+$(eval $(call openroad_stage,finish,final.odb,7_eco.odb,FINISH,finish.tcl cell_classes.tcl))
 $(eval $(call openroad_stage,views,views/canoas_tdl.lef,final.odb,VIEWS,views.tcl))
 
 $(eval $(call timing_report,place,4_place.odb))
@@ -170,6 +170,7 @@ test-cases: $(BUILD)/4_place.odb
 	BUILD=$(BUILD) sh tests/cases/shift_timer_bad.sh
 	BUILD=$(BUILD) sh tests/cases/pair_write_bad.sh
 	BUILD=$(BUILD) sh tests/cases/ready_reset_bad.sh
+	sh tests/cases/hold_buffers_bad.sh
 
 # Own checks of what sign-off does not measure
 xcheck: $(BUILD)/1_synth.v
@@ -214,13 +215,23 @@ clock-slew: $(BUILD)/final.odb
 correlation: $(BUILD)/6_grt.odb $(BUILD)/7_route.odb
 	CORRELATE_ACTION=check $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/correlate.tcl 2>&1 | tee $(logs)/correlation.log
 
+# Hold buffers of the final database, from the flow's own cell report
+hold_buffer_limit = 500
+
+hold-buffers: $(BUILD)/final.odb
+	$(PYTHON) scripts/check_hold_buffers.py $(BUILD)/reports/cell_classes.rpt $(hold_buffer_limit)
+
+# Clock insertion delay of the final layout, for the integration notes
+clock-insertion: $(BUILD)/views/canoas_tdl.lef
+	$(OPENROAD) -exit -no_init -threads $(THREADS) scripts/clock_insertion.tcl 2>&1 | tee $(logs)/clock_insertion.log
+
 # Each view read back by the tool that takes it over
 check-views: $(BUILD)/views/canoas_tdl.lef
 	$(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_views.tcl 2>&1 | tee $(logs)/check_views.log
 
 # The whole level from RTL to views, then the sign-off command and the own
 # checks. Every step runs, and the target fails at the end if one failed.
-own_checks = check-floorplan scan-shift xcheck mutant-proofs-all vt-mix check-bumps clock-slew correlation check-views
+own_checks = check-floorplan scan-shift xcheck mutant-proofs-all vt-mix check-bumps clock-slew correlation check-views hold-buffers clock-insertion
 
 signoff: place cts grt route eco finish views
 	@failed=""; \

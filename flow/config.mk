@@ -47,6 +47,25 @@ export FLOORPLAN_KEEPOUT      = 0.2
 export FLOORPLAN_SCAN_CHAINS  = 16
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Left to pick from the whole list, the tree builder took BUFx24 for every
+# stage and clusters of about 15 registers, and 700 such buffers drew as
+# much power as the registers. Leaves of 30 registers within 50 um on BUFx8
+# and a trunk of BUFx16f meet the 45 ps split target of cts.tcl with 40%
+# less buffer area (runs table, trials t1 to t4).
+export CTS_TREE_BUFFERS       = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUFFER        = BUFx16f_ASAP7_75t_L
+export CTS_LEAF_BUFFER        = BUFx8_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 30
+export CTS_CLUSTER_DIAMETER   = 50
+
+# Lag of the ring body's clock behind the other ring_clk registers (ps at
+# SS), which the copy into the holding register needs for hold.
+export CTS_RING_BODY_LAG      = 25
+
+# ----------------------------------------------------------------------------
 # Setup margins by stage (ps)
 # ----------------------------------------------------------------------------
 
@@ -54,3 +73,14 @@ export PLACE_SETUP_MARGIN     = 75
 export CTS_SETUP_MARGIN       = 50
 export GRT_SETUP_MARGIN       = 35
 export ROUTE_SETUP_MARGIN     = 15
+
+# ----------------------------------------------------------------------------
+# Hold margins by stage (ps)
+# ----------------------------------------------------------------------------
+
+# Worst hold at FF fell by 2.9 to 6.1 ps from global to detailed route in
+# six builds (runs table), and the ECO repairs what remains. Global route
+# repairs hold again before any wire is fixed, so the tree stage repairs
+# only what fails.
+export CTS_HOLD_MARGIN        = 0
+export GRT_HOLD_MARGIN        = 6

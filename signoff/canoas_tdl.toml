@@ -112,4 +112,19 @@ reason = "ring holding register, stable while the request is up and copied by th
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops are swapped to SDFH after the floorplan and stitched into 16 chains after global placement"
+reason = "flops are swapped to SDFH after the floorplan and stitched into 16 chains after global placement, then reordered by clock leaf after the clock tree"
+
+# ----------------------------------------------------------------------------
+# Release 1.2 goals
+# ----------------------------------------------------------------------------
+
+# Area and power that release 1.1 spent in closure, taken back. The hold
+# buffer count, the third goal, is not a sign-off figure and is checked by
+# make signoff from the flow's own cell report.
+[[goal]]
+figure = "cell_area_um2"
+max    = 6800
+
+[[goal]]
+figure = "power_mw"
+max    = 66.0

@@ -36,7 +36,11 @@ puts "cts.tcl: [llength $macros] macro clock pins taken off clk"
 # Dummy loads are left out, because the tree builder takes the dummy cell
 # from the FF library of a two-corner session and then stops (CTS-0118).
 clock_tree_synthesis \
-  -buf_list $clock_buffers \
+  -buf_list $::env(CTS_TREE_BUFFERS) \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -sink_clustering_enable \
   -repair_clock_nets \
   -no_insertion_delay \
@@ -488,6 +492,11 @@ proc gate_branches {root} {
 # input (make signoff build of commit 34845ad), and without the one move a
 # net ten leaves joined one net 55 um from its driver, at up to 88 ps
 # (run dev-route).
+proc branch_offset {input} {
+  set name [[$input getInst] getName]
+  return [expr {[dict exists $::branch_offsets $name] ? [dict get $::branch_offsets $name] : 0.0}]
+}
+
 proc balance_branches {root branches label {kind gates}} {
   set history {}
   set saved_reach $::tap_reach
@@ -499,7 +508,8 @@ proc balance_branches {root branches label {kind gates}} {
     set free_mean [mean_arrival [register_clock_pins [tree_nets $root]]]
     set moves 0
     foreach {input pins} $branches {
-      set offset [expr {[mean_arrival $pins] - $free_mean}]
+      set target [branch_offset $input]
+      set offset [expr {[mean_arrival $pins] - $free_mean - $target}]
       record_offset history $input $offset
       if {$pass == 7 || abs($offset) <= $::tap_tolerance} {
         continue
@@ -511,8 +521,8 @@ proc balance_branches {root branches label {kind gates}} {
       foreach below [tree_nets [$own getNet]] {
         set allowed [lsearch -all -inline -not -exact $allowed $below]
       }
-      set stage [expr {$offset + $free_mean - [arrival $input]}]
-      set best [best_tap [$input getNet] $allowed [location $input] [expr {$free_mean - $stage}]]
+      set stage [expr {$offset + $target + $free_mean - [arrival $input]}]
+      set best [best_tap [$input getNet] $allowed [location $input] [expr {$free_mean + $target - $stage}]]
       if {$best ne [$input getNet]} {
         move_pin $input $best
         set candidates [lsearch -all -inline -not -exact $candidates $best]
@@ -532,6 +542,13 @@ proc balance_branches {root branches label {kind gates}} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# Branches that sit off the free registers on purpose, in ps at SS. The
+# ring's holding register copies the whole ring body in one edge, and with
+# both gated trees balanced to the same mean the copy took about 620 hold
+# buffers (release 1.1), so the body's clock trails the holding register's.
+set branch_offsets [dict create \
+  u_ring.u_body_gate.gate  $::env(CTS_RING_BODY_LAG)]
 
 balance_branches $clock_root [gate_branches $clock_root] gates
 
@@ -851,6 +868,12 @@ foreach port {clk ring_clk} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+source $flow_root/flow/scripts/scan_reorder.tcl
+
+# ----------------------------------------------------------------------------
 # Tree report
 # ----------------------------------------------------------------------------
 
@@ -931,10 +954,10 @@ repair_timing -setup -setup_margin $setup_target
 # because its 10 ns period let hold repair put 216 ps of delay cells on
 # stage_position inputs and take func setup to +14.7 ps (run f3-grt-b).
 unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin 10 -setup_margin $setup_target
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin $setup_target
 set ::SIGNOFF_MODE func
 read_constraints
-repair_timing -hold -hold_margin 10 -setup_margin $setup_target
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin $setup_target
 unset ::SIGNOFF_MODE
 unset_case_analysis [get_ports scan_en]
 read_constraints
@@ -947,7 +970,7 @@ estimate_parasitics -placement
 # dev-cts), so setup is repaired once more and hold checked after it.
 repair_timing -setup -setup_margin $setup_target
 unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin 10 -setup_margin $setup_target
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin $setup_target
 set_dont_use $hold_buffers
 
 detailed_placement

@@ -25,6 +25,7 @@ foreach name [concat $decap_cells $filler_cells] {
 filler_placement $row_fill
 global_connect
 check_placement -verbose
+source $flow_root/flow/scripts/cell_classes.tcl
 
 # ----------------------------------------------------------------------------
 # Final database, DEF and netlist

@@ -35,19 +35,132 @@ global_route \
 # Slew and capacitance are repaired with margin, since a net that met the
 # Liberty limit of 320 ps on these estimates reached 339 ps at FF once
 # extracted (make signoff build of commit 34845ad).
-#
-# A design-wide transition limit of 120 ps holds every signal net to a fast
-# edge, so that a net whose routed capacitance exceeds its estimate gains
-# little delay. Without it, weak fanout and repair buffers left slow edges
-# on the nets into macro address pins, which read up to 35% more
-# capacitance once routed, and 3 of 500 endpoints of the RC correlation
-# were beyond 30 ps (release build of commit 5f58532). With it, run trial3
-# repaired 1,412 nets and met the bound (0 of 500, largest 27.7 ps); see
-# the correlation record, Section 7. The limit applies in this session
-# only: later stages read the constraints again.
 estimate_parasitics -global_routing
-set_max_transition 120 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
+
+# ----------------------------------------------------------------------------
+# Drivers of the macro inputs
+# ----------------------------------------------------------------------------
+
+# Nets into the macro pins read up to 35% more capacitance once routed
+# than in this estimate, and weak fanout and repair buffers on them turned
+# that into up to 40 ps of setup on the address paths (correlation record,
+# Section 6). The nets of the last macro_cone_depth stages ahead of each
+# macro input are therefore held to macro_slew_limit by upsizing their
+# drivers, and no other net is touched.
+set macro_cone_depth 3
+set macro_slew_limit 50.0
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set value [$vertex slew_scenes_string $edge [sta::scenes] max 0 3]
+        if {[string is double -strict $value] && $value > $worst} {
+          set worst $value
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+# Drive strengths of one function and flavour, by area
+proc stronger_master {master} {
+  if {![regexp {^(.+?)x(p?[0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> function drive fast flavour]} {
+    return ""
+  }
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  set best ""
+  set best_area 0
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${function}x(p?\[0-9\]+)f?_${flavour}\$" $name] || $name in $::dont_use} {
+        continue
+      }
+      set candidate_area [expr {[$candidate getWidth] * [$candidate getHeight]}]
+      if {$candidate_area > $area && ($best eq "" || $candidate_area < $best_area)} {
+        set best $candidate
+        set best_area $candidate_area
+      }
+    }
+  }
+  return $best
+}
+
+proc sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(SDFH|DFF|ICG|DHL|DLL)} [$master getName]]}]
+}
+
+proc macro_cone {} {
+  set block [ord::get_db_block]
+  set cone {}
+  set frontier {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $frontier} {
+        lappend frontier $net
+      }
+    }
+  }
+  for {set level 0} {$level < $::macro_cone_depth && [llength $frontier] > 0} {incr level} {
+    lappend cone {*}$frontier
+    set next {}
+    foreach net $frontier {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [sequential [$driver getInst]]} {
+        continue
+      }
+      foreach iterm [[$driver getInst] getITerms] {
+        set input [$iterm getNet]
+        if {[$iterm isInputSignal] && $input ne "NULL" && [$input getSigType] eq "SIGNAL" && $input ni $cone && $input ni $next} {
+          lappend next $input
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $cone
+}
+
+proc size_macro_cone {cone label} {
+  set resized 0
+  foreach pass {1 2 3 4 5 6} {
+    set changed 0
+    foreach net $cone {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [sequential [$driver getInst]] || [[[$driver getInst] getMaster] getName] in $::hold_buffers
+          || [worst_load_slew $net] <= $::macro_slew_limit} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [stronger_master [$inst getMaster]]
+      if {$master ne ""} {
+        replace_cell [$inst getName] [$master getName]
+        incr changed
+      }
+    }
+    incr resized $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  set over [llength [lmap net $cone {expr {[worst_load_slew $net] > $::macro_slew_limit ? $net : [continue]}}]]
+  puts "grt.tcl: $label, [llength $cone] nets ahead of macro inputs, $resized drivers upsized, $over left over [format %.0f $::macro_slew_limit] ps"
+}
+
+size_macro_cone [macro_cone] "before repair"
 
 global_route -start_incremental
 detailed_placement
@@ -66,14 +179,17 @@ repair_timing -setup -setup_margin $setup_target
 # because its 10 ns period let hold repair put 216 ps of delay cells on
 # stage_position inputs and take func setup to +14.7 ps (run f3-grt-b).
 unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin 10 -setup_margin $setup_target
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin $setup_target
 set ::SIGNOFF_MODE func
 read_constraints
-repair_timing -hold -hold_margin 10 -setup_margin $setup_target
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin $setup_target
 unset ::SIGNOFF_MODE
 unset_case_analysis [get_ports scan_en]
 read_constraints
 set_dont_use $hold_buffers
+
+# Setup repair sizes down cells beside its paths, some of them in the cone.
+size_macro_cone [macro_cone] "after repair"
 
 global_route -start_incremental
 detailed_placement
