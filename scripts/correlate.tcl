@@ -287,8 +287,10 @@ if {$action eq "fit"} {
   puts $out "# rc_fit.tcl    Per-layer RC fitted to extraction (generated)"
   puts $out "# ============================================================================"
   puts $out ""
-  puts $out "# Written by scripts/correlate.tcl from the extraction of $build/7_route.odb"
-  puts $out "# with the kit's rules, over the global-route lengths of $build/6_grt.odb."
+  # The build folder is named by its last two parts, which name the run.
+  set folder [file join {*}[lrange [file split [file normalize $build]] end-1 end]]
+  puts $out "# Written by scripts/correlate.tcl from the extraction of $folder/7_route.odb"
+  puts $out "# with the kit's rules, over the global-route lengths of $folder/6_grt.odb."
   puts $out "# Resistance in kohm/um, capacitance in fF/um. Layers with under 1% of the"
   puts $out "# wire keep the kit's values."
   puts $out [join $lines \n]

@@ -1,0 +1,175 @@
+.. ============================================================================
+.. recovery.rst    Record of the release 1.2 area and power recovery
+.. ============================================================================
+
+==========================================
+Area and Power Recovery
+==========================================
+
+1 Release 1.1 as Built
+======================
+
+Release 1.1 (run relC, commit bee7a80) met every limit, and closure had
+spent area and power in four places: a transition limit on every net at
+global route, hold buffers on the scan chains, a hold margin of 10 ps at
+the tree and global-route stages, and a clock tree built of BUFx24 alone.
+The final database of relC was classified by ``flow/scripts/cell_classes.tcl``
+and its power at TT on the sign-off workload by ``scripts/power_groups.py``,
+which joins the classes with the power check's instance table. The totals
+equal sign-off's figures (50,110 placed cells, 7,247.1 um2, 67.66 mW). The
+cost of each class in relC is given in the following table.
+
+==================  ======  ==========  ==========
+Class               Cells   Area (um2)  Power (mW)
+==================  ======  ==========  ==========
+Registers           7,565   2,762.4     5.959
+Clock gates         26      6.8         0.016
+Clock-tree buffers  711     306.1       5.762
+Hold buffers        2,830   288.7       0.076
+Repair buffers      4,005   470.8       1.254
+Logic               34,972  3,412.2     2.595
+Ties                1       0.0         0.000
+Standard cells      50,110  7,247.1     15.663
+Macros              8                   51.995
+Total                                   67.658
+==================  ======  ==========  ==========
+
+Clock-tree buffers are the cells that the tree builder and ``cts.tcl`` add
+(``clkbuf_*``, ``clock_split_*``, ``clock_port_*``, ``macro_tap_*`` and
+``ring_chain_*``), 683 BUFx24 and 28 BUFx12f. Hold buffers are the cells of
+hold repair, 2,804 of them HB4xp67. Of these, 1,994 drive an SI pin, and
+1,571 drive nothing else. Repair buffers are the cells that the resizer
+names ``wire``, ``place``, ``load_slew``, ``fanout``, ``input``, ``output``,
+``rebuffer`` and ``clone``. The macro power holds the Liberty power of the
+typical view and the 3.5 mW a macro that sign-off adds, and it is an
+estimate.
+
+2 Clock Tree
+============
+
+Given the whole clock-buffer list, the tree builder took BUFx24 as root,
+tree and sink buffer, and clustered the registers in groups of up to 20
+within 50 um, of which it made groups of about 11. A gated net of 64
+registers within 14 um got three levels of BUFx24. Five variants were run
+with ``cts.tcl`` on the placed database of relC, four threads, each up to
+the tree report ahead of repair (runs base and t1 to t5, build folder
+``ct``). Area is that of the tree's masters, less about 41 um2 of data
+buffers of the same masters. Power is the clock group of ``report_power``
+at TT with the default activity, so it compares the variants and is not the
+workload figure. The results are given in the following table.
+
+=======  ===============================  =========  ==========  =============  =============  ==========
+Run      Leaf / tree / root, clusters     Area um2   Power mW    clk at SS ps   clk at FF ps   Setup ps
+=======  ===============================  =========  ==========  =============  =============  ==========
+base     BUFx24 / BUFx24 / BUFx24, auto   307        6.32        288 to 352     157 to 199     -140.0
+t1       BUFx8 / x8-x16f / x16f, 30, 50   144        3.45        266 to 346     142 to 186     -135.5
+t2       x12f / x8-x16f / x16f, auto      202        4.49        297 to 355     159 to 196     -177.4
+t3       x12f / x8-x16f / x16f, 40, 60    146        3.55        257 to 382     140 to 202     -175.4
+t4       BUFx8 / x8-x12f / x12f, 24, 40   131        3.41        259 to 345     138 to 182     -155.5
+t5       as t1, slow roots upsized        143        3.41        288 to 339     152 to 182     -141.6
+=======  ===============================  =========  ==========  =============  =============  ==========
+
+Setup is read before any repair and compares the variants only. Run t1
+halves the tree's area and power at the same setup and a lower insertion
+delay, and its settings became ``CTS_*`` in ``flow/config.mk``. Run t3
+left a pin at 54.9 ps, over the 45 ps split target, and its skew rose to
+125 ps. Run t4 took 20 ps of setup for 1% of the power.
+
+The depth did not change. Most registers of ``clk`` still see nine
+stages from the port: the port buffer, the root, three BUFx12f buffers
+in series, three trunk buffers and the leaf. The three BUFx12f come from
+the slew split of ``cts.tcl``, which must add a stage where the driver
+cannot be copied. The root net of ``clk`` read 73.9 ps with its 40 um
+trunk segments, and after the gates and the macro taps joined it, 113.5
+ps. Run t5 gave every such root a BUFx24 before splitting, and the root
+of ``clk`` still read 70.9 ps, so these nets are limited by their wire and
+not by the driver, and the change was dropped. A shallower tree needs the
+taps kept off the root net or a trunk built by hand, and neither was
+tried.
+
+The macros are clocked ahead of the registers on purpose. The macro view
+requires 50 ps of hold on every input, and each macro tap is placed so
+that its clock leads the mean of the free registers by 50 ps at FF. The
+lead serves the hold of the write, address and enable inputs, and gives
+the read paths out of the macros the same time. It costs the paths into
+the macro inputs as much. In relC the macros led the free registers by 55
+to 71 ps at FF and 102 to 124 ps at SS (``cts.rpt``), since the tap stage
+and the derates grow with the corner. On relC's tree (run g1,
+global-route estimate) the path from ``u_sequencer.read_segment[2]`` to
+``addr_in[6]`` of the odd macro of group 3 launched at 360.9 ps and was
+captured at 199.1 ps at SS, against a mean of 324.7 ps for the free
+registers. Of the 161.8 ps between the two edges, the lead took about 126
+ps and the late leaf of the sequencer about 36 ps.
+
+3 Scan Chains by Clock Leaf
+===========================
+
+The chains were stitched by location after global placement, before the
+tree existed, so scan neighbours hung on different leaves, and 1,994 hold
+buffers of relC drove an SI pin. ``flow/scripts/scan_reorder.tcl`` now
+restitches the chains once the tree is balanced and before hold repair.
+It reads the chains back from the database, lists each domain's flops
+depth first through its clock tree and cuts them into chains of equal
+length in the order of their ``scan_in`` ports, so that chains 0 to 12
+stay on ``clk`` and 13 to 15 on ``ring_clk`` at 472 to 474 flops. Within a
+chain the leaves are ordered by a local search from the ``scan_in`` port
+to the ``scan_out`` port, at a cost of wire length plus 20 um for each ps
+by which a step falls short of the hold margin of global route. The
+estimate of a step's hold slack is fitted in the session to the links as
+stitched (base 16.0 ps, 15.6% of the clock path that the two flops do not
+share). No cell is added, and a synchronizer's first stage never drives
+``scan_out``.
+
+On the same placement and tree, hold repair at the tree stage was judged
+with the reorder and without it, with the hold margin of release 1.1
+(runs hB and relC, four and eight threads). The results are given in the
+following table.
+
+================================  ==========  ==========
+Figure                            relC        hB
+================================  ==========  ==========
+Hold buffers after the tree       2,589       1,094
+Hold buffers driving an SI pin    1,923       39
+Hold buffers on logic paths       653         1,053
+Chain wire (um)                   22,044      22,822
+Setup at SS (ps)                  +55.4       +55.2
+================================  ==========  ==========
+
+The logic paths gained buffers because 429 buffers of relC served an SI
+pin and logic at once. The scan shift simulation passed through all 16
+chains of hB's database, and the floorplan check traced 7,561 of 7,561
+flops into chains of one clock each.
+
+4 Hold Margin and the Ring Body
+===============================
+
+Worst hold at FF fell from the global-route estimate to the extracted
+detailed route by 6.1, 2.9, 4.1, 4.3, 4.2 and 3.6 ps in the builds of the
+runs table (f3, e4ab4e8, 8182aff, 9dcb9ee, 5f58532 and d6c5f19). The
+global-route stage therefore repairs hold to 6 ps, on top of the 8 ps
+uncertainty, and the ECO repairs any endpoint that loses more. The tree
+stage repairs to 0 ps, since global route repairs all of hold again before
+any wire is fixed.
+
+After the reorder, about 620 of the remaining hold buffers sat on
+``u_ring.ring_body``. The holding register ``hold_fields`` copies the whole
+ring body on one edge of its own gated clock, and both gated trees were
+balanced to the same mean, so every bit of the copy needed delay. The
+ring body's gate is now balanced 25 ps at SS behind the other ``ring_clk``
+registers (``CTS_RING_BODY_LAG``). The shift of the ring body stays within
+its own tree, and the ring's 10 ns period leaves setup untouched. The
+tree stage was run with each change in turn on relC's placement, four
+threads, and the results are given in the following table.
+
+=======  ==================================  ===============  ===========  ==========
+Run      Tree stage                          Hold margin ps   Hold bufs    Hold FF ps
+=======  ==================================  ===============  ===========  ==========
+c12a     t1 tree, reorder                    6                757          +6.0
+c12b     t1 tree, reorder                    3                526          +3.0
+c12c     t1 tree, reorder, ring body lag     6                349          +6.1
+r12t     as c12c, eight threads              0                243          +0.1
+=======  ==================================  ===============  ===========  ==========
+
+Of the 349 buffers of c12c, the odd pixel registers of the blend lanes
+took about 200 and input ports about 100, which the port budgets' 0 ps
+minimum delay requires.
