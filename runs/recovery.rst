@@ -173,3 +173,66 @@ r12t     as c12c, eight threads              0                243          +0.1
 Of the 349 buffers of c12c, the odd pixel registers of the blend lanes
 took about 200 and input ports about 100, which the port budgets' 0 ps
 minimum delay requires.
+
+5 Nets into the Macros and the RC Fit
+=====================================
+
+Release 1.1 held every signal net to 120 ps at global route, which moved
+3 endpoints of the RC correlation back within 30 ps and cost 2,081
+placed cells and 301 um2. The misses were address paths whose last three
+nets run to the macro pins and read up to 35% more capacitance once
+routed (``correlation.rst``, Section 6). Three attempts confined the fix.
+
+1. Run g1 reran global and detailed route on relC's tree (four threads)
+   with the design-wide limit replaced by upsizing the drivers of the last
+   three stages ahead of every macro input until their pins were under 96
+   ps. It upsized 21 drivers and left one endpoint beyond the bound::
+
+       largest slack difference                           39.1 ps  gen_group[3].u_group.u_buffer.u_odd.macro/addr_in[6]
+       endpoints beyond 30.0 ps                              1 of 500
+
+   Setup repair had sized the last buffer of that path (``place5455``,
+   BUFx2) back down, and its AND2x2 gained 13.7 ps on 37% more load.
+
+2. Run r12t (commit 6e98354, eight threads, placement copied from relC)
+   held the same 2,317 nets to 50 ps, both before setup repair and after
+   hold repair, and upsized 1,229 and 52 drivers. No macro path was left
+   among the misses, but the new tree and the loss of the design-wide
+   limit spread the differences on other paths::
+
+       mean slack difference, estimate - extracted         8.4 ps
+       largest slack difference                           35.1 ps  u_sequencer.write_room[9]$_SDFF_PP0_/D
+       endpoints beyond 30.0 ps                              6 of 500
+
+   On the worst path a BUFx6f repair buffer drove 20.8 fF in place of the
+   estimated 15.3 fF, and the NOR2x2 behind it took 17.8 ps more. The
+   estimate also put both clock edges of that path 16 and 20 ps late. The per-layer
+   fit of ``flow/rc_fit.tcl`` dated from run f3, whose design had a
+   different tree and other repairs, and its M2 capacitance lay 21% below
+   the one that r12t's extraction gave.
+
+3. The fit was made again from r12t's global and detailed route and
+   committed as ``flow/rc_fit.tcl`` (commit 38279bb), a stage input taken
+   from a trial and not from the release run. The correlation check with
+   it, on r12t's own databases, passed::
+
+       mean slack difference, estimate - extracted         3.7 ps
+       largest slack difference                           28.6 ps  u_sequencer.write_room[9]$_SDFF_PP0_/D
+       endpoints beyond 30.0 ps                              0 of 500
+       capacitance difference                              8.3 %
+
+The new fit is given in the following table beside the fit of run f3.
+
+=====  ===========  ===========  =========  =========
+Layer  R r12t       R f3         C r12t     C f3
+=====  ===========  ===========  =========  =========
+M2     3.603e-02    2.971e-02    0.1113     0.0878
+M3     3.593e-02    3.798e-02    0.1480     0.1569
+M4     1.970e-02    2.047e-02    0.1542     0.1592
+M5     1.940e-02    1.879e-02    0.1194     0.1139
+M6     1.175e-02    1.209e-02    0.1477     0.1459
+=====  ===========  ===========  =========  =========
+
+Resistance is in kohm/um and capacitance in fF/um. The release build
+repairs on the new estimates, so its result is judged again by the same
+check (Section 6).

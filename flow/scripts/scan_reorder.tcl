@@ -15,8 +15,10 @@ foreach bterm [$block getBTerms] {
 # ----------------------------------------------------------------------------
 
 # Flops from scan_in to scan_out, and the pin that takes the last QN to
-# scan_out (a buffer input or the port). No data repair runs before this
-# script, so every link must still go straight from QN to SI.
+# scan_out (a buffer input or the port). Repair at placement can put a
+# buffer on a link whose QN also drives logic, so links are followed
+# through buffers, which are noted in passed_buffers.
+set passed_buffers {}
 proc trace_chain {scan_in scan_out limit} {
   set load $scan_out
   set net [$scan_out getNet]
@@ -55,6 +57,21 @@ proc trace_chain {scan_in scan_out limit} {
       break
     }
     set inst [$driver getInst]
+    while {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend ::passed_buffers [$inst getName]
+      set net [[$inst findITerm A] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+    }
+    if {$driver eq "NULL"} {
+      if {[$scan_in getNet] ne $net} {
+        error "scan_reorder: SI of [lindex $members end] is not driven"
+      }
+      break
+    }
     if {![string match SDFH* [[$inst getMaster] getName]] || [[$driver getMTerm] getName] ne "QN"} {
       error "scan_reorder: SI of [lindex $members end] is driven by [$inst getName], not by a scan flop's QN"
     }
@@ -414,6 +431,30 @@ proc improve_route {cost route} {
   return $route
 }
 
+set end_tolerance 8.0
+proc end_flop {names point mean} {
+  set best ""
+  set best_key {}
+  foreach name $names {
+    if {[string match *first_stage* $name]} {
+      continue
+    }
+    set offset [expr {abs([dict get $::flop_arrival $name] - $mean)}]
+    set outside [expr {$offset > $::end_tolerance}]
+    set key [list $outside [expr {$outside ? $offset : [distance $point [dict get $::flop_point $name]]}]]
+    if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
+        ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+      set best $name
+      set best_key $key
+    }
+  }
+  if {$best eq ""} {
+    error "scan_reorder: a chain holds only synchronizer first stages"
+  }
+  return $best
+}
+
+set end_offsets [dict create]
 set orders [dict create]
 dict for {chain members} $chains {
   set scan_in_box [[dict get $ports "scan_in\[$chain\]"] getBBox]
@@ -482,21 +523,19 @@ dict for {chain members} $chains {
     }
   }
 
-  # A synchronizer's first stage must not drive scan_out. If the chain
-  # ends on one, the nearest earlier flop that is not one moves to the end.
-  set last [expr {[llength $order] - 1}]
-  for {set other $last} {$other >= 0} {incr other -1} {
-    if {![string match *first_stage* [lindex $order $other]]} {
-      break
-    }
-  }
-  if {$other < 0} {
-    error "scan_reorder: chain $chain holds only synchronizer first stages"
-  }
-  if {$other != $last} {
-    set moved [lindex $order $other]
-    set order [linsert [lreplace $order $other $other] end $moved]
-  }
+  # The flops at both ends are port registers of the scan ports, which
+  # sign-off holds within 5% of the period of the mean clock arrival, and a
+  # chain end on an early leaf broke that by 1.2 ps (run r12t). Each end
+  # takes the flop nearest its port among those within end_tolerance of
+  # the domain's mean at FF, or else the flop nearest the mean. A
+  # synchronizer's first stage never takes an end, since it must not drive
+  # scan_out.
+  set mean [dict get $domain_mean $domain]
+  set last [end_flop $order $scan_out_point $mean]
+  set order [concat [lsearch -all -inline -not -exact $order $last] [list $last]]
+  set first [end_flop [lrange $order 0 end-1] $scan_in_point $mean]
+  set order [concat [list $first] [lsearch -all -inline -not -exact $order $first]]
+  dict set end_offsets $chain [list [expr {[dict get $flop_arrival $first] - $mean}] [expr {[dict get $flop_arrival $last] - $mean}]]
   dict set orders $chain $order
 }
 
@@ -544,6 +583,56 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "scan_reorder: chain $chain in the database differs from its order"
   }
 }
+
+# Buffers of the old links that drive nothing now
+set removed_buffers 0
+set removing 1
+while {$removing} {
+  set removing 0
+  foreach name [lsort -unique $passed_buffers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] <= 1} {
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed_buffers
+      set removing 1
+    }
+  }
+}
+puts "scan_reorder: [llength [lsort -unique $passed_buffers]] buffers on the old links, $removed_buffers of them removed"
+
+# ----------------------------------------------------------------------------
+# Port buffers of scan_in
+# ----------------------------------------------------------------------------
+
+# The ports got no buffer at placement, where their SI pins were still
+# tied, and in release 1.1 hold buffers happened to take their place. A
+# port that met a flop directly failed sign-off's port buffer rule (run
+# r12t), so each scan_in gets a buffer beside its pin.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [dict get $ports "scan_in\[$chain\]"]
+  set port_net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $port_buffer "scan_input$chain"]
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block "scan_input${chain}_net"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered
+}
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -598,6 +687,9 @@ foreach chain [lsort -integer [dict keys $orders]] {
     }
   }
 }
+
+set end_worst [tcl::mathfunc::max {*}[lmap offset [concat {*}[dict values $end_offsets]] {expr {abs($offset)}}]]
+puts [format "scan_reorder: chain ends within %.1f ps of their domain's mean arrival at FF" $end_worst]
 
 proc plain_name {name} {
   return [string map {\\ {}} $name]
