@@ -44,6 +44,10 @@ Synthesis               ``SYNTH_*``                     LANES=128, area script
 Outline                 ``FLOORPLAN_*``                 52% at 1.5:1, keep-out 0.2 H
 Scan                    ``FLOORPLAN_SCAN_CHAINS``       16 chains
 Stage margins           ``*_SETUP_MARGIN``              75, 50, 35 and 15 ps
+Hold margins            ``*_HOLD_MARGIN``               0 ps at the tree, 6 ps at global route
+Clock tree              ``CTS_*``                       BUFx8 leaves of 30 registers within
+                                                        50 um, BUFx16f trunk, ring body 25 ps
+                                                        behind the holding register
 Constraints             ``constraints/``                clocks and port budgets
 Macro and pin places    ``macros.tcl``, ``pins.tcl``    four macro pairs, pins by edge
 Power grid              ``pdn.tcl``                     M1 to M9 mesh of Section 7 of the
@@ -83,18 +87,22 @@ commits the new file and checks the correlation with
 ``CORRELATE_ACTION=check`` on a later build. The check fails when one of
 the 500 worst endpoints differs by more than 30 ps between the global-route
 estimate and extraction, or the total wire capacitance by more than 10%.
-The fit alone did not bring the last endpoints within the bound: the
-global-route repair now also holds every signal net to a transition of
-120 ps, so that a net whose routed capacitance exceeds its estimate gains
-little delay (``runs/correlation.rst``, Sections 7 and 8). A new block
-keeps that limit unless its own correlation shows it needs another.
+Release 1.1 also held every signal net to 120 ps at global route. Release
+1.2 confines that to the drivers of the three stages ahead of every macro
+input, which global route upsizes until their pins are under 50 ps, and
+uses a fit made again from a trial of its own flow (run r12t, commit
+38279bb). Both are recorded in ``runs/recovery.rst``, Section 5. A new
+block repeats the fit once its tree and repairs are settled, because a fit
+of another design state left 6 of 500 endpoints beyond the bound.
 
 **Own checks.** ``make signoff`` runs the sign-off command and then the
 floorplan check, the scan shift simulation, the reset X-check, the Vt
-mix, the bump sources, the clock-path slew, the RC correlation and the
-read-back of the views. Each has a case under ``tests/cases`` on which it
-is seen to fail. The cases of the floorplan, scan, X-check, Vt and bump
-checks run in the landing checks on the placed database, and those of
+mix, the bump sources, the clock-path slew, the RC correlation, the
+read-back of the views and the hold buffer count of the final database
+(at most 500), and writes a report of the clock insertion delay. Each
+check has a case under ``tests/cases`` on which it is seen to fail. The
+cases of the floorplan, scan, X-check, Vt, bump and hold buffer checks run
+in the landing checks, and those of
 the clock-path slew, the correlation and the views need a routed build
 and are run by hand.
 

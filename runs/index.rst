@@ -71,6 +71,15 @@ relA3           d6c5f19   route      +26.5     0         +23.2 / +6.2    0      
 relA3           d6c5f19   eco        +26.5     0         +23.2 / +6.2    0         0
 relA3           d6c5f19   finish     +26.5     0         +23.2 / +6.2    0         0      50,110
 relC            bee7a80   finish     +26.5     0         +23.2 / +6.2    0         0      50,110
+g1              trial     grt        +40.1     0         +13.1 / +6.0    0
+c12a            trial     cts        +55.8     0         +18.7 / +6.0
+c12b            trial     cts        +55.5     0         +15.7 / +3.0
+c12c            trial     cts        +55.8     0         +18.7 / +6.1
+r12t            6e98354   cts        +56.1     0         +15.7 / +0.1
+r12t            6e98354   grt        +40.1     0         +19.6 / +6.1    0
+r12t            6e98354   route      +17.0     0         +12.1 / -0.2    0         0
+r12t            6e98354   eco        +17.0     0         +15.8 / +5.4    0         0
+r12t            6e98354   finish     +17.0     0         +15.8 / +5.4    0         0      45,482
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
 
 Runs dev and dev2 were made in two build folders at once on eight threads
@@ -101,6 +110,15 @@ record, in a clean checkout with an empty build folder on eight threads
 (``signoff.rst``, Section 9). Its stage reports equal relA3's at every
 stage, so its row gives only the final figures.
 
+Runs g1, c12a to c12c and r12t prepared release 1.2
+(``recovery.rst``). Run g1 reran global and detailed route on relC's
+clock-tree database with the transition limit confined to the stages ahead
+of the macro inputs. Runs c12a to c12c ran the clock-tree stage alone on
+relC's placement on four threads with the new tree, the scan reorder and
+the hold margins of their row. Run r12t is ``make signoff`` of commit
+6e98354 on eight threads in a build folder that held relC's stages up to
+placement, whose inputs that commit did not change.
+
 Runs f5 were made in the main checkout's build folder, and runs c1 and c2
 ran the clock-tree script alone on the placements of f3-route and
 f5-place-b. Runs marked trial used working copies of the clock-tree script
@@ -130,4 +148,5 @@ and the complete run have not been made. The records below describe the runs tha
 - ``cts.rst``, ``route.rst``, ``correlation.rst``: the clock trees, routing and finish, and the RC fit.
 - ``signoff.rst``: the complete sign-off runs, the release trials and the release build.
 - ``views.rst``: the hand-off views of the release database and their read-back.
+- ``recovery.rst``: release 1.2, the area, power and hold buffers taken back from closure, with its trials and release run.
 - ``verification.rst``: the reset runs, the mutant proofs and the netlist X-check.

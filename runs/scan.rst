@@ -65,6 +65,12 @@ Chain  Clock         Flops   Wire (um)  Last flop
 15     ``ring_clk``  474     2,078      ``u_ring.ring_body[689]``
 =====  ============  ======  =========  ==========================================
 
+From release 1.2 on, these chains are the stitch of placement only. The
+clock-tree stage restitches every chain by clock leaf before hold repair
+(``flow/scripts/scan_reorder.tcl``, ``recovery.rst``, Section 3), and
+``reports/scan_chains.txt`` then lists the new order, which the scan shift
+simulation of the final netlist reads.
+
 The lengths differ by 0.4%, against the limit of 5%. No chain ends on a
 synchronizer first stage, so the script's swap for that case did not act in
 this run. It was exercised once on a trial copy that treated the ring

@@ -39,17 +39,22 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10
 
 # ----------------------------------------------------------------------------
-# Drivers of the macro inputs
+# Drivers of slow nets and of the macro inputs
 # ----------------------------------------------------------------------------
 
-# Nets into the macro pins read up to 35% more capacitance once routed
-# than in this estimate, and weak fanout and repair buffers on them turned
-# that into up to 40 ps of setup on the address paths (correlation record,
-# Section 6). The nets of the last macro_cone_depth stages ahead of each
-# macro input are therefore held to macro_slew_limit by upsizing their
-# drivers, and no other net is touched.
+# A net with a slow edge turns any error of its capacitance estimate into
+# delay. Release 1.1 held every net to 120 ps through repair_design, whose
+# 2,050 buffers cost 301 um2 (correlation record, Section 7). Here the
+# drivers of slow nets are upsized instead and no buffer is added: every
+# signal net is held to 96 ps (120 ps less the 20% slew margin), and the
+# nets of the last macro_cone_depth stages ahead of each macro input, whose
+# routed capacitance read up to 35% above the estimate, to 50 ps. With the
+# macro stages alone, 3 of 500 endpoints of the correlation were beyond
+# 30 ps, on INVx1 and AND3x1 cells that drove 14 and 10 fF at 130 to 177 ps
+# into the entry_bits registers (run r12R).
 set macro_cone_depth 3
 set macro_slew_limit 50.0
+set slow_slew_limit 96.0
 
 proc worst_load_slew {net} {
   set worst 0.0
@@ -134,33 +139,55 @@ proc macro_cone {} {
   return $cone
 }
 
-proc size_macro_cone {cone label} {
+# Each pass after the first looks only at the nets that were over and at
+# the inputs of the cells it upsized, whose load grew.
+proc size_drivers {nets limit label} {
   set resized 0
+  set candidates $nets
   foreach pass {1 2 3 4 5 6} {
-    set changed 0
-    foreach net $cone {
+    set next [dict create]
+    foreach net $candidates {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [sequential [$driver getInst]] || [[[$driver getInst] getMaster] getName] in $::hold_buffers
-          || [worst_load_slew $net] <= $::macro_slew_limit} {
+          || [worst_load_slew $net] <= $limit} {
         continue
       }
       set inst [$driver getInst]
       set master [stronger_master [$inst getMaster]]
-      if {$master ne ""} {
-        replace_cell [$inst getName] [$master getName]
-        incr changed
+      if {$master eq ""} {
+        continue
+      }
+      replace_cell [$inst getName] [$master getName]
+      incr resized
+      dict set next $net 1
+      foreach iterm [$inst getITerms] {
+        set input [$iterm getNet]
+        if {[$iterm isInputSignal] && $input ne "NULL" && [$input getSigType] eq "SIGNAL"} {
+          dict set next $input 1
+        }
       }
     }
-    incr resized $changed
-    if {$changed == 0} {
+    if {[dict size $next] == 0} {
       break
     }
+    set candidates [dict keys $next]
   }
-  set over [llength [lmap net $cone {expr {[worst_load_slew $net] > $::macro_slew_limit ? $net : [continue]}}]]
-  puts "grt.tcl: $label, [llength $cone] nets ahead of macro inputs, $resized drivers upsized, $over left over [format %.0f $::macro_slew_limit] ps"
+  set over [llength [lmap net $nets {expr {[worst_load_slew $net] > $limit ? $net : [continue]}}]]
+  puts "grt.tcl: $label, [llength $nets] nets, $resized drivers upsized, $over left over [format %.0f $limit] ps"
 }
 
-size_macro_cone [macro_cone] "before repair"
+proc signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getFirstOutput] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+size_drivers [signal_nets] $slow_slew_limit "slow nets before repair"
+size_drivers [macro_cone] $macro_slew_limit "macro inputs before repair"
 
 global_route -start_incremental
 detailed_placement
@@ -188,8 +215,9 @@ unset_case_analysis [get_ports scan_en]
 read_constraints
 set_dont_use $hold_buffers
 
-# Setup repair sizes down cells beside its paths, some of them in the cone.
-size_macro_cone [macro_cone] "after repair"
+# Setup repair sizes down cells beside its paths, some of them sized above.
+size_drivers [signal_nets] $slow_slew_limit "slow nets after repair"
+size_drivers [macro_cone] $macro_slew_limit "macro inputs after repair"
 
 global_route -start_incremental
 detailed_placement
