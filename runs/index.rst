@@ -80,6 +80,12 @@ r12t            6e98354   grt        +40.1     0         +19.6 / +6.1    0
 r12t            6e98354   route      +17.0     0         +12.1 / -0.2    0         0
 r12t            6e98354   eco        +17.0     0         +15.8 / +5.4    0         0
 r12t            6e98354   finish     +17.0     0         +15.8 / +5.4    0         0      45,482
+r12R            c463609   placement  +75.1     0         -1.2 / -14.9                     44,516
+r12R            c463609   cts        +55.2     0         +14.7 / +0.6
+r12R            c463609   grt        +39.8     0         +16.2 / +6.0    0
+r12R            c463609   route      +29.3     0         +15.3 / +3.4    0         0
+r12R            c463609   eco        +29.3     0         +15.0 / +4.2    0         0
+r12R            c463609   finish     +29.3     0         +15.0 / +4.2    0         0      45,364
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
 
 Runs dev and dev2 were made in two build folders at once on eight threads
@@ -117,7 +123,9 @@ of the macro inputs. Runs c12a to c12c ran the clock-tree stage alone on
 relC's placement on four threads with the new tree, the scan reorder and
 the hold margins of their row. Run r12t is ``make signoff`` of commit
 6e98354 on eight threads in a build folder that held relC's stages up to
-placement, whose inputs that commit did not change.
+placement, whose inputs that commit did not change. Run r12R is
+``make signoff`` of commit c463609 in a clean checkout with an empty build
+folder on eight threads, after the RC fit of r12t and the scan fixes.
 
 Runs f5 were made in the main checkout's build folder, and runs c1 and c2
 ran the clock-tree script alone on the placements of f3-route and

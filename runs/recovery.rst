@@ -181,7 +181,8 @@ Release 1.1 held every signal net to 120 ps at global route, which moved
 3 endpoints of the RC correlation back within 30 ps and cost 2,081
 placed cells and 301 um2. The misses were address paths whose last three
 nets run to the macro pins and read up to 35% more capacitance once
-routed (``correlation.rst``, Section 6). Three attempts confined the fix.
+routed (``correlation.rst``, Section 6). The attempts to confine the fix are
+listed in order.
 
 1. Run g1 reran global and detailed route on relC's tree (four threads)
    with the design-wide limit replaced by upsizing the drivers of the last
@@ -233,6 +234,27 @@ M5     1.940e-02    1.879e-02    0.1194     0.1139
 M6     1.175e-02    1.209e-02    0.1477     0.1459
 =====  ===========  ===========  =========  =========
 
-Resistance is in kohm/um and capacitance in fF/um. The release build
-repairs on the new estimates, so its result is judged again by the same
-check (Section 6).
+Resistance is in kohm/um and capacitance in fF/um.
+
+4. Run r12R (commit c463609, eight threads, empty build folder) repaired
+   on the new estimates. Sign-off failed only on the record of release
+   1.1, whose area and power it had to miss, and every own check passed
+   but the correlation::
+
+       mean slack difference, estimate - extracted        -1.7 ps
+       largest slack difference                           37.7 ps  entry_bits[56]$_DFF_P_/D
+       endpoints beyond 30.0 ps                              3 of 500
+       capacitance difference                              8.3 %
+
+   The fit had moved the mean, and the spread remained. Along the worst
+   path the estimate and the extraction agreed within 2 ps up to the last
+   two cells, an INVx1 and an AND3x1 into the ``entry_bits`` register,
+   which drove 13.8 and 9.9 fF at 177 and 130 ps in the estimate and 17.2
+   and 12.7 fF once routed, and the AND3x1 took 33 ps more. These are the
+   slow nets that the design-wide limit of release 1.1 had repaired with
+   buffers.
+
+5. Global route now upsizes the driver of every signal net over 96 ps
+   (the 120 ps of release 1.1 less its 20% margin), in passes before
+   setup repair and after hold repair, and adds no buffer. The nets ahead
+   of the macro inputs keep their 50 ps. This is run r12U (Section 6).

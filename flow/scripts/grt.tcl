@@ -200,6 +200,14 @@ estimate_parasitics -global_routing
 set setup_target [expr {$::env(GRT_SETUP_MARGIN) + 5}]
 repair_timing -setup -setup_margin $setup_target
 
+# Setup repair sizes down cells beside its paths, some of them sized above.
+# Sizing them up again after hold repair cost 3 ps of the stage margin and
+# broke hold at SS by 5.7 ps (run r12U), so it comes ahead of a second
+# setup repair and of hold repair.
+size_drivers [signal_nets] $slow_slew_limit "slow nets after setup repair"
+size_drivers [macro_cone] $macro_slew_limit "macro inputs after setup repair"
+repair_timing -setup -setup_margin $setup_target
+
 # Hold is repaired with the func constraints as well, since the port
 # budgets of a mode count from its own reference register. Shift is left to
 # the flow's own mode, which times the scan paths at the core period,
@@ -214,10 +222,6 @@ unset ::SIGNOFF_MODE
 unset_case_analysis [get_ports scan_en]
 read_constraints
 set_dont_use $hold_buffers
-
-# Setup repair sizes down cells beside its paths, some of them sized above.
-size_drivers [signal_nets] $slow_slew_limit "slow nets after repair"
-size_drivers [macro_cone] $macro_slew_limit "macro inputs after repair"
 
 global_route -start_incremental
 detailed_placement
