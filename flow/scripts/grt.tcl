@@ -201,11 +201,16 @@ set setup_target [expr {$::env(GRT_SETUP_MARGIN) + 5}]
 repair_timing -setup -setup_margin $setup_target
 
 # Setup repair sizes down cells beside its paths, some of them sized above.
-# Sizing them up again after hold repair cost 3 ps of the stage margin and
-# broke hold at SS by 5.7 ps (run r12U), so it comes ahead of a second
-# setup repair and of hold repair.
+# They are sized up again and legalized ahead of a second setup repair and
+# of hold repair. Legalized only at the end of the stage, the 600 larger
+# cells took setup from +40 to +31.9 ps and hold at SS to -5.7 ps (runs
+# r12U and r12W, stopped at global route).
 size_drivers [signal_nets] $slow_slew_limit "slow nets after setup repair"
 size_drivers [macro_cone] $macro_slew_limit "macro inputs after setup repair"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_target
 
 # Hold is repaired with the func constraints as well, since the port
