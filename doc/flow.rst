@@ -128,18 +128,18 @@ Detailed route  15 ps   the ECO stage, fill and sign-off's own      +2.0 ps kept
                         extraction                                  sign-off (rel-9f3846c)
 ==============  ======  ==========================================  ====================
 
-The release build of commit d6c5f19 (run relA3) met every margin, as
-given in the following table, with figures from the stage reports of
-``func`` at SS.
+The release run of commit 192bb0f (run r12W, ``runs/recovery.rst``) met
+every margin, as given in the following table, with figures from the
+stage reports of ``func`` at SS.
 
 ==============  ======  ==========  ============  ============
 Stage           Margin  Setup       Hold at FF    State
 ==============  ======  ==========  ============  ============
-Placement       75 ps   +75.2 ps    -15.0 ps      met
-Clock tree      50 ps   +55.5 ps    +10.0 ps      met
-Global route    35 ps   +40.0 ps    +9.8 ps       met
-Detailed route  15 ps   +26.5 ps    +6.2 ps       met
-ECO and finish          +26.5 ps    +6.2 ps
+Placement       75 ps   +75.1 ps    -14.9 ps      met
+Clock tree      50 ps   +55.2 ps    +0.6 ps       met
+Global route    35 ps   +40.3 ps    +6.0 ps       met
+Detailed route  15 ps   +32.5 ps    +2.9 ps       met
+ECO and finish          +32.6 ps    +4.3 ps
 ==============  ======  ==========  ============  ============
 
 Hold at FF is repaired from the clock tree on, so the placement figure is

@@ -42,11 +42,38 @@ external delays relative to ``clk`` at the block pin. The chip clock tree
 must therefore balance that pin with the registers of the neighbouring
 blocks, or the difference must come out of the budgets.
 
+The chip balances its 32 slices against the block's clock insertion
+delay, the arrival at the register and macro clock pins measured from the
+block's clock pins. The figures of the final layout of release 1.2 (run
+r12W, ``make clock-insertion``) are given in the following table, as the
+mean of the early and late arrival with the 5% derates of sign-off, in
+``func`` mode with one corner loaded in each session.
+
+==============  =========  ======  ======  ======  ======
+Clock           Sinks      Corner  Min ps  Mean    Max ps
+==============  =========  ======  ======  ======  ======
+``clk``         registers  SS      246.0   279.5   312.8
+``clk``         registers  FF      150.2   173.5   194.4
+``clk``         macros     SS      168.1   188.2   202.6
+``clk``         macros     FF      106.8   117.0   126.3
+``ring_clk``    registers  SS      243.9   290.6   337.5
+``ring_clk``    registers  FF      147.7   178.4   209.6
+==============  =========  ======  ======  ======  ======
+
+The eight macros are clocked on purpose ahead of the registers, by about
+50 ps at FF. Their typical view asks 50 ps of hold on every input, and the
+lead also gives the read paths out of the macros that time. It is taken
+from the paths into the macro inputs, of which the address path from the
+sequencer was the worst of release 1.1 (``runs/recovery.rst``, Section 2).
+The ring body is clocked about 25 ps at SS behind the other ``ring_clk``
+registers, so that the holding register can copy it without hold buffers.
+
 In ``shift`` mode (``scan_en`` = 1) both clocks come from the tester at
 100 MHz. Scan is full, in 16 chains on ``scan_in[15:0]`` and
 ``scan_out[15:0]`` on the north edge. Each chain lies in one clock domain,
 so both clocks must run during shift. The chain lengths and order are
-fixed in layout.
+fixed in layout, where the chains are restitched by clock leaf after the
+clock tree.
 
 3 Resets
 ========
@@ -286,8 +313,8 @@ Figure                                 Part that rests on the typical macro view
 =====================================  ================================================
 Setup and hold at SS and FF            every path into and out of a macro, and the
                                        macro clock pins' 50 ps lead at FF
-Power                                  52.0 mW of the 67.7 mW of run relA3
-                                       (``runs/signoff.rst``) are the macros
+Power                                  52.0 mW of the 64.9 mW of run r12W
+                                       (``runs/recovery.rst``) are the macros
 Static IR drop                         the macro currents, 28 mW of them as 3.5 mW
                                        a macro
 Timing models of the block             arcs through the macro read and write paths

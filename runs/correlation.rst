@@ -225,3 +225,18 @@ sign-off), 2,081 placed cells (48,029 to 50,110) and 0.2 mW of power
 to 151.8 ps. The correlation bound of 30 ps is met with 2.3 ps to spare,
 so a later change of the netlist or the floorplan may take it over again.
 The fit of ``flow/rc_fit.tcl`` was not changed.
+
+9 Release 1.2
+=============
+
+Release 1.2 replaces the design-wide transition limit by upsizing the
+drivers of slow nets and of the three stages ahead of every macro input,
+and takes a new fit from its trial r12t. The attempts and their checks
+are recorded in ``recovery.rst``, Section 5. On the release run r12W the
+check gave::
+
+    mean slack difference, estimate - extracted        -2.7 ps
+    largest slack difference                          -25.7 ps  u_sequencer.last_row[11]$_SDFFE_PN0P_/D
+    endpoints beyond 30.0 ps                              0 of 500
+    capacitance difference                              8.2 %
+

@@ -86,6 +86,11 @@ r12R            c463609   grt        +39.8     0         +16.2 / +6.0    0
 r12R            c463609   route      +29.3     0         +15.3 / +3.4    0         0
 r12R            c463609   eco        +29.3     0         +15.0 / +4.2    0         0
 r12R            c463609   finish     +29.3     0         +15.0 / +4.2    0         0      45,364
+r12U            trial     grt        +31.9     0         -5.7 / +5.1     0
+r12W            192bb0f   grt        +40.3     0         +14.6 / +6.0    0
+r12W            192bb0f   route      +32.5     0         +17.1 / +2.9    0         0
+r12W            192bb0f   eco        +32.6     0         +22.1 / +4.3    0         0
+r12W            192bb0f   finish     +32.6     0         +22.1 / +4.3    0         0      45,366
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
 
 Runs dev and dev2 were made in two build folders at once on eight threads
@@ -126,6 +131,12 @@ the hold margins of their row. Run r12t is ``make signoff`` of commit
 placement, whose inputs that commit did not change. Run r12R is
 ``make signoff`` of commit c463609 in a clean checkout with an empty build
 folder on eight threads, after the RC fit of r12t and the scan fixes.
+Run r12U reran global route on r12R's clock-tree database with the sizing
+of slow nets after hold repair, and was stopped there, as was the first
+attempt of r12W, which gave the same figures. Run r12W is ``make signoff``
+of commit 192bb0f in a build folder that held r12R's stages up to the
+clock tree, which that commit does not change, and it is the release run
+of release 1.2 (``recovery.rst``, Section 6).
 
 Runs f5 were made in the main checkout's build folder, and runs c1 and c2
 ran the clock-tree script alone on the placements of f3-route and

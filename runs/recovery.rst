@@ -99,7 +99,11 @@ global-route estimate) the path from ``u_sequencer.read_segment[2]`` to
 ``addr_in[6]`` of the odd macro of group 3 launched at 360.9 ps and was
 captured at 199.1 ps at SS, against a mean of 324.7 ps for the free
 registers. Of the 161.8 ps between the two edges, the lead took about 126
-ps and the late leaf of the sequencer about 36 ps.
+ps and the late leaf of the sequencer about 36 ps. In the release run
+r12W the macros lead the free registers by 85 to 117 ps at SS and 45 to
+59 ps at FF (``cts.rpt``), the address paths are no longer the worst, and
+the worst setup path runs inside a blend lane (``zero_upper`` to
+``product[7]``, +32.6 ps).
 
 3 Scan Chains by Clock Leaf
 ===========================
@@ -255,6 +259,66 @@ Resistance is in kohm/um and capacitance in fF/um.
    buffers.
 
 5. Global route now upsizes the driver of every signal net over 96 ps
-   (the 120 ps of release 1.1 less its 20% margin), in passes before
-   setup repair and after hold repair, and adds no buffer. The nets ahead
-   of the macro inputs keep their 50 ps. This is run r12U (Section 6).
+   (the 120 ps of release 1.1 less its 20% margin) and adds no buffer.
+   The nets ahead of the macro inputs keep their 50 ps. The sizing runs
+   before setup repair and again after it, since setup repair sizes some
+   of these cells down. In runs r12U and r12W (first attempt), seeded with
+   r12R's clock-tree database, the second sizing came after hold repair
+   and was legalized only at the end of the stage, which left global
+   route at +31.9 ps against its 35 ps margin and hold at SS at -5.7 ps.
+   Both were stopped there. The second sizing is now legalized ahead of a
+   second setup repair and of hold repair, and run r12W gave +40.3 ps and
+   +6.0 ps of hold at FF at global route::
+
+       grt.tcl: slow nets before repair, 45681 nets, 2223 drivers upsized, 302 left over 96 ps
+       grt.tcl: macro inputs before repair, 2312 nets, 1206 drivers upsized, 17 left over 50 ps
+       grt.tcl: slow nets after setup repair, 45696 nets, 559 drivers upsized, 337 left over 96 ps
+       grt.tcl: macro inputs after setup repair, 2312 nets, 54 drivers upsized, 45 left over 50 ps
+
+   By construction of the sizing, the nets left over 96 ps are driven by
+   registers or hold buffers, which it does not resize, or by cells at
+   their largest drive.
+
+6 Release Run
+=============
+
+Run r12W is ``make signoff THREADS=8`` of commit 192bb0f in a build
+folder that held run r12R's stages up to the clock tree, which that commit
+does not change, so its stage digests matched and only global route and
+the later stages ran. The sign-off command failed only on the record of
+release 1.1, and every own check passed, the correlation included.
+``signoff run --record`` on the same build then gave::
+
+    SIGNOFF PASS canoas_tdl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote ``runs/signoff.csv`` (commit 4787e00). The figures of relC and
+r12W are compared in the following table.
+
+==================================  ==================  ==================
+Figure                              relC (release 1.1)  r12W (release 1.2)
+==================================  ==================  ==================
+Placed cells                        50,110              45,366
+Cell area                           7,247.1 um2         6,604.3 um2
+Clock-tree buffers                  711, 306.1 um2      590, 144.8 um2
+Hold buffers                        2,830, 288.7 um2    203, 20.7 um2
+Repair buffers                      4,005, 470.8 um2    2,009, 239.7 um2
+Power at TT, workload               67.66 mW            64.94 mW
+Clock-tree buffers and gates        5.78 mW             3.22 mW
+Registers                           5.96 mW             6.03 mW
+Logic, repair and hold buffers      3.92 mW             3.70 mW
+Setup at SS                         +26.5 ps            +32.6 ps
+Hold at FF / SS                     +6.2 / +23.2 ps     +4.3 / +22.1 ps
+Stage margins (75/50/35/15 ps)      +75.2/+55.5/+40.0   +75.1/+55.2/+40.3
+                                    /+26.5 ps           /+32.5 ps
+RC correlation, largest             -27.7 ps            -25.7 ps
+RC correlation, capacitance         2.8%                8.2%
+Static IR drop, VDD / VSS           2.37% / 1.82%       2.18% / 1.87%
+Clock-path slew, worst at SS        52.5 ps             55.0 ps
+Port-register skew                  32.7 ps             24.9 ps
+Worst data slew at SS               151.8 ps            278.9 ps
+SLVT share                          1.93%               1.27%
+==================================  ==================  ==================
+
+The power of the macros (52.0 mW) is the same estimate in both. The
+capacitance difference of the correlation rose with the new fit, whose M2
+capacitance is higher, and stays under its 10% bound.

@@ -465,3 +465,26 @@ then gave ``SIGNOFF PASS canoas_tdl: 29 passed`` with the release bars.
 The command counted mutant 24 as equivalent again (its proof ended in
 9.4 s). ``runs/excerpts.txt`` was written again from relC, and differs
 from that of relA3 only in the run named in its first line.
+
+10 Release 1.2
+==============
+
+The release run r12W and its record are described in ``recovery.rst``,
+Section 6. Run r12Y checks the record. A clean checkout of commit
+192bb0f was built into an empty build folder on eight threads with
+``make views``, beside r12W. Its checkout was then moved to commit
+4787e00, which adds only the record, and ``make signoff THREADS=8`` rebuilt
+no stage, ran the stage timing reports, the command and the own checks.
+The command gave::
+
+    SIGNOFF PASS canoas_tdl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its 94 sign-off figures equal those of r12W but for the RTL simulation
+time. ``scripts/compare_builds.sh`` on the two build folders found the
+netlists, the DEF of the routed and final databases, the guides, the
+SPEF, the GDS shapes and every stage report equal, and every database from
+placement on different in 30 bytes at the same size. Written out as DEF
+and Verilog, the placed databases of both runs are equal, so the
+difference lies in the database's own records and not in the design. Its
+cause was not found. r12W's stages up to the clock tree were made in run
+r12R's folder at commit c463609, and r12Y's at commit 192bb0f.
