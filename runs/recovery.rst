@@ -50,8 +50,9 @@ estimate.
 Given the whole clock-buffer list, the tree builder took BUFx24 as root,
 tree and sink buffer, and clustered the registers in groups of up to 20
 within 50 um, of which it made groups of about 11. A gated net of 64
-registers within 14 um got three levels of BUFx24. Five variants were run
-with ``cts.tcl`` on the placed database of relC, four threads, each up to
+registers within 14 um got three levels of BUFx24. The settings of
+release 1.1 and five variants were run with ``cts.tcl`` on the placed
+database of relC, four threads, each up to
 the tree report ahead of repair (runs base and t1 to t5, build folder
 ``ct``). Area is that of the tree's masters, less about 41 um2 of data
 buffers of the same masters. Power is the clock group of ``report_power``
