@@ -156,8 +156,8 @@ uncertainty, and the ECO repairs any endpoint that loses more. The tree
 stage repairs to 0 ps, since global route repairs all of hold again before
 any wire is fixed.
 
-After the reorder, about 620 of the remaining hold buffers sat on
-``u_ring.ring_body``. The holding register ``hold_fields`` copies the whole
+In relC about 620 hold buffers sat at the outputs of ``u_ring.ring_body``,
+where the reorder does not reach them. The holding register ``hold_fields`` copies the whole
 ring body on one edge of its own gated clock, and both gated trees were
 balanced to the same mean, so every bit of the copy needed delay. The
 ring body's gate is now balanced 25 ps at SS behind the other ``ring_clk``
