@@ -175,9 +175,9 @@ c12c     t1 tree, reorder, ring body lag     6                349          +6.1
 r12t     as c12c, eight threads              0                243          +0.1
 =======  ==================================  ===============  ===========  ==========
 
-Of the 349 buffers of c12c, the odd pixel registers of the blend lanes
-took about 200 and input ports about 100, which the port budgets' 0 ps
-minimum delay requires.
+Of the pins that the 349 buffers of c12c feed, about 200 lie behind the
+odd pixel registers of the blend lanes and about 100 behind input ports,
+whose budgets have a minimum delay of 0 ps.
 
 5 Nets into the Macros and the RC Fit
 =====================================
@@ -197,8 +197,10 @@ listed in order.
        largest slack difference                           39.1 ps  gen_group[3].u_group.u_buffer.u_odd.macro/addr_in[6]
        endpoints beyond 30.0 ps                              1 of 500
 
-   Setup repair had sized the last buffer of that path (``place5455``,
-   BUFx2) back down, and its AND2x2 gained 13.7 ps on 37% more load.
+   The last buffer of that path (``place5455``) was still a BUFx2 at
+   102.8 ps in the final estimate, over the 96 ps, so a later repair had
+   sized it back or the single sizing pass ran before it slowed. Its
+   AND2x2 gained 13.7 ps on 37% more load.
 
 2. Run r12t (commit 6e98354, eight threads, placement copied from relC)
    held the same 2,317 nets to 50 ps, both before setup repair and after
