@@ -24,7 +24,7 @@ if {$timing_mode ni {func shift flow}} {
 # Clocks (ps)
 # ----------------------------------------------------------------------------
 
-set core_period [expr {$timing_mode eq "shift" ? 10000 : 941}]
+set core_period [expr {$timing_mode eq "shift" ? 10000 : 833}]
 set ring_period 10000
 
 create_clock -name clk -period $core_period [get_ports clk]

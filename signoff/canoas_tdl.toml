@@ -68,12 +68,12 @@ name      = ["clk", "ring_clk", "rst_n", "ring_rst_n"]
 driver    = "BUFx4_ASAP7_75t_L"
 
 # Scan ports: the tester drives and samples at half the period of the
-# chain's clock (ports.sdc), which is 470.5 ps for the clk chains in func.
+# chain's clock (ports.sdc), which is 416.5 ps for the clk chains in func.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.4705]
-output_ns = [0.0, 0.4705]
+input_ns  = [0.0, 0.4165]
+output_ns = [0.0, 0.4165]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
@@ -115,16 +115,20 @@ stage  = "layout"
 reason = "flops are swapped to SDFH after the floorplan and stitched into 16 chains after global placement, then reordered by clock leaf after the clock tree"
 
 # ----------------------------------------------------------------------------
-# Release 1.2 goals
+# Release 1.3 goals
 # ----------------------------------------------------------------------------
 
-# Area and power that release 1.1 spent in closure, taken back. The hold
-# buffer count, the third goal, is not a sign-off figure and is checked by
-# make signoff from the flow's own cell report.
+# The 1.2 GHz grade on the outline of release 1.2. The hold buffer count,
+# the fourth goal, is not a sign-off figure and is checked by make signoff
+# from the flow's own cell report.
+[[goal]]
+figure = "period_ns"
+max    = 0.834
+
 [[goal]]
 figure = "cell_area_um2"
 max    = 6800
 
 [[goal]]
 figure = "power_mw"
-max    = 66.0
+max    = 75.0
