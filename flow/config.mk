@@ -34,6 +34,7 @@ export FLOW_CLOCK_WIRE_LAYER  = M5
 
 export SYNTH_PARAMETERS       = LANES=128
 export SYNTH_ABC_SCRIPT       = area
+export SYNTH_PREFIX_ADDER_MODULES = tdl_phase_tracker tdl_sequencer tdl_skew_buffer tdl_dose_mapper
 export SYNTH_DRIVER           = BUFx2_ASAP7_75t_L
 export SYNTH_LOAD_FF          = 3.898
 
@@ -45,6 +46,12 @@ export FLOORPLAN_UTILIZATION  = 0.52
 export FLOORPLAN_ASPECT       = 1.5
 export FLOORPLAN_KEEPOUT      = 0.2
 export FLOORPLAN_SCAN_CHAINS  = 16
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_MAX_WIRE         = 70
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -17,11 +17,16 @@ set ::SIGNOFF_MODE $::env(SIGNOFF_MODE)
 if {$::env(FLOW_CORNERS) ne "SS"} {
   error "path_classes.tcl: FLOW_CORNERS must be SS alone, not $::env(FLOW_CORNERS)"
 }
-if {![file exists $spef]} {
+load_design $checkpoint
+if {$spef eq "placement"} {
+  estimate_parasitics -placement
+} elseif {$spef eq "global_route"} {
+  estimate_parasitics -global_routing
+} elseif {[file exists $spef]} {
+  read_spef -corner SS $spef
+} else {
   error "path_classes.tcl: no parasitics at $spef"
 }
-load_design $checkpoint
-read_spef -corner SS $spef
 read_constraints
 
 set macro_masters {}

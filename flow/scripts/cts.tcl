@@ -193,6 +193,16 @@ proc move_pin {iterm net} {
 
 set clock_root [[$block findBTerm clk] getNet]
 
+# The net of the root buffer takes no gate, port leaf or macro tap. Loaded
+# with them, it was split three times in series for slew, and every
+# register of clk sat three BUFx12f stages deeper (run r12W).
+set root_nets {}
+foreach iterm [loads $clock_root] {
+  if {[is_tree_cell [$iterm getInst]]} {
+    lappend root_nets [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+
 # Register clock pins that each port reaches through the tree and its gates
 proc clocked_registers {port} {
   set root [[ord::get_db_block] findBTerm $port]
@@ -413,7 +423,7 @@ proc tap_candidates {root {slew_limit 1e9}} {
   set candidates {}
   foreach net [tree_nets $root] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [string match macro_tap_* [[$driver getInst] getName]]} {
+    if {$driver eq "NULL" || [string match macro_tap_* [[$driver getInst] getName]] || $net in $::root_nets} {
       continue
     }
     set sinks [loads $net]

@@ -83,6 +83,11 @@ set setup_target [expr {$::env(ROUTE_SETUP_MARGIN) + 3}]
 if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
   repair_design -slew_margin 10 -cap_margin 10
 }
+
+# Hold repair may take setup down to the route margin. The sample
+# registers' hold from stage_valid was left at -0.1 ps because their setup
+# from stage_position, at 25.3 ps, could not pay for a buffer and 3 ps
+# more (run b3).
 unset_dont_use $hold_buffers
 foreach mode {func flow} {
   if {$mode eq "flow"} {
@@ -93,7 +98,7 @@ foreach mode {func flow} {
   if {[sta::worst_slack -max -scene SS] < $::env(ROUTE_SETUP_MARGIN)} {
     repair_timing -setup -setup_margin $setup_target
   }
-  repair_timing -hold -hold_margin 4 -setup_margin $setup_target
+  repair_timing -hold -hold_margin 4 -setup_margin $::env(ROUTE_SETUP_MARGIN)
 }
 set_dont_use $hold_buffers
 

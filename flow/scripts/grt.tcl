@@ -213,6 +213,54 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_target
 
+# ----------------------------------------------------------------------------
+# Hold at the data input ports
+# ----------------------------------------------------------------------------
+
+# An input delay counts from a register's clock pin, and the timer gives
+# no reconvergence credit between that clock path and the capture
+# register's, so each input path carries the derate of two whole clock
+# paths, about 18 ps at FF. Hold repair puts its cells at the register,
+# where the port's setup budget leaves no room: stage_valid missed hold by
+# 0.1 ps into the sample registers, whose setup from stage_position had
+# 25 ps (run b3). A port that misses the hold margin, and whose own setup
+# slack can pay the 15 ps of the cell at SS, gets one RVT buffer after its
+# first cell, shared by all its loads.
+set ::SIGNOFF_MODE func
+read_constraints
+estimate_parasitics -global_routing
+set port_delay_cell BUFx2_ASAP7_75t_R
+set port_delay_setup 15.0
+set port_holds 0
+foreach port [lsort [lmap input [all_inputs] {get_full_name $input}]] {
+  if {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|scan_in.*)$} $port]} {
+    continue
+  }
+  set hold_paths [find_timing_paths -from [get_ports $port] -path_delay min -scenes FF]
+  if {[llength $hold_paths] == 0} {
+    continue
+  }
+  set hold [get_property [lindex $hold_paths 0] slack]
+  set setup_paths [find_timing_paths -from [get_ports $port] -path_delay max -scenes SS]
+  set setup [get_property [lindex $setup_paths 0] slack]
+  if {$hold >= $::env(GRT_HOLD_MARGIN) || $setup < $setup_target + $port_delay_setup} {
+    continue
+  }
+  set port_buffer [[lindex [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] 0] getInst]
+  set net [[$port_buffer findITerm Y] getNet]
+  lassign [$port_buffer getLocation] x y
+  insert_buffer -buffer_cell $port_delay_cell -net [$net getName] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name port_hold_$port_holds -net_name port_hold_${port_holds}_net
+  puts "grt.tcl: $port hold [format %.1f $hold] ps at FF, setup [format %.1f $setup] ps at SS, buffered after [$port_buffer getName]"
+  incr port_holds
+  estimate_parasitics -global_routing
+}
+puts "grt.tcl: $port_holds input ports buffered for hold"
+unset ::SIGNOFF_MODE
+unset_case_analysis [get_ports scan_en]
+read_constraints
+
 # Hold is repaired with the func constraints as well, since the port
 # budgets of a mode count from its own reference register. Shift is left to
 # the flow's own mode, which times the scan paths at the core period,

@@ -71,13 +71,20 @@ foreach macro $::env(TECH_MACROS) {
 
 # Techmap leaves the cells that it creates unmapped when they lie outside
 # the selection, so each module is mapped again until no coarse cell is left.
+# The carry chains of the modules in SYNTH_PREFIX_ADDER_MODULES are mapped
+# as Sklansky prefix trees, because their 20- to 32-bit ripple adders set
+# the longest paths at 833 ps.
 foreach module [concat $sources other] {
   set coarse "t:\$* t:\$_* %d t:\$scopeinfo %d a:module_group=$module %i"
+  set maps {}
+  if {$module in $::env(SYNTH_PREFIX_ADDER_MODULES)} {
+    set maps {-map +/techmap.v -map +/choices/sklansky.v}
+  }
   for {set pass 0} {[lindex [tee -q -s result.string select -count {*}$coarse] 0] > 0} {incr pass} {
     if {$pass == 10} {
       error "synth.tcl: coarse cells of $module are left after $pass techmap passes"
     }
-    techmap {*}$coarse
+    techmap {*}$maps {*}$coarse
     setattr -set module_group "\"$module\"" t:* a:module_group %d
   }
 }
