@@ -84,6 +84,9 @@ if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count
   repair_design -slew_margin 10 -cap_margin 10
 }
 
+# Setup repair sizes cells and swaps their Vt, and adds no buffer, because
+# rebuffering on the routed database stopped with RSZ-0074, a net whose
+# global route reached one of its two pins (run r13a).
 # Hold repair may take setup down to the route margin. The sample
 # registers' hold from stage_valid was left at -0.1 ps because their setup
 # from stage_position, at 25.3 ps, could not pay for a buffer and 3 ps
@@ -96,7 +99,7 @@ foreach mode {func flow} {
   }
   read_constraints
   if {[sta::worst_slack -max -scene SS] < $::env(ROUTE_SETUP_MARGIN)} {
-    repair_timing -setup -setup_margin $setup_target
+    repair_timing -setup -setup_margin $setup_target -skip_buffering -skip_gate_cloning -skip_buffer_removal
   }
   repair_timing -hold -hold_margin 4 -setup_margin $::env(ROUTE_SETUP_MARGIN)
 }

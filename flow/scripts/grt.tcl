@@ -223,9 +223,9 @@ repair_timing -setup -setup_margin $setup_target
 # paths, about 18 ps at FF. Hold repair puts its cells at the register,
 # where the port's setup budget leaves no room: stage_valid missed hold by
 # 0.1 ps into the sample registers, whose setup from stage_position had
-# 25 ps (run b3). A port that misses the hold margin, and whose own setup
-# slack can pay the 15 ps of the cell at SS, gets one RVT buffer after its
-# first cell, shared by all its loads.
+# 25 ps (run b3). Where a port misses the hold margin, the loads of its
+# first cell that lead to the failing registers get one RVT buffer of
+# their own, if the setup through them can pay the 15 ps of the cell at SS.
 set ::SIGNOFF_MODE func
 read_constraints
 estimate_parasitics -global_routing
@@ -236,23 +236,40 @@ foreach port [lsort [lmap input [all_inputs] {get_full_name $input}]] {
   if {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|scan_in.*)$} $port]} {
     continue
   }
-  set hold_paths [find_timing_paths -from [get_ports $port] -path_delay min -scenes FF]
-  if {[llength $hold_paths] == 0} {
+  set hold 1e9
+  set load_pins {}
+  foreach path_end [find_timing_paths -from [get_ports $port] -path_delay min -scenes FF \
+                      -slack_max $::env(GRT_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
+    set hold [expr {min($hold, [get_property $path_end slack])}]
+    set points [get_property $path_end points]
+    if {[llength $points] > 3} {
+      set pin [get_full_name [get_property [lindex $points 3] pin]]
+      if {$pin ni $load_pins} {
+        lappend load_pins $pin
+      }
+    }
+  }
+  if {[llength $load_pins] == 0} {
     continue
   }
-  set hold [get_property [lindex $hold_paths 0] slack]
-  set setup_paths [find_timing_paths -from [get_ports $port] -path_delay max -scenes SS]
-  set setup [get_property [lindex $setup_paths 0] slack]
-  if {$hold >= $::env(GRT_HOLD_MARGIN) || $setup < $setup_target + $port_delay_setup} {
+  set setup 1e9
+  foreach pin $load_pins {
+    set setup_paths [find_timing_paths -through [get_pins $pin] -path_delay max -scenes SS]
+    if {[llength $setup_paths]} {
+      set setup [expr {min($setup, [get_property [lindex $setup_paths 0] slack])}]
+    }
+  }
+  if {$setup < $setup_target + $port_delay_setup} {
+    puts "grt.tcl: $port hold [format %.1f $hold] ps at FF left to hold repair, setup [format %.1f $setup] ps"
     continue
   }
-  set port_buffer [[lindex [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] 0] getInst]
-  set net [[$port_buffer findITerm Y] getNet]
-  lassign [$port_buffer getLocation] x y
-  insert_buffer -buffer_cell $port_delay_cell -net [$net getName] \
+  set driver [[[sta::sta_to_db_pin [sta::find_pin [lindex $load_pins 0]]] getNet] getFirstOutput]
+  lassign [[$driver getInst] getLocation] x y
+  insert_buffer -buffer_cell $port_delay_cell -load_pins [get_pins $load_pins] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name port_hold_$port_holds -net_name port_hold_${port_holds}_net
-  puts "grt.tcl: $port hold [format %.1f $hold] ps at FF, setup [format %.1f $setup] ps at SS, buffered after [$port_buffer getName]"
+  puts "grt.tcl: $port hold [format %.1f $hold] ps at FF, setup [format %.1f $setup] ps at SS,\
+ [llength $load_pins] loads of [[$driver getInst] getName] buffered"
   incr port_holds
   estimate_parasitics -global_routing
 }

@@ -12,12 +12,100 @@ load_design 3_pdn.odb
 buffer_ports -inputs -outputs
 
 # ----------------------------------------------------------------------------
+# Stage sample registers
+# ----------------------------------------------------------------------------
+
+# The 33 registers of the stage sample were drawn to the stage pins on the
+# south edge, while the group rows that their adders feed and the
+# sequencer that compares them sit in the north band, so the adder paths
+# crossed 110 um of the die and set the worst paths at 833 ps (run r13a).
+# The input paths have room for that distance, as hold repair padded them
+# with up to 130 ps of delay cells (run b3). The registers are held in rows
+# at the south edge of the north band, over the abutted pairs of groups 1
+# and 2, while the global placer runs.
+set block [ord::get_db_block]
+set regions [[odb::dbStringProperty_find $block floorplan_regions_um] getValue]
+set sample_x [lindex [dict get $regions south_band_2] 0]
+set sample_y [lindex [dict get $regions north_band] 1]
+set sample_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_phase\.|sample_row|sample_seen)} [$inst getName]]
+      && [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    lappend sample_registers $inst
+  }
+}
+
+# Rows above the band's edge, 12 um wide about the centre line and clear
+# of the tap cells
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+    set box [$inst getBBox]
+    if {[$box yMax] > [ord::microns_to_dbu $sample_y]} {
+      lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+proc row_blocked {row x0 x1} {
+  set box [$row getBBox]
+  foreach other $::fixed_boxes {
+    lassign $other xmin ymin xmax ymax
+    if {$xmin < $x1 && $xmax > $x0 && $ymin < [$box yMax] && $ymax > [$box yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set rows {}
+foreach row [$block getRows] {
+  set row_y [ord::dbu_to_microns [lindex [$row getOrigin] 1]]
+  if {$row_y >= $sample_y + 0.5} {
+    lappend rows [list $row_y $row]
+  }
+}
+set rows [lmap entry [lsort -real -index 0 $rows] {lindex $entry 1}]
+set placed 0
+set span [ord::microns_to_dbu 12.0]
+set centre [ord::microns_to_dbu $sample_x]
+foreach row $rows {
+  if {$placed == [llength $sample_registers]} {
+    break
+  }
+  set site [[$row getSite] getWidth]
+  set row_origin [lindex [$row getOrigin] 0]
+  set x [expr {$row_origin + (($centre - $span / 2 - $row_origin) / $site) * $site}]
+  set row_end [expr {$x + $span}]
+  while {$x < $row_end && $placed < [llength $sample_registers]} {
+    set inst [lindex $sample_registers $placed]
+    set width [[$inst getMaster] getWidth]
+    if {[row_blocked $row $x [expr {$x + $width}]]} {
+      incr x $site
+      continue
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [lindex [$row getOrigin] 1]
+    $inst setPlacementStatus FIRM
+    incr x [expr {$width + $site}]
+    incr placed
+  }
+}
+if {$placed != [llength $sample_registers]} {
+  error "place.tcl: $placed of [llength $sample_registers] stage sample registers placed"
+}
+puts "place.tcl: $placed stage sample registers held at [format %.1f $sample_x] um, north of [format %.1f $sample_y] um"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 # The standard cells fill about a third of the free rows, since the macros
 # take most of the 52%. A target of 0.55 keeps each group beside its pair.
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
+foreach inst $sample_registers {
+  $inst setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -81,53 +169,86 @@ proc cell_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-estimate_parasitics -placement
-set straight_paths {}
-foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100 \
-                    -endpoint_path_count 1 -slack_max [expr {$setup_target + 5}]] {
-  if {![regexp {/(SE|SI)$} [get_full_name [get_property $path_end endpoint]]]} {
-    lappend straight_paths [path_cells $path_end]
-  }
-}
-set block [ord::get_db_block]
-set centers [dict create]
-foreach cells $straight_paths {
-  foreach name $cells {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && ![dict exists $centers $name]} {
-      dict set centers $name [cell_center $inst]
+# Worst paths under the limit, as lists of cell names, with their slack.
+# Scan-enable and scan-in paths are left to the tree stage.
+proc worst_paths {limit} {
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max $limit] {
+    if {![regexp {/(SE|SI)$} [get_full_name [get_property $path_end endpoint]]]} {
+      lappend paths [list [get_property $path_end slack] [path_cells $path_end]]
     }
   }
+  return $paths
 }
-set movable [dict create]
-dict for {name center} $centers {
-  set inst [$block findInst $name]
-  set master [$inst getMaster]
-  if {![$master isBlock] && ![regexp {^(SDFH|DFF|ICG|DHL|DLL)} [$master getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    dict set movable $name 1
-  }
-}
-foreach pass {1 2 3 4} {
-  foreach cells $straight_paths {
-    for {set index 1} {$index < [llength $cells] - 1} {incr index} {
-      set name [lindex $cells $index]
-      if {![dict exists $movable $name]} {
-        continue
+
+proc straighten {paths} {
+  set block [ord::get_db_block]
+  set centers [dict create]
+  foreach path $paths {
+    foreach name [lindex $path 1] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && ![dict exists $centers $name]} {
+        dict set centers $name [cell_center $inst]
       }
-      lassign [dict get $centers [lindex $cells [expr {$index - 1}]]] x0 y0
-      lassign [dict get $centers [lindex $cells [expr {$index + 1}]]] x1 y1
-      dict set centers $name [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
     }
   }
+  set movable [dict create]
+  dict for {name center} $centers {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![regexp {^(SDFH|DFF|ICG|DHL|DLL)} [$master getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      dict set movable $name 1
+    }
+  }
+  foreach pass {1 2 3 4} {
+    foreach path $paths {
+      set cells [lindex $path 1]
+      for {set index 1} {$index < [llength $cells] - 1} {incr index} {
+        set name [lindex $cells $index]
+        if {![dict exists $movable $name]} {
+          continue
+        }
+        lassign [dict get $centers [lindex $cells [expr {$index - 1}]]] x0 y0
+        lassign [dict get $centers [lindex $cells [expr {$index + 1}]]] x1 y1
+        dict set centers $name [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+      }
+    }
+  }
+  foreach name [dict keys $movable] {
+    set inst [$block findInst $name]
+    lassign [dict get $centers $name] x y
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x - ([$box xMax] - [$box xMin]) / 2}] [expr {$y - ([$box yMax] - [$box yMin]) / 2}]
+  }
+  return [dict size $movable]
 }
-foreach name [dict keys $movable] {
-  set inst [$block findInst $name]
-  lassign [dict get $centers $name] x y
-  set box [$inst getBBox]
-  $inst setLocation [expr {$x - ([$box xMax] - [$box xMin]) / 2}] [expr {$y - ([$box yMax] - [$box yMin]) / 2}]
+
+# Rounds of straightening and repair go on while the worst path is under
+# the target and the last round gained, three at most. Rounds took the
+# placement of run r13a from +41.9 to +50.4, +62.2 and +65.7 ps, and a
+# fourth fell back to +54.5 ps (run p3).
+estimate_parasitics -placement
+set paths [worst_paths [expr {$setup_target + 5}]]
+set worst [expr {[llength $paths] ? [lindex $paths 0 0] : 1e9}]
+foreach round {1 2 3} {
+  if {$worst >= $setup_target} {
+    break
+  }
+  set moved [straighten $paths]
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_target
+  detailed_placement
+  estimate_parasitics -placement
+  set paths [worst_paths [expr {$setup_target + 5}]]
+  set before $worst
+  set worst [expr {[llength $paths] ? [lindex $paths 0 0] : 1e9}]
+  puts "place.tcl: round $round straightened $moved cells, [format %.1f $before] to [format %.1f $worst] ps"
+  if {$worst < $before + 1.0} {
+    break
+  }
 }
-puts "place.tcl: [dict size $movable] cells of [llength $straight_paths] paths straightened"
-detailed_placement
 
 # Legalization after the first repair cost the worst path 12 ps (run
 # f5-place), so repair runs once more on the legal places.
