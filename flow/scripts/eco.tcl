@@ -71,6 +71,64 @@ set before [instance_states]
 
 global_route -start_incremental
 
+# ----------------------------------------------------------------------------
+# Clock drivers over the slew limit
+# ----------------------------------------------------------------------------
+
+# The tree is split for slew on placement estimates. Once routed, a BUFx8
+# leaf of 30 registers beside the entry-row pins reached 60.2 ps at TT,
+# over the 60 ps of the constraints (run p5), so each tree buffer whose
+# pins pass clock_slew_limit at SS takes the next wider clock buffer.
+set clock_slew_limit 55.0
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set value [$vertex slew_scenes_string $edge [sta::scenes] max 0 3]
+        if {[string is double -strict $value] && $value > $worst} {
+          set worst $value
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+set clock_masters [lsort -integer -index 1 [lmap name $clock_buffers {
+  list $name [[[ord::get_db] findMaster $name] getWidth]
+}]]
+set upsized_clock 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set inst [[$net getFirstOutput] getInst]
+  set master [$inst getMaster]
+  if {[$master getName] ni $clock_buffers} {
+    continue
+  }
+  set slew [worst_load_slew $net]
+  if {$slew <= $clock_slew_limit} {
+    continue
+  }
+  set index [lsearch -exact -index 0 $clock_masters [$master getName]]
+  foreach candidate [lrange $clock_masters [expr {$index + 1}] end] {
+    if {[lindex $candidate 1] > [$master getWidth] && [string match *_[lindex [split [$master getName] _] end] [lindex $candidate 0]]} {
+      replace_cell [$inst getName] [lindex $candidate 0]
+      puts "eco.tcl: [$inst getName] [$master getName] to [lindex $candidate 0], [format %.1f $slew] ps at its pins"
+      incr upsized_clock
+      break
+    }
+  }
+}
+puts "eco.tcl: $upsized_clock clock buffers upsized for slew"
+
 # Hold is repaired with the func constraints and then with the flow's own,
 # which leave scan_en free and time the scan paths at the core period.
 # The shift constraints are not used, because their 10 ns period hides the

@@ -19,9 +19,14 @@ foreach bterm [$block getBTerms] {
 # buffer on a link whose QN also drives logic, so links are followed
 # through buffers, which are noted in passed_buffers.
 set passed_buffers {}
+# The tail pin is the last one back from scan_out that a buffer serving
+# the chain alone drives. A buffer whose net also feeds logic stays on its
+# flop: moving it with the tail put ring_body[94] on the logic of
+# ring_body[192] and failed sign-off's equivalence (run p5).
 proc trace_chain {scan_in scan_out limit} {
   set load $scan_out
   set net [$scan_out getNet]
+  set alone 1
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -35,8 +40,13 @@ proc trace_chain {scan_in scan_out limit} {
     if {![regexp {^(BUF|HB)} $master]} {
       error "scan_reorder: [$scan_out getName] is driven through $master"
     }
-    set load [$inst findITerm A]
-    set net [$load getNet]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+      set alone 0
+    }
+    if {$alone} {
+      set load [$inst findITerm A]
+    }
+    set net [[$inst findITerm A] getNet]
   }
 
   set members {}
