@@ -293,26 +293,6 @@ unset_case_analysis [get_ports scan_en]
 read_constraints
 set_dont_use $hold_buffers
 
-# ----------------------------------------------------------------------------
-# Area recovery
-# ----------------------------------------------------------------------------
-
-# At 833 ps the repairs of placement and global route left 4,289 buffers
-# and 6,814.6 um2 of cells, over the 6,800 um2 goal (run p5). Cells on
-# paths above the setup target are sized down again, and hold is checked
-# after it.
-set ::SIGNOFF_MODE func
-read_constraints
-estimate_parasitics -global_routing
-repair_timing -recover_power 100 -setup_margin $setup_target
-unset ::SIGNOFF_MODE
-unset_case_analysis [get_ports scan_en]
-read_constraints
-estimate_parasitics -global_routing
-unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin $setup_target
-set_dont_use $hold_buffers
-
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \
