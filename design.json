@@ -18,7 +18,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
+    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
     {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

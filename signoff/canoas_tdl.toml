@@ -115,6 +115,17 @@ stage  = "layout"
 reason = "flops are swapped to SDFH after the floorplan and stitched into 16 chains after global placement, then reordered by clock leaf after the clock tree"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The bench runs every test at the period of design.json, 941 ps, because
+# its reset_ring scenario needs a shift longer than two ring cycles, which
+# 20 cycles of 833 ps are not. The power workload runs at the signed-off
+# period, ahead of the bench's own period argument.
+[power]
+workload = "+test=workload +period_ns=0.833"
+
+# ----------------------------------------------------------------------------
 # Release 1.3 goals
 # ----------------------------------------------------------------------------
 
