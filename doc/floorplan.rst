@@ -158,7 +158,14 @@ north band         above the macros, west of the      configuration ring, holdin
 =================  =================================  ==========================================
 
 No region is a placement fence. The pins and macro pins pull each unit into
-its region, as Section 9 shows. A fence for the stage input, phase tracker
+its region, as Section 9 shows. From release 1.3 one group of registers is
+placed by script: the 33 registers of the stage sample are held in rows at
+the south edge of the north band, over the abutted pairs of groups 1 and
+2, while the global placer runs, and are then free for repair and
+legalization. Left to the placer they sat at the stage pins, 110 um from
+the group rows and the sequencer that their adders feed, and at 833 ps
+those adder paths set the worst slack of the block (``runs/speed.rst``,
+Section 2.3). A fence for the stage input, phase tracker
 and sequencer between groups 1 and 2 was tried on an earlier netlist and
 gave 76.2 ps of setup slack at SS, against 76.0 ps without it, so it was
 left out. It also needed the keep-out blockage lifted during global

@@ -40,7 +40,9 @@ Vt flavours             ``TECH_VT_*``                   LVT, repair SLVT, hold R
 Corners                 ``TECH_CORNERS``, ``FLOW_*``    SS and FF timed, TT for power
 Macros                  ``TECH_MACROS``                 ``fakeram_256x128``
 Layers                  ``TECH_*_LAYERS``               signals M2 to M7, power M8 and M9
-Synthesis               ``SYNTH_*``                     LANES=128, area script
+Synthesis               ``SYNTH_*``                     LANES=128, area script, Sklansky
+                                                        carry chains in four modules
+Placement               ``PLACE_MAX_WIRE``              wires cut at 70 um
 Outline                 ``FLOORPLAN_*``                 52% at 1.5:1, keep-out 0.2 H
 Scan                    ``FLOORPLAN_SCAN_CHAINS``       16 chains
 Stage margins           ``*_SETUP_MARGIN``              75, 50, 35 and 15 ps
@@ -91,7 +93,8 @@ Release 1.1 also held every signal net to 120 ps at global route. Release
 1.2 confines that to the drivers of the three stages ahead of every macro
 input, which global route upsizes until their pins are under 50 ps, and
 uses a fit made again from a trial of its own flow (run r12t, commit
-38279bb). Both are recorded in ``runs/recovery.rst``, Section 5. A new
+38279bb). Both are recorded in ``runs/recovery.rst``, Section 5. Release
+1.3 uses a fit made from trial p5 of its own flow (``runs/speed.rst``). A new
 block repeats the fit once its tree and repairs are settled, because a fit
 of another design state left 6 of 500 endpoints beyond the bound.
 
@@ -112,7 +115,8 @@ and are run by hand.
 Each stage repairs setup to its own margin, so that the loss in the
 stages after it leaves sign-off with positive slack. A margin is the loss
 seen from that stage to sign-off with a few picoseconds to spare, and none
-may exceed 94 ps, 10% of the 941 ps period. The margins are derived in the
+may exceed 83.3 ps, 10% of the 833 ps period (94 ps at the 941 ps of
+releases 1.0 to 1.2). The margins are derived in the
 following table from the losses of runs f3 and rel of ``runs/index.rst``.
 
 ==============  ======  ==========================================  ====================
@@ -140,6 +144,21 @@ Clock tree      50 ps   +55.2 ps    +0.6 ps       met
 Global route    35 ps   +40.3 ps    +6.0 ps       met
 Detailed route  15 ps   +32.5 ps    +2.9 ps       met
 ECO and finish          +32.6 ps    +4.3 ps
+==============  ======  ==========  ============  ============
+
+The release run of release 1.3 (run r13c, ``runs/speed.rst``, Section 4)
+at 833 ps met the global-route margin and missed the other three, as
+given in the following table. The margins were kept, and the misses stand
+in ``signoff/pending``.
+
+==============  ======  ==========  ============  ============
+Stage           Margin  Setup       Hold at FF    State
+==============  ======  ==========  ============  ============
+Placement       75 ps   +72.6 ps    -14.8 ps      missed
+Clock tree      50 ps   +42.7 ps    +0.7 ps       missed
+Global route    35 ps   +40.1 ps    +6.0 ps       met
+Detailed route  15 ps   +13.2 ps    +1.6 ps       missed
+ECO and finish          +25.9 ps    +4.5 ps
 ==============  ======  ==========  ============  ============
 
 Hold at FF is repaired from the clock tree on, so the placement figure is

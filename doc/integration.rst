@@ -27,8 +27,8 @@ The clocks and their sources are given in the following table.
 ============  ============  ===============  ==========  ==================================
 Clock         Pin edge      ``func``         ``shift``   Source
 ============  ============  ===============  ==========  ==================================
-``clk``       south centre  941 ps           10 ns       chip core clock, common with the
-                            (1.0625 GHz)                 decompressor, the stage
+``clk``       south centre  833 ps           10 ns       chip core clock, common with the
+                            (1.2 GHz)                    decompressor, the stage
                                                          synchronizer and the serializer
 ``ring_clk``  north         10 ns (100 MHz)  10 ns       clock of the configuration ring
                                                          master
@@ -44,20 +44,20 @@ blocks, or the difference must come out of the budgets.
 
 The chip balances its 32 slices against the block's clock insertion
 delay, the arrival at the register and macro clock pins measured from the
-block's clock pins. The figures of the final layout of release 1.2 (run
-r12W, ``make clock-insertion``) are given in the following table, as the
+block's clock pins. The figures of the final layout of release 1.3 (run
+r13c, ``make clock-insertion``) are given in the following table, as the
 mean of the early and late arrival with the 5% derates of sign-off, in
 ``func`` mode with one corner loaded in each session.
 
 ==============  =========  ======  ======  ======  ======
 Clock           Sinks      Corner  Min ps  Mean    Max ps
 ==============  =========  ======  ======  ======  ======
-``clk``         registers  SS      246.0   279.5   312.8
-``clk``         registers  FF      150.2   173.5   194.4
-``clk``         macros     SS      168.1   188.2   202.6
-``clk``         macros     FF      106.8   117.0   126.3
-``ring_clk``    registers  SS      243.9   290.6   337.5
-``ring_clk``    registers  FF      147.7   178.4   209.6
+``clk``         registers  SS      229.0   273.1   316.7
+``clk``         registers  FF      142.6   170.8   199.3
+``clk``         macros     SS      182.2   184.7   187.3
+``clk``         macros     FF      115.2   117.3   119.5
+``ring_clk``    registers  SS      239.0   285.4   337.0
+``ring_clk``    registers  FF      144.6   174.8   210.2
 ==============  =========  ======  ======  ======  ======
 
 The eight macros are clocked on purpose ahead of the registers, by about
@@ -313,8 +313,8 @@ Figure                                 Part that rests on the typical macro view
 =====================================  ================================================
 Setup and hold at SS and FF            every path into and out of a macro, and the
                                        macro clock pins' 50 ps lead at FF
-Power                                  52.0 mW of the 64.9 mW of run r12W
-                                       (``runs/recovery.rst``) are the macros
+Power                                  55.0 mW of the 69.65 mW of run r13d at 833 ps
+                                       (``runs/speed.rst``) are the macros
 Static IR drop                         the macro currents, 28 mW of them as 3.5 mW
                                        a macro
 Timing models of the block             arcs through the macro read and write paths

@@ -17,7 +17,7 @@ synchronizer. The budgets are the external delays of the statement of work.
 ===================  ===  =====  ==========  =====  ======  =========================================
 Port                 Dir  Width  Clock       Edge   Budget  Function
 ===================  ===  =====  ==========  =====  ======  =========================================
-``clk``              in   1                  south          core clock, 941 ps
+``clk``              in   1                  south          core clock, 833 ps
 ``rst_n``            in   1      async       south          core reset, active low
 ``pixel_valid``      in   1      ``clk``     west   425 ps  a beat is offered
 ``pixel_ready``      out  1      ``clk``     west   425 ps  the assembler takes a beat

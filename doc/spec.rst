@@ -17,8 +17,9 @@ pixels and emits 16 entry rows of 128 on/off bits, one for each segment.
 The chip carries 32 slices, and each slice feeds 128 columns.
 
 The block is one flat level, ``canoas_tdl``, on ASAP7 with eight
-``fakeram_256x128`` macros. Its core clock ``clk`` runs at 1.0625 GHz
-(941 ps). A configuration ring on its own 100 MHz clock ``ring_clk`` holds
+``fakeram_256x128`` macros. Its core clock ``clk`` runs at 1.2 GHz
+(833 ps) from release 1.3, and ran at 1.0625 GHz (941 ps) in releases
+1.0 to 1.2. A configuration ring on its own 100 MHz clock ``ring_clk`` holds
 thresholds, dither, skew slope and the image window.
 
 The units are given in the following table in data-flow order.
@@ -95,7 +96,7 @@ other in both modes.
 ============  ==============  =============  ==================================
 Clock         ``func``        ``shift``      Registers
 ============  ==============  =============  ==================================
-``clk``       941 ps          10 ns          every unit but the ring side
+``clk``       833 ps          10 ns          every unit but the ring side
 ``ring_clk``  10 ns           10 ns          ring register, holding register,
                                              ring side of the handshake
 ============  ==============  =============  ==================================

@@ -91,6 +91,31 @@ r12W            192bb0f   grt        +40.3     0         +14.6 / +6.0    0
 r12W            192bb0f   route      +32.5     0         +17.1 / +2.9    0         0
 r12W            192bb0f   eco        +32.6     0         +22.1 / +4.3    0         0
 r12W            192bb0f   finish     +32.6     0         +22.1 / +4.3    0         0      45,366
+b0              trial     grt        +13.6     0         +6.0 / -9.7     0
+b1              trial     grt        +16.3     0         +10.5 / -7.5    0
+b2              trial     grt        +39.9     0         -23.8 / -27.0   0
+b3              trial     cts        +49.6     0
+b3              trial     grt        +40.1     0         +13.4 / -3.7    0
+b3              trial     finish     +10.0     0         +16.2 / -0.1    0         0
+p2              trial     placement  +73.3     0
+r13a            188c390   placement  +50.0     0         -0.6 / -14.8
+r13a            188c390   cts        +34.3     0         +4.2 / -6.3
+r13a            188c390   grt        +16.7     0         -3.1 / -9.4     0
+r13a            188c390   route      -4.0      0         +5.3 / -4.2     0         0
+p3              trial     placement  +59.3     0
+p4              trial     placement  +36.9     0
+g3              trial     grt        +16.7     0         +6.0 / -1.1     0
+p5              trial     placement  +72.6     0
+p5              trial     cts        +42.8     0
+p5              trial     grt        +40.1     0         +20.9 / +6.0    0
+p5              trial     route      +18.6     0         +16.8 / +2.5    0         0
+p6              trial     placement  +52.4     0
+r13c            0d3aa7f   placement  +72.6     0         -0.0 / -14.8
+r13c            0d3aa7f   cts        +42.7     0         +1.1 / +0.7
+r13c            0d3aa7f   grt        +40.1     0         +20.9 / +6.0    0
+r13c            0d3aa7f   route      +13.2     0         +15.9 / +1.6    0         0
+r13c            0d3aa7f   eco        +25.9     0         +22.1 / +4.5    0         0
+r13c            0d3aa7f   finish     +25.9     0         +22.1 / +4.5    0         0      47,854
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
 
 Runs dev and dev2 were made in two build folders at once on eight threads
@@ -160,7 +185,20 @@ and f3-route used the scripts of commit c0d971c on the stitched placement
 of f4-place and met every stage margin (50, 35 and 15 ps), with slack read
 after the parasitics as sign-off reads it. Run f3-route took the design to
 GDS and views. Sign-off judged it only in part (``route.rst``); DRC, LVS
-and the complete run have not been made. The records below describe the runs that decided something.
+and the complete run have not been made. Runs b0 to b3, p1 to p6, g3 and r13a prepared release 1.3
+(``speed.rst``), all at 833 ps on eight threads, and r13c is its release
+run, made from p5's placement (``speed.rst``, Section 4). Runs b0 and b1 ran the
+flow of commit 2288f27 with and without the wire limit, on the netlist of
+release 1.2. Run b2 added the Sklansky carry chains, and b3 the free root
+net, on b2's placement. Runs p1 to p6 are placement trials, and g3 a
+global-route trial on r13a's tree. Run r13a is ``make signoff`` of
+commit 188c390 in a clean checkout with an empty build folder, stopped
+by its ECO stage (RSZ-0074). The func figures of these rows come from the
+stage reports where the stage report was made (r13a, b3 after the ECO)
+or from a timing session of the database in ``func`` (b3 at the tree, p2,
+and p5 at placement and at the tree). The other rows give the flow's own report at the end
+of the stage, which leaves the scan enable free and times it, so they can
+read lower than ``func``. The records below describe the runs that decided something.
 
 - ``synthesis.rst``: the ABC script and the choice of LANES.
 - ``scan.rst``: stitching of the 16 chains and the scan shift simulation.
@@ -168,4 +206,5 @@ and the complete run have not been made. The records below describe the runs tha
 - ``signoff.rst``: the complete sign-off runs, the release trials and the release build.
 - ``views.rst``: the hand-off views of the release database and their read-back.
 - ``recovery.rst``: release 1.2, the area, power and hold buffers taken back from closure, with its trials and release run.
+- ``speed.rst``: release 1.3 at 833 ps, the path classes of release 1.2 at that period, the fixes, trials and release run.
 - ``verification.rst``: the reset runs, the mutant proofs and the netlist X-check.

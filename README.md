@@ -4,146 +4,160 @@ Canoas-TDL is one slice of the pattern-data ASIC of a reflective
 electron-beam direct-write tool. In each shift it takes one 512-bit image
 row of 4-bit gray pixels and emits 16 entry rows of 128 on/off bits, so
 that every pixel builds up its dose over 16 row segments in step with the
-stage. The block is one flat level, `canoas_tdl`, on ASAP7 at 1.0625 GHz,
-with 45,366 placed standard cells, eight `fakeram_256x128` macros as the
-skew buffer, 128 blend lanes and a configuration ring on its own 100 MHz
-clock.
+stage. The block is one flat level, `canoas_tdl`, on ASAP7 at 1.2 GHz
+(833 ps) from release 1.3, with 47,854 placed standard cells, eight
+`fakeram_256x128` macros as the skew buffer, 128 blend lanes and a
+configuration ring on its own 100 MHz clock.
 
 ![Final layout, cells coloured by unit, row fill grey, keep-out hatched](doc/images/final.png)
 
 The picture is drawn by `flow/scripts/picture.py` from the final database
-of run r12W below. `doc/images/final_routed.png` shows the routing of M2
+of run r13c below. `doc/images/final_routed.png` shows the routing of M2
 to M7 in its GDS, drawn by `flow/scripts/layout_png.py`.
 
 ## Status
 
-Release 1.2 is the block as built from commit 192bb0f. It keeps the RTL,
-testbench, constraints and floorplan of release 1.1 and takes back area and
-power that closure had spent: the clock tree is built of BUFx8 leaves and a
-BUFx16f trunk in place of BUFx24 throughout, the scan chains are
-restitched by clock leaf after the tree, hold is repaired to the loss that
-the runs show (0 ps at the tree, 6 ps at global route), the ring body's
-clock trails its holding register, and the 120 ps transition limit of
-release 1.1 is replaced by upsizing the drivers of slow nets and of the
-stages ahead of the macro inputs, with an RC fit made from a trial of the
-new flow. `runs/recovery.rst` records the causes, trials and figures.
+Release 1.3 is the block at 833 ps (1.2 GHz), built from commit 0d3aa7f
+(run r13c), on the die, macros, pins, RTL and testbench of release 1.2.
+At 833 ps the final database of release 1.2 failed 407 endpoints by up to
+75.4 ps (`runs/speed.rst`, Section 1). The flow now maps the carry chains
+of four units as Sklansky prefix trees, cuts wires at 70 um in placement,
+holds the stage sample registers in the north band during global
+placement, straightens the worst paths after placement repair, keeps the
+clock root's net free of gates and taps, gives failing input ports a
+shared hold cell, and upsizes clock buffers whose pins are over 55 ps
+after routing. Repair takes SLVT where a path needs it (14.35% of the
+cells). The scan reorder no longer moves a buffer that also drives logic.
+`runs/speed.rst` records the causes, trials and figures.
+
+On r13c every check of the sign-off command passed but the cell area
+goal, which stands in `signoff/pending`, so the verdict is
+**SIGNOFF OPEN** (`signoff run --record` at commit 99016dd on a copy of
+r13c's build, run r13d). Setup is +25.9 ps and hold +4.5 ps at FF. Release 1.3 is
+therefore not signed off. These items stay open:
+
+- Cell area: 6,813.7 um2 against the goal of 6,800 um2 (0.2% over).
+- Stage margins: placement +72.6 ps of 75, clock tree +42.7 ps of 50 and
+  detailed route +13.2 ps of 15 missed; global route +40.1 ps of 35 met.
+  The stage-input paths from the south pins to the sample registers carry
+  120 um and lose 30 ps at the tree, because their input delay has no
+  reconvergence credit (`runs/speed.rst`, Section 4).
+- RC correlation: 2 of 500 endpoints beyond 30 ps (largest 35.6 ps, on
+  a stage-input path), capacitance 5.9% apart.
+- The locked bench runs at 941 ps, as `design.json` gives, because its
+  `reset_ring` test needs a shift longer than two ring cycles, which 20
+  cycles of 833 ps are not. The power workload runs at 833 ps through
+  `power.workload`. With `design.json` at 833 ps (run r13d before the
+  record), every bench and gate-level run passed but `reset_ring`, and
+  coverage and mutants could not run.
+
+The own rows of `signoff/pending` hold the stage margins and the
+correlation.
 
 The releases are given in the following table. Each release stays
 buildable from its commit.
 
-| Release | Flow commit | Record commit | Build runs | Verdict |
-|---|---|---|---|---|
-| 1.0 | 5f58532 | f7dd21b | rel-A, rel-B | SIGNOFF PASS; the own RC correlation check missed by 3 of 500 endpoints |
-| 1.1 | d6c5f19 | bee7a80 | relA3, relC | SIGNOFF PASS and every own check |
-| 1.2 | 192bb0f | 4787e00 | r12W, r12Y | SIGNOFF PASS and every own check |
+| Release | Clock | Flow commit | Record commit | Build runs | Verdict |
+|---|---|---|---|---|---|
+| 1.0 | 941 ps | 5f58532 | f7dd21b | rel-A, rel-B | SIGNOFF PASS; the own RC correlation check missed by 3 of 500 endpoints |
+| 1.1 | 941 ps | d6c5f19 | bee7a80 | relA3, relC | SIGNOFF PASS and every own check |
+| 1.2 | 941 ps | 192bb0f | 4787e00 | r12W, r12Y | SIGNOFF PASS and every own check |
+| 1.3 | 833 ps | 0d3aa7f | the commit after 99016dd | r13c, r13d | SIGNOFF OPEN on the cell area goal; stage margins and RC correlation open |
 
-- Run r12W is `make signoff THREADS=8` of commit 192bb0f in a build folder
-  that held the stages of run r12R up to the clock tree, which that commit
-  does not change (`runs/recovery.rst`, Section 6). `signoff run --record`
-  on the same build wrote `runs/signoff.csv`.
-- Run r12Y is a clean checkout of commit 192bb0f built into an empty build
-  folder up to the views, then moved to 4787e00, which adds only the
-  record, where `make signoff THREADS=8` rebuilt nothing
-  before the command and the own checks.
+- Run r13c is `make signoff THREADS=8` of commit 0d3aa7f in a build folder
+  that held the stages of trial p5 up to placement, whose inputs that
+  commit does not change (`runs/speed.rst`, Section 4). Its own sign-off
+  run failed the power check, because `design.json` still ran the
+  workload at 941 ps, and the record, which held release 1.2's figures.
+  Its own checks all ran: every one passed but the RC correlation.
+- Run r13d is `signoff run --record` of commit 99016dd on a copy of
+  r13c's build folder, which wrote `runs/signoff.csv`.
 
-On r12Y the sign-off command gave **SIGNOFF PASS** with all 29 checks
-passed, the record and the goals included, and every own check passed on
-the same build ("make signoff: signoff and own checks passed"): the RC
-correlation meets its bound (0 of 500 endpoints beyond 30 ps, largest
-25.7 ps, capacitance 8.2% apart), all four stage margins were met, and the
-final database holds 203 hold buffers. `signoff run --release` on r12Y
-also gave SIGNOFF PASS. Nothing stands in a pending list. The block is
-signed off at its targets, with the estimates and weaknesses below. The
-figures of r12Y equal those of r12W, and its netlists, DEF, SPEF, GDS and
-stage reports equal r12W's (`runs/signoff.rst`, Section 10). The figures
-below come from commit 4787e00; later commits change only documents.
-
-The job targets of release 1.2 stand as `[[goal]]` entries in
+The job targets of release 1.3 stand as `[[goal]]` entries in
 `signoff/canoas_tdl.toml`, except the hold buffer count, which
 `make signoff` checks from the flow's own cell report. They are compared
-with release 1.1 in the following table.
+with release 1.2 in the following table. Release 1.2's figures are at
+941 ps.
 
-| Target | Limit | 1.1 (relC) | 1.2 (r12W) | State |
+| Target | Limit | 1.2 (r12W) | 1.3 (r13c, r13d) | State |
 |---|---|---|---|---|
-| Cell area | at most 6,800 um2 | 7,247.1 um2 | 6,604.3 um2 | met |
-| Power at TT, workload | at most 66.0 mW | 67.66 mW | 64.94 mW | met |
-| Hold buffers, final database | at most 500 | 2,830 | 203 | met |
-| Clock insertion, registers of `clk` | reported | SS 260.7 to 334.1 ps, FF 164.6 to 219.1 ps | SS 246.0 to 312.8 ps, FF 150.2 to 194.4 ps | reported |
-| Clock insertion, registers of `ring_clk` | reported | SS 261.4 to 321.1 ps, FF 163.6 to 194.6 ps | SS 243.9 to 337.5 ps, FF 147.7 to 209.6 ps | reported |
+| Core period | at most 0.834 ns | 0.941 ns | 0.833 ns, setup +25.8 ps | met |
+| Cell area | at most 6,800 um2 | 6,604.3 um2 | 6,813.7 um2 | open |
+| Power at TT, workload at the core period | at most 75.0 mW | 64.94 mW | 69.65 mW | met |
+| Hold buffers, final database | at most 500 | 203 | 193 | met |
+| Clock insertion, registers of `clk` | reported | SS 246.0 to 312.8 ps, FF 150.2 to 194.4 ps | SS 229.0 to 316.7 ps, FF 142.6 to 199.3 ps | reported |
+| Clock insertion, registers of `ring_clk` | reported | SS 243.9 to 337.5 ps, FF 147.7 to 209.6 ps | SS 239.0 to 337.0 ps, FF 144.6 to 210.2 ps | reported |
 
 The power of each part is given in the following table, from the sign-off
 power run at TT on the workload, classified by `scripts/power_groups.py`.
 The macro power is the typical view's and 3.5 mW a macro, an estimate.
+Release 1.3 runs the workload at 833 ps.
 
-| Part | 1.1 (relC) | 1.2 (r12W) |
+| Part | 1.2 (r12W) | 1.3 (r13d) |
 |---|---|---|
-| Registers | 5.96 mW | 6.03 mW |
-| Clock-tree buffers and gates | 5.78 mW | 3.22 mW |
-| Logic | 2.60 mW | 2.67 mW |
-| Repair buffers | 1.25 mW | 1.02 mW |
-| Hold buffers | 0.08 mW | 0.01 mW |
-| Standard cells | 15.66 mW | 12.95 mW |
-| Macros | 52.00 mW | 52.00 mW |
-| Total | 67.66 mW | 64.94 mW |
+| Registers | 6.03 mW | 6.74 mW |
+| Clock-tree buffers and gates | 3.22 mW | 3.50 mW |
+| Logic | 2.67 mW | 2.89 mW |
+| Repair buffers | 1.02 mW | 1.56 mW |
+| Hold buffers | 0.01 mW | 0.01 mW |
+| Standard cells | 12.95 mW | 14.69 mW |
+| Macros | 52.00 mW | 54.96 mW |
+| Total | 64.94 mW | 69.65 mW |
 
-The targets of the specification are compared with the figures of r12W
-in the following table, from its sign-off report, its stage reports and
-its own checks. `runs/excerpts.txt` holds the worst paths, the IR summary,
-the clock-tree arrivals and the own checks' figures of the same run.
+The repair buffers of release 1.3 include 54 wire buffers (`max_length*`,
+0.05 mW, 8.95 um2), which the cell report of `cell_classes.tcl` leaves
+unclassified because it does not know their prefix.
 
-| Target | Limit | r12W | State |
+The targets of the specification are compared with the figures of r13c
+and r13d in the following table, from the sign-off report, the stage
+reports and the own checks. `runs/excerpts.txt` holds the worst paths,
+the IR summary, the clock-tree arrivals and the own checks' figures.
+
+| Target | Limit | r13c, r13d | State |
 |---|---|---|---|
-| Core clock | 941 ps at SS, 5% OCV, 28 ps uncertainty | setup +32.6 ps | met |
-| Hold | 8 ps uncertainty, SS and FF | +4.3 ps at FF, +22.1 ps at SS | met |
-| Stage margins | 75 / 50 / 35 / 15 ps, each at most 94 ps | +75.1 / +55.2 / +40.3 / +32.5 ps | met |
-| RC correlation | 500 worst endpoints within 30 ps, capacitance within 10% | 0 of 500 beyond (largest 25.7 ps), capacitance 8.2% | met |
+| Core clock | 833 ps at SS, 5% OCV, 28 ps uncertainty | setup +25.8 ps | met |
+| Hold | 8 ps uncertainty, SS and FF | +5.1 ps at FF, +22.1 ps at SS | met |
+| Stage margins | 75 / 50 / 35 / 15 ps, each at most 83.3 ps | +72.6 / +42.7 / +40.1 / +13.2 ps | 3 of 4 missed |
+| RC correlation | 500 worst endpoints within 30 ps, capacitance within 10% | 2 of 500 beyond (largest 35.6 ps), capacitance 5.9% | missed |
 | Ring clock, scan shift | 10 ns | met in shift mode | met |
-| Throughput | 20 cycles a shift | 20 (bench run workload) | met |
-| Sample-to-entry-row latency | 9 cycles | 8 (bench run latency) | met |
-| Cells | about 50,000 | 42,586 synthesized, 45,366 placed | met |
+| Throughput | 20 cycles a shift | 20 (bench run workload, at 941 ps) | met |
+| Sample-to-entry-row latency | 9 cycles | 8 (bench run latency, at 941 ps) | met |
+| Cells | about 50,000 | 42,768 synthesized, 47,854 placed | met |
 | Outline | 1.5:1 at 52% starting utilization | 223.56 x 149.04 um die (33,319 um2), 220.32 x 146.88 um core | met |
 | Keep-out | H/5 square at the north-east corner | no cells, no M1 to M4 shapes | met |
 | Routing layers | M1 to M7 signals, M8 and M9 power | no overflow, 0 router violations | met |
-| Vt mix | SLVT at most 35% | SLVT 1.27% of 45,366 cells | met |
-| Static IR drop | 3% per rail, 3.5 mW per macro | VDD 2.18% (15.3 mV), VSS 1.87% (13.1 mV) | met |
+| Vt mix | SLVT at most 35% | SLVT 14.35% of 47,854 cells | met |
+| Static IR drop | 3% per rail, 3.5 mW per macro | 2.34% (16.4 mV) at 69.65 mW | met |
 | Scan | 16 chains with clock gating | shift simulation of the final netlist passes through all 16 | met |
-| Port budgets | 425 / 515 / 375 ps, ring 5 ns | slack met, port-register skew 24.9 ps (limit 47) | met |
-| Clock-pin slew | 60 ps at TT | 42.4 ps | met |
-| Clock-path slew (SDC) | 60 ps at every pin, corner and mode | worst 55.0 ps at SS, 0 pins over, both modes and all corners | met |
-| Data slew | Liberty 320 ps | worst 278.9 ps at SS | met |
-| Power | reported | 64.9 mW at TT, 52.0 mW in the macros | estimate |
+| Port budgets | 425 / 515 / 375 ps, ring 5 ns | slack met, port-register skew 23.9 ps (limit 41.7) | met |
+| Clock-pin slew | 60 ps at TT | 50.0 ps | met |
+| Clock-path slew (SDC) | 60 ps at every pin, corner and mode | worst 57.0 ps at SS, 0 pins over | met |
+| Data slew | Liberty 320 ps | no pin over (sign-off electrical check) | met |
 | DRC, LVS | kit deck, no new class of error | 0 violations, LVS trace passes | met |
 | Bench, coverage, mutants | all pass, 90%, 85% and 70% | 12 of 12 runs, 100% lines and branches, 96.7% and 95.0% | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (r12Y) | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed, goals open (r13d) | open |
 
 The macro figures rest on the typical-only `fakeram_256x128` views and
 its LEF, so timing through the macros, power and IR drop are estimates
 (`doc/integration.rst`, Section 9).
 
-Known weaknesses, none of which fails a check:
+Known weaknesses beyond the open items:
 
-- The clock tree is no shallower than in release 1.1. Most registers of
-  `clk` see nine stages from the port, three of them BUFx12f buffers that
-  the slew split adds under the root, whose nets are limited by their wire
-  (`runs/recovery.rst`, Section 2).
-- The RC correlation is met with 4.3 ps to spare, and the capacitance
-  bound with 1.8%. The fit was made from trial r12t, whose repairs differ
-  from the release's.
-- The worst data slew rose from 151.8 to 278.9 ps (limit 320 ps), at
-  `place6047/A` on a net of seven loads driven by an INVx6. Why the
-  global-route sizing left it there was not analysed.
+- The bench runs at 941 ps. At 833 ps every gate-level run of the final
+  netlist passed but `reset_ring`, which the locked bench cannot schedule
+  at that period (run r13d before the record).
+- The clock tree still splits its root net three times in series, and
+  the worst paths part at the root or the first split buffer
+  (`runs/speed.rst`, Section 2.6). A trunk laid out by hand was not tried.
+- Release 1.3's stages were built in three folders: r13c took its
+  placement from trial p5 with the same inputs, and r13d is a copy of
+  r13c's build for the record run. No clean checkout of the record commit
+  has been built from an empty folder in one go.
+- `repair_timing -recover_power` ignores the setup margin that it is
+  given, so no area recovery stands in the flow.
 - `tests/cases/scan_chain_bad.sh` pairs the chain report with the placed
   database, so it holds only in a build folder that stops at placement,
-  as in the landing checks. After the clock-tree stage the report lists
-  the restitched chains.
-- The databases of r12W and r12Y differ in 30 bytes from placement on,
-  at equal size, while their DEF, netlists, SPEF, GDS and reports are
-  equal. The cause was not found.
-- The release run r12W took its stages up to the clock tree from run r12R
-  of an earlier commit, whose inputs to those stages are the same, and
-  r12Y built the flow commit and was then moved to the record commit, as
-  release 1.0 did. No clean checkout of the record commit has been built
-  from an empty folder in one go.
+  as in the landing checks.
 - The `ring_clk` port-wire buffer delays only the 16 free ring registers.
 - A presence compare looser than 512 rows is not caught by the bench, as
   it needs 2^20 shifts (`runs/verification.rst`).
