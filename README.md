@@ -30,11 +30,11 @@ after routing. Repair takes SLVT where a path needs it (14.35% of the
 cells). The scan reorder no longer moves a buffer that also drives logic.
 `runs/speed.rst` records the causes, trials and figures.
 
-On r13c every check of the sign-off command passed but the cell area
-goal, which stands in `signoff/pending`, so the verdict is
+On the build of r13c every check of the sign-off command passed but the
+cell area goal, which stands in `signoff/pending`, so the verdict is
 **SIGNOFF OPEN** (`signoff run --record` at commit 99016dd on a copy of
-r13c's build, run r13d). Setup is +25.9 ps and hold +4.5 ps at FF. Release 1.3 is
-therefore not signed off. These items stay open:
+that build, run r13d). Sign-off reads setup +25.8 ps and hold +5.1 ps at
+FF. Release 1.3 is therefore not signed off. These items stay open:
 
 - Cell area: 6,813.7 um2 against the goal of 6,800 um2 (0.2% over).
 - Stage margins: placement +72.6 ps of 75, clock tree +42.7 ps of 50 and
@@ -62,16 +62,20 @@ buildable from its commit.
 | 1.0 | 941 ps | 5f58532 | f7dd21b | rel-A, rel-B | SIGNOFF PASS; the own RC correlation check missed by 3 of 500 endpoints |
 | 1.1 | 941 ps | d6c5f19 | bee7a80 | relA3, relC | SIGNOFF PASS and every own check |
 | 1.2 | 941 ps | 192bb0f | 4787e00 | r12W, r12Y | SIGNOFF PASS and every own check |
-| 1.3 | 833 ps | 0d3aa7f | the commit after 99016dd | r13c, r13d | SIGNOFF OPEN on the cell area goal; stage margins and RC correlation open |
+| 1.3 | 833 ps | 0d3aa7f | 2fa7187 | r13c, r13d | SIGNOFF OPEN on the cell area goal; stage margins and RC correlation open |
 
 - Run r13c is `make signoff THREADS=8` of commit 0d3aa7f in a build folder
   that held the stages of trial p5 up to placement, whose inputs that
   commit does not change (`runs/speed.rst`, Section 4). Its own sign-off
-  run failed the power check, because `design.json` still ran the
-  workload at 941 ps, and the record, which held release 1.2's figures.
-  Its own checks all ran: every one passed but the RC correlation.
+  run failed the power and IR checks, because `design.json` still ran
+  the workload at 941 ps, and the record, which held release 1.2's
+  figures. Its own checks all ran, and every one passed but the RC
+  correlation ("make signoff: failed: signoff correlation").
 - Run r13d is `signoff run --record` of commit 99016dd on a copy of
   r13c's build folder, which wrote `runs/signoff.csv`.
+
+The figures below come from runs r13c and r13d, recorded at commit
+2fa7187. Later commits change only documents.
 
 The job targets of release 1.3 stand as `[[goal]]` entries in
 `signoff/canoas_tdl.toml`, except the hold buffer count, which
@@ -199,6 +203,7 @@ signed off.
 | `make signoff` | the whole flow to GDS and views with every stage report, then `signoff run` and the own checks (floorplan, scan shift, reset X, mutant proofs, Vt mix, bumps, clock-path slew, RC correlation, views read-back, hold buffer count) and the clock insertion report |
 | `python3 scripts/power_groups.py BUILD/flow BUILD/signoff/canoas_tdl` | power at TT on the workload by cell class, from the flow's cell report and the sign-off power run |
 | `bash scripts/compare_builds.sh A/flow B/flow` | compares two build folders stage by stage |
+| `openroad -exit -no_init scripts/path_classes.tcl` | setup slack at SS by path class with the worst path of each class in parts, from `CLASS_CHECKPOINT` of `BUILD` with the parasitics of `CLASS_SPEF` in the mode `SIGNOFF_MODE`, written to `CLASS_REPORT` (`FLOW_CORNERS=SS`) |
 | `python3 scripts/excerpts.py BUILD NAME > runs/excerpts.txt` | writes the report excerpts of a build folder that holds `flow/` and `signoff/` |
 
 `build/` holds every result and is not part of the repository. A stage is
