@@ -44,18 +44,18 @@ the 5% derate on those two unshared parts, and CRPR is the credit that
 the timer gives back for the shared part. Repair buffers are the cells
 that placement, repair and hold repair added, with their count.
 
-==============  ======  =====  =========  ====  ======  =======  =====  ====  ====
-Class           Clk-Q   Logic  Repair     Wire  Launch  Capture  Skew   OCV   CRPR
-==============  ======  =====  =========  ====  ======  =======  =====  ====  ====
-Blend lanes     74.1    622.7  2 / 86.1   65.4  288.6   264.5    +7.9   17.8  14.3
-Phase tracker   81.7    664.4  1 / 29.0   43.2  310.3   256.8    -17.0  11.3  25.3
-Skew buffer     60.1    747.9  0          14.2  308.5   251.3    -19.1  7.7   30.4
-Sequencer       69.5    707.7  0          8.7   312.3   249.1    -32.1  20.8  10.3
-Ports           0       111.1  3 / 100.0  40.3  301.4   251.1    -12.6  7.4   0
-Dose mapper     129.7   521.6  1 / 44.5   45.6  325.9   253.4    -38.9  19.0  14.7
-Macro inputs    64.4    342.0  5 / 206.6  24.9  312.5   157.6    -128.7 16.0  10.3
-Crossings       80.0    671.6  1 / 36.9   45.0  none    none     none   none  none
-==============  ======  =====  =========  ====  ======  =======  =====  ====  ====
+=============  =====  =====  =========  ====  ======  =======  ======  ====  ====
+Class          Clk-Q  Logic  Repair     Wire  Launch  Capture  Skew    OCV   CRPR
+=============  =====  =====  =========  ====  ======  =======  ======  ====  ====
+Blend lanes    74.1   622.7  2 / 86.1   65.4  288.6   264.5    +7.9    17.8  14.3
+Phase tracker  81.7   664.4  1 / 29.0   43.2  310.3   256.8    -17.0   11.3  25.3
+Skew buffer    60.1   747.9  0          14.2  308.5   251.3    -19.1   7.7   30.4
+Sequencer      69.5   707.7  0          8.7   312.3   249.1    -32.1   20.8  10.3
+Ports          0      111.1  3 / 100.0  40.3  301.4   251.1    -12.6   7.4   0
+Dose mapper    129.7  521.6  1 / 44.5   45.6  325.9   253.4    -38.9   19.0  14.7
+Macro inputs   64.4   342.0  5 / 206.6  24.9  312.5   157.6    -128.7  16.0  10.3
+Crossings      80.0   671.6  1 / 36.9   45.0  none    none     none    none  none
+=============  =====  =====  =========  ====  ======  =======  ======  ====  ====
 
 Logic sets every class but the macro inputs. The phase tracker, skew
 buffer and sequencer paths are 19 to 30 cells, most of them one ripple
@@ -309,24 +309,24 @@ Row assembler   2,183      0        +116.7
 Crossings       730        0        +170.0
 ==============  =========  =======  ==========
 
-==============  ======  =====  =========  ====  ======  =======  =====  ====  ====
-Class           Clk-Q   Logic  Repair     Wire  Launch  Capture  Skew   OCV   CRPR
-==============  ======  =====  =========  ====  ======  =======  =====  ====  ====
-Ports           0       64.3   2 / 88.7   47.3  294.0   253.2    -10.3  19.8  0
-Dose mapper     73.2    540.4  2 / 64.0   20.2  304.2   243.0    -29.0  16.8  15.4
-Blend lanes     55.5    525.9  3 / 88.5   47.7  298.9   248.6    -16.2  14.2  19.8
-Skew buffer     50.3    537.9  3 / 81.2   28.6  309.2   249.7    -28.5  20.3  10.7
-Macro inputs    63.7    387.9  3 / 103.5  38.8  297.4   169.3    -101.9 15.5  10.7
-Phase tracker   117.1   566.4  0          8.8   306.9   253.3    -22.5  20.4  10.7
-Sequencer       125.2   453.3  4 / 94.9   7.5   298.5   265.6    -1.5   20.7  10.7
-==============  ======  =====  =========  ====  ======  =======  =====  ====  ====
+=============  =====  =====  =========  ====  ======  =======  ======  ====  ====
+Class          Clk-Q  Logic  Repair     Wire  Launch  Capture  Skew    OCV   CRPR
+=============  =====  =====  =========  ====  ======  =======  ======  ====  ====
+Ports          0      64.3   2 / 88.7   47.3  294.0   253.2    -10.3   19.8  0
+Dose mapper    73.2   540.4  2 / 64.0   20.2  304.2   243.0    -29.0   16.8  15.4
+Blend lanes    55.5   525.9  3 / 88.5   47.7  298.9   248.6    -16.2   14.2  19.8
+Skew buffer    50.3   537.9  3 / 81.2   28.6  309.2   249.7    -28.5   20.3  10.7
+Macro inputs   63.7   387.9  3 / 103.5  38.8  297.4   169.3    -101.9  15.5  10.7
+Phase tracker  117.1  566.4  0          8.8   306.9   253.3    -22.5   20.4  10.7
+Sequencer      125.2  453.3  4 / 94.9   7.5   298.5   265.6    -1.5    20.7  10.7
+=============  =====  =====  =========  ====  ======  =======  ======  ====  ====
 
 Against release 1.2 at 833 ps, the clock tree gave no more shared path:
 the worst paths still part at the root buffer or one of the first split
-buffers, with 10.7 to 19.8 ps of credit and 14 to 21 ps of derate on the
-unshared part, against 10.3 to 30.4 ps and 7.7 to 20.8 ps before. The
-launch latency at SS fell from 288.6 to 312.5 ps on the worst paths of
-release 1.2 to 294.0 to 309.2 ps.
+buffers. The credit on them is up to 19.8 ps (30.4 ps before), and the
+derate on their unshared part 14.2 to 20.7 ps (7.4 to 20.8 ps before).
+The launch latency at SS on these paths is 294.0 to 309.2 ps, against
+288.6 to 325.9 ps before.
 
 The record of the release is run r13d, ``signoff run --record`` of commit
 99016dd on a copy of r13c's build folder: SIGNOFF OPEN, 26 checks passed
