@@ -89,16 +89,17 @@ area of synthesis stayed at 5,616.8 um2 (5,617.2 before), and ABC's own
 delay estimate fell from 693 to 644 ps in the phase tracker and from 749
 to 691 ps in the sequencer (runs s3 and r12W). The same map on the blend
 lanes, the configuration and the row assembler changed neither their area
-nor ABC's delay estimate (run s4). The delay script of ABC on the lanes alone raised their area from
-2,747.8 to 4,526.9 um2 (run s1), past the area goal, and was dropped.
+nor ABC's delay estimate (run s4). The delay script of ABC on the lanes
+alone raised their area from 2,747.8 to 4,526.9 um2 (run s1), past the
+area goal, and was dropped.
 
 2.2 Long Wires
 --------------
 
-The lanes' worst path started at ``zero_upper`` of lane 0, which synthesis
-shares among the 32 lanes of group 0. Placement's buffering of its 128
-loads left an INVx13 at the north end of the group driving 13 loads spread
-over 97 um, and the BUFx5 at the south end (``place5841``) saw a 152 ps
+The lanes' worst path started at ``zero_upper`` of lane 0, a register
+that synthesis shares among the lanes of group 0. Placement's buffering of
+its loads left an INVx13 at the north end of the group driving 13 loads
+spread over 97 um, and the BUFx5 at the south end (``place5841``) saw a 152 ps
 edge and 50 ps of wire. The driver had been upsized at global route, which
 no driver size can mend on a wire of that length. The worst data slew of
 release 1.2, 278.9 ps at ``place6047/A``, was of the same kind: a BUFx6f
