@@ -136,7 +136,7 @@ $(eval $(call openroad_stage,floorplan,2_floorplan.odb,1_synth.v,FLOORPLAN,floor
 $(eval $(call openroad_stage,pdn,3_pdn.odb,2_floorplan.odb,PDN,pdn.tcl))
 $(eval $(call openroad_stage,place,4_place.odb,3_pdn.odb,PLACE,place.tcl scan_stitch.tcl))
 $(eval $(call openroad_stage,cts,5_cts.odb,4_place.odb,CTS,cts.tcl scan_reorder.tcl))
-$(eval $(call openroad_stage,grt,6_grt.odb,5_cts.odb,GRT,grt.tcl))
+$(eval $(call openroad_stage,grt,6_grt.odb,5_cts.odb,GRT,grt.tcl area_recovery.tcl))
 $(eval $(call openroad_stage,route,7_route.odb,6_grt.odb,ROUTE,route.tcl))
 $(eval $(call openroad_stage,eco,7_eco.odb,7_route.odb,ECO,eco.tcl))
 $(eval $(call openroad_stage,finish,final.odb,7_eco.odb,FINISH,finish.tcl cell_classes.tcl))

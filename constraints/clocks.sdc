@@ -24,7 +24,21 @@ if {$timing_mode ni {func shift flow}} {
 # Clocks (ps)
 # ----------------------------------------------------------------------------
 
-set core_period [expr {$timing_mode eq "shift" ? 10000 : 833}]
+# The functional period of clk is 833 ps (1.2 GHz). A sign-off run may set
+# another through CORE_PERIOD_PS, a variable of the func mode
+# (signoff/canoas_tdl.toml), as the run of the same layout at the 941 ps of
+# the 1.0625 GHz grade does. The flow always builds at 833 ps.
+if {[info exists ::CORE_PERIOD_PS]} {
+  set func_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set func_period $::env(CORE_PERIOD_PS)
+} else {
+  set func_period 833
+}
+if {![string is double -strict $func_period] || $func_period <= 0} {
+  error "clocks.sdc: CORE_PERIOD_PS is not a period in ps: $func_period"
+}
+set core_period [expr {$timing_mode eq "shift" ? 10000 : $func_period}]
 set ring_period 10000
 
 create_clock -name clk -period $core_period [get_ports clk]

@@ -72,6 +72,13 @@ export CTS_CLUSTER_DIAMETER   = 50
 # SS), which the copy into the holding register needs for hold.
 export CTS_RING_BODY_LAG      = 25
 
+# Lag of the stage sample registers' clock behind the free clk registers
+# (ps at SS): planned as ideal latency before the tree (setup.tcl) and
+# built by a leaf of their own (cts.tcl). Their input paths from the south
+# pins set every stage's worst slack at 833 ps, and the adder paths out of
+# them had about 30 ps more (run r13c, runs/speed.rst).
+export FLOW_STAGE_SAMPLE_LAG  = 15
+
 # ----------------------------------------------------------------------------
 # Setup margins by stage (ps)
 # ----------------------------------------------------------------------------
@@ -80,6 +87,12 @@ export PLACE_SETUP_MARGIN     = 75
 export CTS_SETUP_MARGIN       = 50
 export GRT_SETUP_MARGIN       = 35
 export ROUTE_SETUP_MARGIN     = 15
+
+# Area recovery at global route (area_recovery.tcl): cells whose setup
+# slack at SS is at least this many ps are sized down, and kept at it.
+# It lies over four times the global-route margin, so no path that it
+# touches comes near the margins of the later stages.
+export GRT_RECOVERY_SLACK     = 150
 
 # ----------------------------------------------------------------------------
 # Hold margins by stage (ps)

@@ -8,6 +8,11 @@ design  = "design.json"
 # The build folder of the flow; another run is judged with -D build=FOLDER.
 [vars]
 build = "build/flow"
+# The functional period of clk in ps (constraints/clocks.sdc) and the
+# period of the power workload in ns. The run of the same layout at the
+# 1.0625 GHz grade gives -D core_period_ps=941 -D workload_period_ns=0.941.
+core_period_ps = "833"
+workload_period_ns = "0.833"
 
 [files]
 synth = "$build/1_synth.v"
@@ -24,6 +29,7 @@ name = "fakeram_256x128"
 [[mode]]
 name = "func"
 sdc  = ["constraints/clocks.sdc", "constraints/ports.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 [[mode]]
 name = "shift"
@@ -123,7 +129,7 @@ reason = "flops are swapped to SDFH after the floorplan and stitched into 16 cha
 # 20 cycles of 833 ps are not. The power workload runs at the signed-off
 # period, ahead of the bench's own period argument.
 [power]
-workload = "+test=workload +period_ns=0.833"
+workload = "+test=workload +period_ns=$workload_period_ns"
 
 # ----------------------------------------------------------------------------
 # Release 1.3 goals

@@ -41,9 +41,9 @@ set class_labels {
 set placed_classes {register clock_gate clock_tree hold_buffer repair_buffer logic tie unclassified}
 set other_classes {macro tap fill}
 
-set tree_names {^(clkbuf_|clock_split_|clock_port_|macro_tap_|ring_chain_)}
+set tree_names {^(clkbuf_|clock_split_|clock_port_|clock_skew_|macro_tap_|ring_chain_)}
 set hold_names {^hold[0-9]+$}
-set repair_names {^(wire|fanout|load_slew|place|rebuffer|clone|input|output|scan_input)[0-9]+$}
+set repair_names {^(wire|fanout|load_slew|max_length|place|rebuffer|clone|input|output|scan_input)[0-9]+$}
 set logic_names {_[0-9]+_$}
 
 proc cell_class {inst} {

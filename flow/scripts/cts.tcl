@@ -563,6 +563,44 @@ set branch_offsets [dict create \
 balance_branches $clock_root [gate_branches $clock_root] gates
 
 # ----------------------------------------------------------------------------
+# Stage sample registers
+# ----------------------------------------------------------------------------
+
+# The input paths into the 33 stage sample registers carry 120 um from the
+# south pins and set the worst slack of every stage at 833 ps, while the
+# adder and compare paths out of them keep about 30 ps more (run r13c,
+# runs/speed.rst). The registers get a leaf buffer of their own, which the
+# port leaf balancing below hangs FLOW_STAGE_SAMPLE_LAG ps after the mean of
+# the free registers at SS, as the placement stage planned it
+# (planned_skew in setup.tcl).
+set sample_pins [lmap inst [stage_sample_registers] {$inst findITerm CLK}]
+set sample_leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)] clock_skew_stage]
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $sample_pins {
+  lassign [location $iterm] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+$sample_leaf setLocation [ord::microns_to_dbu [expr {$sum_x / [llength $sample_pins]}]] \
+  [ord::microns_to_dbu [expr {$sum_y / [llength $sample_pins]}]]
+$sample_leaf setPlacementStatus PLACED
+set sample_net [odb::dbNet_create $block clock_skew_stage_clock]
+$sample_net setSigType CLOCK
+[$sample_leaf findITerm A] connect [[lindex $sample_pins 0] getNet]
+[$sample_leaf findITerm Y] connect $sample_net
+foreach iterm $sample_pins {
+  move_pin $iterm $sample_net
+}
+prune_tree $clock_root
+dict set branch_offsets clock_skew_stage $::env(FLOW_STAGE_SAMPLE_LAG)
+puts "cts.tcl: [llength $sample_pins] stage sample registers on their own leaf,\
+ $::env(FLOW_STAGE_SAMPLE_LAG) ps after the free registers"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Port register leaves
 # ----------------------------------------------------------------------------
 
@@ -761,6 +799,13 @@ split_slow_nets "final"
 balance_branches $clock_root [gate_branches $clock_root] "gates after the split"
 balance_branches $clock_root $port_leaves "port leaves after the split" leaves
 
+# The stage sample leaf is balanced once more to within 3 ps of its lag,
+# since the 10 ps tolerance of the port leaves let it stop at +5 ps of
+# the 15 ps planned (trial s6a).
+set tap_tolerance 3.0
+balance_branches $clock_root [list [$sample_leaf findITerm A] $sample_pins] "stage sample leaf" leaves
+set tap_tolerance 10.0
+
 # A pin still over the target after the balance gets a driver of its own
 # halfway along its wire, a copy of the net's driver where that is a tree
 # buffer. A buffer added below the driver put port registers 88 ps behind
@@ -898,6 +943,7 @@ foreach {gate output} [gates $clock_root] {
 foreach {input clock_pin} $taps {
   lappend rows [[$clock_pin getInst] getName] [list $clock_pin]
 }
+lappend rows "stage sample registers" $sample_pins
 set free_ss [mean_arrival $free_pins]
 set free_ff [mean_arrival $free_pins min]
 foreach {name pins} $rows {

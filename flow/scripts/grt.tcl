@@ -214,6 +214,20 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_target
 
 # ----------------------------------------------------------------------------
+# Area recovery
+# ----------------------------------------------------------------------------
+
+# The repairs at 833 ps placed about twice the buffers of release 1.2, and
+# each cell keeps the size that a repair gave it when a later repair takes
+# its path far past the margins. Cells with GRT_RECOVERY_SLACK ps of setup
+# or more are sized down (area_recovery.tcl), except the drivers of the
+# macro inputs, whose slew limit is tighter. The incremental route at the
+# end of the stage follows the new pins.
+source $flow_root/flow/scripts/area_recovery.tcl
+recover_area $::env(GRT_RECOVERY_SLACK) $slow_slew_limit [macro_cone]
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
 # Hold at the data input ports
 # ----------------------------------------------------------------------------
 

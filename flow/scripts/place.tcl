@@ -11,6 +11,30 @@ load_design 3_pdn.odb
 
 buffer_ports -inputs -outputs
 
+# The stage inputs run north from their port buffers as a bus of 33
+# parallel wires. Extracted, one such wire of about 75 um carried 19.1 fF
+# against 11.6 fF at its global-route estimate, and the BUFx2 that
+# buffer_ports gave it read 128 ps of slew where 77 ps were estimated
+# (net75 of run r13c): the largest difference of the RC correlation. Their
+# port buffers are made BUFx6f, whose delay depends less on that coupling.
+set stage_input_buffer BUFx6f_ASAP7_75t_L
+set stage_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match stage_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      replace_cell [[$iterm getInst] getName] $stage_input_buffer
+      incr stage_buffers
+    }
+  }
+}
+if {$stage_buffers != 33} {
+  error "place.tcl: $stage_buffers stage port buffers found, 33 expected"
+}
+puts "place.tcl: $stage_buffers stage port buffers made $stage_input_buffer"
+
 # ----------------------------------------------------------------------------
 # Stage sample registers
 # ----------------------------------------------------------------------------
@@ -27,13 +51,7 @@ set block [ord::get_db_block]
 set regions [[odb::dbStringProperty_find $block floorplan_regions_um] getValue]
 set sample_x [lindex [dict get $regions south_band_2] 0]
 set sample_y [lindex [dict get $regions north_band] 1]
-set sample_registers {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(u_phase\.|sample_row|sample_seen)} [$inst getName]]
-      && [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
-    lappend sample_registers $inst
-  }
-}
+set sample_registers [stage_sample_registers]
 
 # Rows above the band's edge, 12 um wide about the centre line and clear
 # of the tap cells

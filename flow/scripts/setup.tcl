@@ -21,6 +21,44 @@ proc read_constraints {} {
   foreach sdc $::env(FLOW_SDC) {
     read_sdc $::flow_root/$sdc
   }
+  planned_skew
+}
+
+# The 33 registers of the stage sample (the sample position and
+# sample_seen), by the names that synthesis gives them.
+proc stage_sample_registers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(u_phase\.|sample_row|sample_seen)} [$inst getName]]
+        && [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Before the clock tree, the clock pins of the stage sample registers carry
+# the lag that the tree stage gives their leaf (FLOW_STAGE_SAMPLE_LAG, used
+# by cts.tcl) as ideal latency, so that placement and its repair see the
+# skew that the tree will build. Once the tree is built the propagated
+# arrivals stand, and the planned latency is taken off.
+proc planned_skew {} {
+  if {![info exists ::env(FLOW_STAGE_SAMPLE_LAG)]} {
+    error "setup.tcl: FLOW_STAGE_SAMPLE_LAG is not set (flow/config.mk)"
+  }
+  set pins [lmap inst [stage_sample_registers] {sta::find_pin "[$inst getName]/CLK"}]
+  if {[llength $pins] == 0} {
+    return
+  }
+  if {$::clock_tree_built} {
+    if {[info exists ::planned_skew_pins]} {
+      unset_clock_latency $::planned_skew_pins
+      unset ::planned_skew_pins
+    }
+  } else {
+    set_clock_latency $::env(FLOW_STAGE_SAMPLE_LAG) $pins
+    set ::planned_skew_pins $pins
+  }
 }
 
 # ----------------------------------------------------------------------------
