@@ -43,6 +43,11 @@ Layers                  ``TECH_*_LAYERS``               signals M2 to M7, power 
 Synthesis               ``SYNTH_*``                     LANES=128, area script, Sklansky
                                                         carry chains in four modules
 Placement               ``PLACE_MAX_WIRE``              wires cut at 70 um
+Useful skew             ``FLOW_STAGE_SAMPLE_LAG``       stage sample registers 15 ps after
+                                                        the free registers, planned as ideal
+                                                        latency before the tree
+Area recovery           ``GRT_RECOVERY_SLACK``          cells with 150 ps of setup sized down
+                                                        at global route
 Outline                 ``FLOORPLAN_*``                 52% at 1.5:1, keep-out 0.2 H
 Scan                    ``FLOORPLAN_SCAN_CHAINS``       16 chains
 Stage margins           ``*_SETUP_MARGIN``              75, 50, 35 and 15 ps
@@ -94,7 +99,7 @@ Release 1.1 also held every signal net to 120 ps at global route. Release
 input, which global route upsizes until their pins are under 50 ps, and
 uses a fit made again from a trial of its own flow (run r12t, commit
 38279bb). Both are recorded in ``runs/recovery.rst``, Section 5. Release
-1.3 uses a fit made from trial p5 of its own flow (``runs/speed.rst``). A new
+1.3 uses a fit made from trial b3 of its own flow (``runs/speed.rst``). A new
 block repeats the fit once its tree and repairs are settled, because a fit
 of another design state left 6 of 500 endpoints beyond the bound.
 
