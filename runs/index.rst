@@ -116,6 +116,14 @@ r13c            0d3aa7f   grt        +40.1     0         +20.9 / +6.0    0
 r13c            0d3aa7f   route      +13.2     0         +15.9 / +1.6    0         0
 r13c            0d3aa7f   eco        +25.9     0         +22.1 / +4.5    0         0
 r13c            0d3aa7f   finish     +25.9     0         +22.1 / +4.5    0         0      47,854
+s6a             trial     cts        +49.2     0         +6.7 / +0.0
+s6a             trial     grt        +36.1     0         +21.3 / +6.0    0
+r13e            593ab5e   placement  +74.9     0         -0.1 / -14.7
+r13e            593ab5e   cts        +54.8     0         +6.0 / +0.1
+r13e            593ab5e   grt        +40.1     0         +15.5 / +5.8    0
+r13e            593ab5e   route      +27.7     0         +16.2 / +1.6    0         0
+r13e            593ab5e   eco        +27.7     0         +16.2 / +4.2    0         0
+r13e            593ab5e   finish     +27.7     0         +16.2 / +4.2    0         0      47,841
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
 
 Runs dev and dev2 were made in two build folders at once on eight threads
@@ -198,7 +206,12 @@ stage reports where the stage report was made (r13a, b3 after the ECO)
 or from a timing session of the database in ``func`` (b3 at the tree, p2,
 and p5 at placement and at the tree). The other rows give the flow's own report at the end
 of the stage, which leaves the scan enable free and times it, so they can
-read lower than ``func``. The records below describe the runs that decided something.
+read lower than ``func``. Trial s6a ran the tree script of commit
+593ab5e, without its last balance of the sample leaf, and the global-route
+script before area recovery, on r13c's placement. Run r13e is
+``make signoff`` of commit 593ab5e, and r13f of commit 3f27b42, each in a
+clean checkout with an empty build folder on eight threads
+(``speed.rst``, Section 6). The records below describe the runs that decided something.
 
 - ``synthesis.rst``: the ABC script and the choice of LANES.
 - ``scan.rst``: stitching of the 16 chains and the scan shift simulation.

@@ -265,8 +265,8 @@ um2, over the 6,800 um2 goal, so global route now sizes down the cells of
 paths above its setup target (``repair_timing -recover_power``) and
 repairs hold after it.
 
-4 Release Run
-=============
+4 First Release Run
+===================
 
 Run r13c is ``make signoff THREADS=8`` of commit 0d3aa7f in a build folder
 that held the stages of trial p5 up to placement, whose inputs that commit
@@ -340,10 +340,11 @@ gate-level run passed there. The bench therefore runs at the 941 ps of
 ``design.json``, and the power workload at 833 ps through
 ``power.workload``.
 
-5 Open Items
-============
+5 Open Items of the First Release Run
+====================================
 
-The following items are open, and stand in ``signoff/pending``.
+The following items were open after run r13c. Section 6 closes all but
+the placement margin.
 
 =====================  ============================================  ==========================================
 Item                   Figure on r13c                                Cause
@@ -368,3 +369,182 @@ but it changes the RTL and was not made. Area recovery by
 taken out. A trunk laid out by hand was not tried. The data slew of
 release 1.2's ``place6047/A`` no longer exists as such, and no data pin
 is over its Liberty limit, but the worst data slew of r13c was not read.
+
+6 Stage-Input Lag, Stage Port Buffers and Area Recovery
+=======================================================
+
+6.1 Causes
+----------
+
+The path classes of r13c were read again after the tree (placement
+parasitics of ``5_cts.odb``) and after detailed route (the stage report's
+parasitics of ``7_route.odb``), with ``scripts/path_classes.tcl``. The
+worst class at both stages was the stage inputs, from ``stage_valid`` and
+``stage_position`` at the south pins to the 33 stage sample registers in
+the north band, as given in the following table.
+
+==============  ===========  ==============  ===========================
+Stage           Stage input  Next class      Paths out of the sample
+                class                        registers (phase, sequencer)
+==============  ===========  ==============  ===========================
+Clock tree      +43.9 ps     +55.1 ps        +75.4 and +101.9 ps
+Detailed route  +12.8 ps     +33.9 ps        +56.0 and +89.4 ps
+==============  ===========  ==============  ===========================
+
+The input paths carry the 120 um from the pins and the derate of two
+whole clock paths (Section 2.7), while the adder and compare paths out of
+the same registers had 20 to 60 ps more. Their worst path at detailed
+route started at ``stage_position[10]``, whose port buffer, a BUFx2, drove
+about 75 um of M4 and M5 in the bus of 33 parallel stage wires. Extracted,
+that net carried 19.1 fF against 11.6 fF at its global-route estimate, and
+the BUFx2 read 128 ps of slew where 77 ps had been estimated, so the path
+was 36 ps slower routed than estimated: the largest difference of the RC
+correlation (35.6 ps at ``u_phase.group_position[10]``). The second
+endpoint beyond the bound, ``entry_bits[35]``, was 32.8 ps faster routed
+than estimated.
+
+The cell area of r13c, 6,813.7 um2, was 13.7 um2 over the goal. Of its
+buffers with a setup slack above 300 ps at SS in the final database, 484
+were placement buffers (47.0 um2), 310 fanout buffers (43.7 um2) and 260
+long-wire buffers (36.5 um2); each kept the size that a repair had given
+it for a slew or a wire while a later repair took its path far past the
+margins.
+
+6.2 The Register Stage Left Out
+-------------------------------
+
+The plan allows the spare latency cycle to be spent once where layout
+needs it, and a register at the stage pins would have cut the input paths
+in two. The locked bench rules it out: its reference model takes the
+stage sample at the edge after ``stage_valid`` and starts a due shift at
+the edge after that (``clk_edge`` of ``tb/canoas_tdl_tb.sv``), and it
+compares every entry row in its own cycle, so one more register before
+the sample would fail every run of the bench. The RTL was left unchanged.
+
+6.3 Fixes
+---------
+
+- **Lag of the stage sample registers.** The 33 registers get a clock
+  leaf of their own in the tree stage, which the port leaf balancing
+  hangs ``FLOW_STAGE_SAMPLE_LAG`` = 15 ps after the free registers at SS,
+  and placement sees the same 15 ps as ideal latency on their clock pins
+  (``planned_skew`` in ``flow/scripts/setup.tcl``), so that it does not
+  spend repair on a lag that the tree will give. On r13c's placement the
+  leaf alone took the tree stage from +42.7 to +49.2 ps, with the sample
+  registers 15.2 ps after the free registers (trial s6a), and global
+  route ended at +36.1 ps.
+- **Stage port buffers.** ``buffer_ports`` gives each port a BUFx2. The 33
+  stage port buffers are now BUFx6f, whose delay depends less on the
+  coupling of the bus.
+- **Area recovery at global route.** After setup repair, every cell with
+  150 ps of setup or more at SS (``GRT_RECOVERY_SLACK``), in the flow's
+  mode, which also times the scan enable, is given the next smaller cell
+  of its function and Vt for as long as its slack stays at 150 ps and no
+  load of its net sees more than the 96 ps of the slow-net rule
+  (``flow/scripts/area_recovery.tcl``). Drivers of the macro inputs and
+  cells with no constrained path, the clock paths among them, are left
+  alone. ``replace_cell`` drops the parasitics of the cell's nets, which
+  a first version did not estimate again: on r13c's global-route
+  database the nets read no wire and hold at FF fell from +6.0 to
+  -26.4 ps. Each resized cell's nets are now estimated again before they
+  are timed, and on the same database the step recovered 58.3 um2 in
+  3,590 size steps, with +38.9 ps of setup and +6.0 ps of hold at FF
+  after a full estimate, against +38.6 and +6.0 ps before.
+- **Period as a variable of the mode.** ``constraints/clocks.sdc`` takes
+  the functional period from ``CORE_PERIOD_PS``, which
+  ``signoff/canoas_tdl.toml`` passes to the func mode from its
+  ``core_period_ps`` entry (833 by default), and the power workload's
+  period from ``workload_period_ns``.
+
+6.4 Runs r13e and r13f
+----------------------
+
+Run r13e is ``make signoff THREADS=8`` of commit 593ab5e in a clean
+checkout with an empty build folder. Every own check passed, and
+sign-off passed every check but goals, which failed only because the
+pending row of the cell area goal had nothing left under it. Commit
+3f27b42 removed that row and the correlation row and changed no input of
+the flow. Run r13f is ``make signoff THREADS=8`` of commit 3f27b42 in a
+clean checkout with an empty build folder. The stage figures of r13e in
+``func`` at SS are given in the following table, from the stage reports.
+
+==============  ======  ==========  ==========  ==========  ==============
+Stage           Margin  Setup       Hold at SS  Hold at FF  State
+==============  ======  ==========  ==========  ==========  ==============
+Placement       75 ps   +74.9 ps    -0.1 ps     -14.7 ps    missed, 0.1 ps
+Clock tree      50 ps   +54.8 ps    +6.0 ps     +0.1 ps     met
+Global route    35 ps   +40.1 ps    +15.5 ps    +5.8 ps     met
+Detailed route  15 ps   +27.7 ps    +16.2 ps    +1.6 ps     met
+ECO and finish          +27.7 ps    +16.2 ps    +4.2 ps
+==============  ======  ==========  ==========  ==========  ==============
+
+The stage inputs stayed the worst class at placement, where repair
+stopped at +74.9 ps against its 80 ps target with the planned 15 ps
+included; on r13c's placement, without the lag, it had stopped at
++72.6 ps. The tree script hangs the new leaf on the leaf net of the first
+sample register, and neither the port leaf balancing nor the last balance
+of the sample leaf to within 3 ps moved it ("stage sample leaf pass 1 on
+clk moved 0"), so the registers arrive 39.0 ps after the free registers
+at SS and 21.3 ps at FF (``cts.rpt``), 24 ps more than placement
+planned. Sign-off's port-register skew of ``clk``,
+38.3 ps at SS against its bound of 41.65 ps, is set by
+``sample_row[0]``. The tree's hold repair found 266 endpoints, the worst
+-81.0 ps at ``u_ring.ring_body[704]``, and placed 169 buffers (93 in
+r13c), and the final database holds 410 hold buffers, within the 500 of
+the job. Which of them the lag caused was not analysed. Area recovery
+sized down 1,188 cells in 2,323 steps for 39.4 um2.
+
+The figures of r13e against r13c are given in the following table, from
+the stage reports, the own checks and sign-off's report.
+
+===============================  ====================  ====================
+Figure                           r13c and r13d         r13e
+===============================  ====================  ====================
+Setup, sign-off                  +25.8 ps              +28.3 ps
+Hold at FF, sign-off             +5.1 ps               +4.2 ps
+Cell area                        6,813.7 um2           6,773.2 um2
+Placed cells                     47,854                47,841
+Repair buffers                   4,283, 442.2 um2      4,098, 395.7 um2
+Hold buffers                     193                   410
+SLVT                             14.35%                14.04%
+Power at TT, 833 ps workload     69.65 mW              69.48 mW
+IR drop                          2.34%                 2.34%
+RC correlation, beyond 30 ps     2 of 500 (35.6 ps)    0 of 500 (26.0 ps)
+Capacitance, estimate against    5.9%                  6.7%
+extraction
+Port-register skew, SS           23.9 ps               38.3 ps
+Clock-path slew, own check, SS   57.0 ps               52.9 ps
+===============================  ====================  ====================
+
+The worst path of each class on the final database of r13e, timed as in
+Section 4, is given in the following tables. No endpoint fails.
+
+==============  =========  =======  ==========
+Class           Endpoints  Failing  Worst (ps)
+==============  =========  =======  ==========
+Ports           283        0        +28.3
+Dose mapper     280        0        +28.8
+Blend lanes     5,683      0        +36.3
+Macro inputs    1,104      0        +42.0
+Skew buffer     850        0        +45.1
+Phase tracker   225        0        +50.5
+Sequencer       269        0        +53.7
+Row assembler   2,183      0        +121.8
+Crossings       730        0        +177.5
+==============  =========  =======  ==========
+
+=============  =====  =====  =========  ====  ======  =======  ======  ====  ====
+Class          Clk-Q  Logic  Repair     Wire  Launch  Capture  Skew    OCV   CRPR
+=============  =====  =====  =========  ====  ======  =======  ======  ====  ====
+Ports          0      126.8  2 / 67.5   37.7  287.9   281.4    +25.5   21.1  0
+Dose mapper    58.0   558.1  2 / 52.0   20.9  311.1   241.1    -39.0   20.1  10.9
+Blend lanes    51.3   525.5  4 / 99.4   46.1  291.9   246.1    -11.2   13.2  21.4
+Macro inputs   63.8   202.5  7 / 237.3  87.5  294.9   162.1    -106.8  15.1  10.9
+Skew buffer    54.0   502.1  6 / 128.4  20.4  290.0   238.2    -22.0   18.9  10.9
+Phase tracker  58.4   471.7  4 / 97.3   38.1  327.5   250.2    -45.0   21.3  10.9
+Sequencer      63.8   612.5  0          10.2  294.9   241.2    -23.5   19.3  10.9
+=============  =====  =====  =========  ====  ======  =======  ======  ====  ====
+
+The stage inputs gain the lag as skew (+25.5 ps) and the phase tracker
+loses it at launch (327.5 ps), which leaves the two within 23 ps of each
+other.

@@ -5,14 +5,21 @@
 include = ["signoff/canoas_tdl.limits.toml", "signoff/bumps.toml"]
 design  = "design.json"
 
+# The run of the same layout at the 941 ps of the 1.0625 GHz grade gives
+# -D grade=-941, so that its figures are recorded under canoas_tdl-941
+# and its reports go to build/signoff/canoas_tdl-941.
+name = "canoas_tdl$grade"
+
 # The build folder of the flow; another run is judged with -D build=FOLDER.
 [vars]
 build = "build/flow"
 # The functional period of clk in ps (constraints/clocks.sdc) and the
 # period of the power workload in ns. The run of the same layout at the
-# 1.0625 GHz grade gives -D core_period_ps=941 -D workload_period_ns=0.941.
+# 1.0625 GHz grade gives -D grade=-941 -D core_period_ps=941
+# -D workload_period_ns=0.941.
 core_period_ps = "833"
 workload_period_ns = "0.833"
+grade = ""
 
 [files]
 synth = "$build/1_synth.v"
