@@ -165,7 +165,9 @@ the south edge of the north band, over the abutted pairs of groups 1 and
 legalization. Left to the placer they sat at the stage pins, 110 um from
 the group rows and the sequencer that their adders feed, and at 833 ps
 those adder paths set the worst slack of the block (``runs/speed.rst``,
-Section 2.3). A fence for the stage input, phase tracker
+Section 2.3). Held in the north band, their input paths carry the
+distance instead, and the tree clocks them behind the other registers to
+give those paths the time (``runs/speed.rst``, Section 6). A fence for the stage input, phase tracker
 and sequencer between groups 1 and 2 was tried on an earlier netlist and
 gave 76.2 ps of setup slack at SS, against 76.0 ps without it, so it was
 left out. It also needed the keep-out blockage lifted during global

@@ -151,19 +151,20 @@ Detailed route  15 ps   +32.5 ps    +2.9 ps       met
 ECO and finish          +32.6 ps    +4.3 ps
 ==============  ======  ==========  ============  ============
 
-The release run of release 1.3 (run r13c, ``runs/speed.rst``, Section 4)
-at 833 ps met the global-route margin and missed the other three, as
-given in the following table. The margins were kept, and the misses stand
-in ``signoff/pending``.
+The release run of release 1.3 (run r13g, ``runs/speed.rst``, Section 6)
+at 833 ps met the margins of the tree, global route and detailed route
+and missed that of placement by 0.1 ps, as given in the following table.
+The margins were kept, and the miss stands in ``signoff/pending``. The
+first release run (r13c) had missed three of them, by 2.4, 7.3 and 1.8 ps.
 
 ==============  ======  ==========  ============  ============
 Stage           Margin  Setup       Hold at FF    State
 ==============  ======  ==========  ============  ============
-Placement       75 ps   +72.6 ps    -14.8 ps      missed
-Clock tree      50 ps   +42.7 ps    +0.7 ps       missed
-Global route    35 ps   +40.1 ps    +6.0 ps       met
-Detailed route  15 ps   +13.2 ps    +1.6 ps       missed
-ECO and finish          +25.9 ps    +4.5 ps
+Placement       75 ps   +74.9 ps    -14.7 ps      missed, 0.1 ps
+Clock tree      50 ps   +54.8 ps    +0.1 ps       met
+Global route    35 ps   +40.1 ps    +5.8 ps       met
+Detailed route  15 ps   +27.7 ps    +1.6 ps       met
+ECO and finish          +27.7 ps    +4.2 ps
 ==============  ======  ==========  ============  ============
 
 Hold at FF is repaired from the clock tree on, so the placement figure is

@@ -45,19 +45,19 @@ blocks, or the difference must come out of the budgets.
 The chip balances its 32 slices against the block's clock insertion
 delay, the arrival at the register and macro clock pins measured from the
 block's clock pins. The figures of the final layout of release 1.3 (run
-r13c, ``make clock-insertion``) are given in the following table, as the
+r13g, ``make clock-insertion``) are given in the following table, as the
 mean of the early and late arrival with the 5% derates of sign-off, in
 ``func`` mode with one corner loaded in each session.
 
 ==============  =========  ======  ======  ======  ======
 Clock           Sinks      Corner  Min ps  Mean    Max ps
 ==============  =========  ======  ======  ======  ======
-``clk``         registers  SS      229.0   273.1   316.7
-``clk``         registers  FF      142.6   170.8   199.3
-``clk``         macros     SS      182.2   184.7   187.3
-``clk``         macros     FF      115.2   117.3   119.5
-``ring_clk``    registers  SS      239.0   285.4   337.0
-``ring_clk``    registers  FF      144.6   174.8   210.2
+``clk``         registers  SS      217.5   266.6   331.8
+``clk``         registers  FF      132.5   167.4   203.8
+``clk``         macros     SS      164.8   171.7   178.3
+``clk``         macros     FF      103.7   109.0   112.8
+``ring_clk``    registers  SS      235.1   283.7   339.1
+``ring_clk``    registers  FF      142.7   174.0   212.3
 ==============  =========  ======  ======  ======  ======
 
 The eight macros are clocked on purpose ahead of the registers, by about
@@ -67,6 +67,14 @@ from the paths into the macro inputs, of which the address path from the
 sequencer was the worst of release 1.1 (``runs/recovery.rst``, Section 2).
 The ring body is clocked about 25 ps at SS behind the other ``ring_clk``
 registers, so that the holding register can copy it without hold buffers.
+The 33 stage sample registers are clocked behind the other ``clk``
+registers, 39.0 ps at SS and 21.3 ps at FF in run r13g (``cts.rpt``),
+which gives the stage inputs from the south pins the time of their 120 um
+(``runs/speed.rst``, Section 6). They are port registers, so the stage
+port budgets of Section 6 count from the mean arrival of the port
+registers: sign-off's port-register skew of ``clk`` is 38.3 ps at SS,
+set by ``sample_row[0]``, against its bound of 41.65 ps, 5% of the
+period.
 
 In ``shift`` mode (``scan_en`` = 1) both clocks come from the tester at
 100 MHz. Scan is full, in 16 chains on ``scan_in[15:0]`` and
@@ -313,7 +321,7 @@ Figure                                 Part that rests on the typical macro view
 =====================================  ================================================
 Setup and hold at SS and FF            every path into and out of a macro, and the
                                        macro clock pins' 50 ps lead at FF
-Power                                  55.0 mW of the 69.65 mW of run r13d at 833 ps
+Power                                  55.0 mW of the 69.48 mW of run r13g at 833 ps
                                        (``runs/speed.rst``) are the macros
 Static IR drop                         the macro currents, 28 mW of them as 3.5 mW
                                        a macro

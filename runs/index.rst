@@ -209,9 +209,14 @@ of the stage, which leaves the scan enable free and times it, so they can
 read lower than ``func``. Trial s6a ran the tree script of commit
 593ab5e, without its last balance of the sample leaf, and the global-route
 script before area recovery, on r13c's placement. Run r13e is
-``make signoff`` of commit 593ab5e, and r13f of commit 3f27b42, each in a
-clean checkout with an empty build folder on eight threads
-(``speed.rst``, Section 6). The records below describe the runs that decided something.
+``make signoff`` of commit 593ab5e, r13f of commit 3f27b42 and r13g of
+commit c0cf06c, each in a clean checkout with an empty build folder on
+eight threads (``speed.rst``, Section 6). The flow inputs of the three
+commits are the same, and r13f and r13g repeat the stage reports of r13e,
+so only r13e has rows. Run r13g is the release build of release 1.3; on
+its build, run r13h is ``signoff run --record``, r13i the sign-off at
+941 ps with ``--record -D grade=-941``, and r13j ``signoff run
+--release``. The records below describe the runs that decided something.
 
 - ``synthesis.rst``: the ABC script and the choice of LANES.
 - ``scan.rst``: stitching of the 16 chains and the scan shift simulation.

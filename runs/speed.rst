@@ -463,10 +463,17 @@ Run r13e is ``make signoff THREADS=8`` of commit 593ab5e in a clean
 checkout with an empty build folder. Every own check passed, and
 sign-off passed every check but goals, which failed only because the
 pending row of the cell area goal had nothing left under it. Commit
-3f27b42 removed that row and the correlation row and changed no input of
-the flow. Run r13f is ``make signoff THREADS=8`` of commit 3f27b42 in a
-clean checkout with an empty build folder. The stage figures of r13e in
-``func`` at SS are given in the following table, from the stage reports.
+3f27b42 removed that row and the correlation row, and commit c0cf06c
+gave the sign-off configuration the name variable of the run at 941 ps;
+neither changed an input of the flow. Runs r13f and r13g are
+``make signoff THREADS=8`` of commits 3f27b42 and c0cf06c, each in a
+clean checkout with an empty build folder, and both ended with SIGNOFF
+PASS and every own check passing. ``scripts/compare_builds.sh`` found the
+netlists, DEFs, route guides, GDS shapes and stage reports of r13e and
+r13f equal; the databases from placement on differ in 35 bytes of the
+same length, which were not identified. Run r13g is the release build.
+The stage figures of r13e, which r13f and r13g repeat, are given in the
+following table in ``func`` at SS, from the stage reports.
 
 ==============  ======  ==========  ==========  ==========  ==============
 Stage           Margin  Setup       Hold at SS  Hold at FF  State
@@ -548,3 +555,24 @@ Sequencer      63.8   612.5  0          10.2  294.9   241.2    -23.5   19.3  10.
 The stage inputs gain the lag as skew (+25.5 ps) and the phase tracker
 loses it at launch (327.5 ps), which leaves the two within 23 ps of each
 other.
+
+6.5 The Layout at 941 ps
+------------------------
+
+Run r13i is ``signoff run --record -D grade=-941 -D core_period_ps=941
+-D workload_period_ns=0.941`` on the build of r13g: the final layout of
+release 1.3 with the functional period and the power workload at the
+941 ps of the 1.0625 GHz grade, recorded under ``canoas_tdl-941``. Every
+check passed but the goals, whose only failing item is the period goal of
+release 1.3 (0.941 ns against at most 0.834 ns). Its figures are given
+beside release 1.2's in the following table.
+
+=================================  ==================  ==================
+Figure at 941 ps                   Release 1.2 (r12W)  1.3 layout (r13i)
+=================================  ==================  ==================
+Setup, sign-off                    +32.6 ps            +136.3 ps
+Hold at FF, sign-off               +4.3 ps             +4.2 ps
+Power at TT, workload at 941 ps    64.94 mW            65.19 mW
+Static IR drop                     2.18% (15.3 mV)     2.20% (15.4 mV)
+Cell area                          6,604.3 um2         6,773.2 um2
+=================================  ==================  ==================
