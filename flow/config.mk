@@ -53,6 +53,27 @@ export FLOORPLAN_SCAN_CHAINS  = 16
 
 export PLACE_MAX_WIRE         = 70
 
+# Spare cells (spares.tcl): a cluster for each 30 um bin with 60 placed
+# cells or more, and more clusters until every placed cell lies within
+# 25 um of one, which leaves 5 um of the 30 um spread for legalization and
+# later buffers. On the placement of run r13g this gives 36 clusters of 15
+# cells, about 1.2% of the placed cells. The mix serves a 2:1 select
+# (three NAND2), an AND-OR term, a parity or counter bit, a long net (the
+# BUFx4f) and a hold fix (HB1). The flop is a scan flop on clk. Spare
+# flops on ring_clk joined the free ring registers that the tree stage
+# gathers on its delay chain, the ring body lost its lag behind the
+# holding register, and global route put 317 hold buffers on the ring
+# (trial t1), so the ring has none.
+export PLACE_SPARE_BIN        = 30
+export PLACE_SPARE_MIN_CELLS  = 60
+export PLACE_SPARE_REACH      = 25
+export PLACE_SPARE_CELLS      = INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L NAND2xp5_ASAP7_75t_L NAND2xp5_ASAP7_75t_L \
+                                NAND2xp5_ASAP7_75t_L NOR2xp33_ASAP7_75t_L NOR2xp33_ASAP7_75t_L AOI21xp5_ASAP7_75t_L \
+                                OAI21xp5_ASAP7_75t_L AOI22xp5_ASAP7_75t_L XNOR2xp5_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+                                HB1xp67_ASAP7_75t_L
+export PLACE_SPARE_FLOP       = SDFHx1_ASAP7_75t_L
+export PLACE_SPARE_TIE        = TIELOx1_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -75,9 +96,16 @@ export CTS_RING_BODY_LAG      = 25
 # Lag of the stage sample registers' clock behind the free clk registers
 # (ps at SS): planned as ideal latency before the tree (setup.tcl) and
 # built by a leaf of their own (cts.tcl). Their input paths from the south
-# pins set every stage's worst slack at 833 ps, and the adder paths out of
-# them had about 30 ps more (run r13c, runs/speed.rst).
-export FLOW_STAGE_SAMPLE_LAG  = 15
+# pins carry the on-chip variation of two whole clock paths once the tree
+# is built, and lost 34 to 47 ps from placement to the tree stage, while
+# the adder paths out of them lost about 27 ps. With 16.4 ps built the
+# tree stage read +46.4 ps into them and +61.6 ps out of them (trial t1),
+# so 24 ps brings both to about +54 ps.
+export FLOW_STAGE_SAMPLE_LAG  = 24
+
+# Delay buffers tried ahead of the stage sample leaf, the one closest to
+# the lag kept (cts.tcl)
+export CTS_SAMPLE_DELAY_BUFFERS = BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Setup margins by stage (ps)

@@ -23,6 +23,12 @@ CHAIN_SPREAD = 0.05
 REGION_DENSITY = 0.65
 MACRO_MASTER = "fakeram_256x128"
 MACRO_CLEARANCE = 2.0
+SPARE_REACH = 30.0
+SPARE_AREA = 80.0
+SPARE_KINDS = {
+    "inverter": r"^INV", "nand2": r"^NAND2", "nor2": r"^NOR2", "aoi": r"^AOI", "oai": r"^OAI",
+    "xor": r"^X(N)?OR2", "buffer": r"^BUF", "delay": r"^HB", "flop": r"^S?DFF?H", "tie": r"^TIE(LO|HI)",
+}
 
 # Tolerances of the grids that the outline is rounded to
 UTILIZATION_TOLERANCE = 0.005
@@ -369,7 +375,8 @@ def clock_root(inst):
 
 
 flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
-plain = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("DFFHQN")]
+plain = [inst.getName() for inst in block.getInsts()
+         if inst.getMaster().getName().startswith("DFFHQN") and not inst.getName().startswith("spare_")]
 report(not plain, "scan", f"{len(flops)} scan flops, {len(plain)} DFFHQN left {' '.join(plain[:3])}")
 
 enable_bad = []
@@ -444,6 +451,76 @@ else:
         density = cells_area / rows_area if rows_area else 0.0
         report(rows_area > 0 and density <= REGION_DENSITY, "density",
                f"{name:<20} {cells_area:9.1f} {rows_area:9.1f}  {100 * density:5.1f}%")
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters are named spare_N_*. Each holds every kind of SPARE_KINDS, its
+# logic inputs on a tie cell of its own, outputs open, and a scan flop on
+# clk with D tied, whose output feeds only its chain.
+clusters = {}
+for inst in block.getInsts():
+    found = re.match(r"spare_(\d+)_", inst.getName())
+    if found:
+        clusters.setdefault(int(found.group(1)), []).append(inst)
+spare_insts = [inst for members in clusters.values() for inst in members]
+spare_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in spare_insts)
+logic = [inst for inst in block.getInsts()
+         if not inst.getMaster().isBlock() and not is_fill(inst) and not inst.getName().startswith("spare_")
+         and not inst.getMaster().getName().startswith("TAPCELL")]
+report(bool(clusters) and spare_area <= SPARE_AREA, "spares",
+       f"{len(clusters)} clusters, {len(spare_insts)} cells ({100 * len(spare_insts) / max(len(logic), 1):.2f}% "
+       f"of {len(logic)} placed cells), {spare_area:.2f} um2 against {SPARE_AREA:.0f}")
+
+macro_boxes = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+centres = {}
+for number, members in sorted(clusters.items()):
+    kinds = {kind for kind, pattern in SPARE_KINDS.items()
+             for inst in members if re.match(pattern, inst.getMaster().getName())}
+    faults = [f"no {kind}" for kind in SPARE_KINDS if kind not in kinds]
+    for inst in members:
+        master = inst.getMaster().getName()
+        if re.match(SPARE_KINDS["tie"], master):
+            continue
+        flop = re.match(SPARE_KINDS["flop"], master) is not None
+        if flop and clock_root(inst) != "clk":
+            faults.append(f"{inst.getName()} not on clk")
+        if not flop and not inst.isDoNotTouch():
+            faults.append(f"{inst.getName()} not dont_touch")
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if flop and iterm.getMTerm().getName() in ("CLK", "SE", "SI"):
+                continue
+            if flop and iterm.isOutputSignal():
+                loads = [other for other in net.getITerms() if other.isInputSignal()] if net is not None else []
+                if any(other.getMTerm().getName() != "SI" and not BUFFER.match(other.getInst().getMaster().getName())
+                       for other in loads):
+                    faults.append(f"{inst.getName()} drives more than its chain")
+                continue
+            if iterm.isInputSignal():
+                driver = net.getFirstOutput() if net is not None else None
+                if driver is None or not re.match(SPARE_KINDS["tie"], driver.getInst().getMaster().getName()):
+                    faults.append(f"{inst.getName()}/{iterm.getMTerm().getName()} not tied")
+            if iterm.isOutputSignal() and net is not None and net.getITermCount() > 1:
+                faults.append(f"{inst.getName()}/{iterm.getMTerm().getName()} drives a net")
+        if any(overlaps(inst.getBBox(), box) for box in macro_boxes) or overlaps(inst.getBBox(), keepout):
+            faults.append(f"{inst.getName()} over a macro or in the keep-out")
+    report(not faults, "spares", f"cluster {number}: {len(members)} cells {' '.join(faults[:4])}")
+    boxes = [inst.getBBox() for inst in members]
+    centres[number] = (sum((box.xMin() + box.xMax()) / 2 for box in boxes) / len(boxes),
+                       sum((box.yMin() + box.yMax()) / 2 for box in boxes) / len(boxes))
+
+farthest = 0.0
+farthest_name = ""
+for inst in logic:
+    box = inst.getBBox()
+    x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+    nearest = min((((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres.values()), default=float("inf"))
+    if nearest > farthest:
+        farthest, farthest_name = nearest, inst.getName()
+report(um(farthest) <= SPARE_REACH, "spares",
+       f"farthest placed cell {um(farthest):.1f} um from a cluster ({farthest_name}), limit {SPARE_REACH:.0f} um")
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -2,7 +2,11 @@
 # canoas_tdl.toml    Sign-off configuration of the canoas_tdl level
 # ============================================================================
 
-include = ["signoff/canoas_tdl.limits.toml", "signoff/bumps.toml"]
+include = [
+  "signoff/canoas_tdl.limits.toml",
+  "signoff/bumps.toml",
+  "signoff/canoas_tdl.common.toml",
+]
 design  = "design.json"
 
 # The run of the same layout at the 941 ps of the 1.0625 GHz grade gives
@@ -26,132 +30,21 @@ synth = "$build/1_synth.v"
 odb   = "$build/final.odb"
 gds   = "$build/final.gds"
 
-[[macro]]
-name = "fakeram_256x128"
-
 # ----------------------------------------------------------------------------
-# Modes
+# Release 1.4 base goals
 # ----------------------------------------------------------------------------
 
-[[mode]]
-name = "func"
-sdc  = ["constraints/clocks.sdc", "constraints/ports.sdc"]
-vars = { CORE_PERIOD_PS = "$core_period_ps" }
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/clocks.sdc", "constraints/ports.sdc"]
-
-# ----------------------------------------------------------------------------
-# Ports beyond the specification's func-mode budgets
-# ----------------------------------------------------------------------------
-
-# Shift mode keeps the functional budgets, so that no port is left free.
-[[timing.port]]
-name      = "pixel_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.425]
-output_ns = [0.0, 0.425]
-driver    = "BUFx4_ASAP7_75t_L"
-load_ff   = 5.0
-
-[[timing.port]]
-name      = "stage_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.515]
-driver    = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name      = "entry_*"
-modes     = ["shift"]
-output_ns = [0.0, 0.375]
-load_ff   = 5.0
-
-[[timing.port]]
-name      = ["ring_shift", "ring_capture", "ring_update", "ring_in", "ring_out"]
-modes     = ["shift"]
-input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-driver    = "BUFx4_ASAP7_75t_L"
-load_ff   = 5.0
-
-# Clock and reset pins have the same driver as the data pins.
-[[timing.port]]
-name      = ["clk", "ring_clk", "rst_n", "ring_rst_n"]
-driver    = "BUFx4_ASAP7_75t_L"
-
-# Scan ports: the tester drives and samples at half the period of the
-# chain's clock (ports.sdc), which is 416.5 ps for the clk chains in func.
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.4165]
-output_ns = [0.0, 0.4165]
-driver    = "BUFx4_ASAP7_75t_L"
-load_ff   = 5.0
-
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["shift"]
-input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-driver    = "BUFx4_ASAP7_75t_L"
-load_ff   = 5.0
-
-# ----------------------------------------------------------------------------
-# Crossings between clk and ring_clk
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "ring_rst_n"]
-reason = "asynchronous resets of the pins, released through tdl_reset_sync in each domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["request", "acknowledge", "reload_request", "u_ring.core_underflow", "overrun", "framing"]
-reason = "four-phase update handshake, reload request and sticky error flags, one tdl_sync a bit"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["hold_fields", "hold_clears", "u_assembler.hold_enable"]
-reason = "ring holding register, stable while the request is up and copied by the core once the synchronized request is seen"
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "flops are swapped to SDFH after the floorplan and stitched into 16 chains after global placement, then reordered by clock leaf after the clock tree"
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-
-# The bench runs every test at the period of design.json, 941 ps, because
-# its reset_ring scenario needs a shift longer than two ring cycles, which
-# 20 cycles of 833 ps are not. The power workload runs at the signed-off
-# period, ahead of the bench's own period argument.
-[power]
-workload = "+test=workload +period_ns=$workload_period_ns"
-
-# ----------------------------------------------------------------------------
-# Release 1.3 goals
-# ----------------------------------------------------------------------------
-
-# The 1.2 GHz grade on the outline of release 1.2. The hold buffer count,
-# the fourth goal, is not a sign-off figure and is checked by make signoff
-# from the flow's own cell report.
+# The 1.2 GHz grade on the outline of release 1.2. The cell area allows
+# 80 um2 of spare cells over the 6,800 um2 of release 1.3. The hold buffer
+# count is not a sign-off figure and is checked by make signoff from the
+# flow's own cell report.
 [[goal]]
 figure = "period_ns"
 max    = 0.834
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 6800
+max    = 6880
 
 [[goal]]
 figure = "power_mw"

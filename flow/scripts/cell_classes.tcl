@@ -26,6 +26,7 @@ file delete $build/reports/cell_classes.rpt $build/reports/cell_classes.tsv
 # Cells that the synthesized netlist names _NNNNN_ are logic, which takes
 # in resized cells and the RTL's buffers on scan_out.
 set class_labels {
+  spare          "spare cells"
   register       "registers"
   clock_gate     "clock gates"
   clock_tree     "clock-tree buffers"
@@ -38,7 +39,7 @@ set class_labels {
   tap            "tap cells"
   fill           "fill and decap"
 }
-set placed_classes {register clock_gate clock_tree hold_buffer repair_buffer logic tie unclassified}
+set placed_classes {spare register clock_gate clock_tree hold_buffer repair_buffer logic tie unclassified}
 set other_classes {macro tap fill}
 
 set tree_names {^(clkbuf_|clock_split_|clock_port_|clock_skew_|macro_tap_|ring_chain_)}
@@ -53,6 +54,7 @@ proc cell_class {inst} {
   if {[string match TAPCELL* $cell]} { return tap }
   if {[regexp {^(FILLER|DECAP)} $cell]} { return fill }
   if {[$master isBlock]} { return macro }
+  if {[string match spare_* $name]} { return spare }
   if {[regexp {^(DFF|SDF|DHL|DLL)} $cell]} { return register }
   if {[string match ICG* $cell]} { return clock_gate }
   if {[regexp $::tree_names $name]} { return clock_tree }

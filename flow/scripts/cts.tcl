@@ -569,12 +569,15 @@ balance_branches $clock_root [gate_branches $clock_root] gates
 # The input paths into the 33 stage sample registers carry 120 um from the
 # south pins and set the worst slack of every stage at 833 ps, while the
 # adder and compare paths out of them keep about 30 ps more (run r13c,
-# runs/speed.rst). The registers get a leaf buffer of their own, which the
-# port leaf balancing below hangs FLOW_STAGE_SAMPLE_LAG ps after the mean of
-# the free registers at SS, as the placement stage planned it
-# (planned_skew in setup.tcl).
+# runs/speed.rst). The registers get a leaf buffer of their own, lagged
+# FLOW_STAGE_SAMPLE_LAG ps behind the mean of the free registers at SS, as
+# the placement stage planned it (planned_skew in setup.tcl).
+#
+# Hung on a leaf net, the leaf added a whole buffer stage and lagged 39 ps
+# (run r13g), and the tree offers no net between a leaf and its parent.
+# The leaf therefore hangs on the parent net of the leaf that clocked the
+# registers, behind a delay buffer whose size is chosen for the lag.
 set sample_pins [lmap inst [stage_sample_registers] {$inst findITerm CLK}]
-set sample_leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)] clock_skew_stage]
 set sum_x 0.0
 set sum_y 0.0
 foreach iterm $sample_pins {
@@ -582,21 +585,46 @@ foreach iterm $sample_pins {
   set sum_x [expr {$sum_x + $x}]
   set sum_y [expr {$sum_y + $y}]
 }
-$sample_leaf setLocation [ord::microns_to_dbu [expr {$sum_x / [llength $sample_pins]}]] \
-  [ord::microns_to_dbu [expr {$sum_y / [llength $sample_pins]}]]
-$sample_leaf setPlacementStatus PLACED
+set sample_x [ord::microns_to_dbu [expr {$sum_x / [llength $sample_pins]}]]
+set sample_y [ord::microns_to_dbu [expr {$sum_y / [llength $sample_pins]}]]
+set parent_net [[[[[lindex $sample_pins 0] getNet] getFirstOutput] getInst] findITerm A]
+set parent_net [$parent_net getNet]
+
+set sample_delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)] clock_skew_stage_delay]
+set sample_leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)] clock_skew_stage]
+set delay_net [odb::dbNet_create $block clock_skew_stage_delay_clock]
 set sample_net [odb::dbNet_create $block clock_skew_stage_clock]
+foreach inst [list $sample_delay $sample_leaf] {
+  $inst setLocation $sample_x $sample_y
+  $inst setPlacementStatus PLACED
+}
+$delay_net setSigType CLOCK
 $sample_net setSigType CLOCK
-[$sample_leaf findITerm A] connect [[lindex $sample_pins 0] getNet]
+[$sample_delay findITerm A] connect $parent_net
+[$sample_delay findITerm Y] connect $delay_net
+[$sample_leaf findITerm A] connect $delay_net
 [$sample_leaf findITerm Y] connect $sample_net
 foreach iterm $sample_pins {
   move_pin $iterm $sample_net
 }
 prune_tree $clock_root
-dict set branch_offsets clock_skew_stage $::env(FLOW_STAGE_SAMPLE_LAG)
-puts "cts.tcl: [llength $sample_pins] stage sample registers on their own leaf,\
- $::env(FLOW_STAGE_SAMPLE_LAG) ps after the free registers"
 global_connect
+detailed_placement
+
+# Delay buffer size
+set lag_tries {}
+foreach name $::env(CTS_SAMPLE_DELAY_BUFFERS) {
+  $sample_delay swapMaster [[ord::get_db] findMaster $name]
+  estimate_parasitics -placement
+  set lag [expr {[mean_arrival $sample_pins] - [mean_arrival [register_clock_pins [tree_nets $clock_root]]]}]
+  lappend lag_tries [list $name $lag [expr {abs($lag - $::env(FLOW_STAGE_SAMPLE_LAG))}]]
+  puts "cts.tcl: stage sample delay $name, lag [format %.1f $lag] ps at SS"
+}
+set best [lindex [lsort -real -index 2 $lag_tries] 0]
+$sample_delay swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+dict set branch_offsets clock_skew_stage_delay $::env(FLOW_STAGE_SAMPLE_LAG)
+puts "cts.tcl: [llength $sample_pins] stage sample registers on their own leaf behind [lindex $best 0],\
+ [format %.1f [lindex $best 1]] ps after the free registers at SS against $::env(FLOW_STAGE_SAMPLE_LAG) ps planned"
 detailed_placement
 estimate_parasitics -placement
 
@@ -648,6 +676,9 @@ foreach register [lsort [dict keys $port_registers]] {
     dict lappend on_leaf [[$driver getInst] getName] $iterm
   }
 }
+# The stage sample leaf keeps its place behind its delay buffer, which is
+# balanced on its own.
+dict unset on_leaf clock_skew_stage
 set port_leaves {}
 foreach leaf [lsort [dict keys $on_leaf]] {
   lappend port_leaves [[$block findInst $leaf] findITerm A] [dict get $on_leaf $leaf]
@@ -803,7 +834,7 @@ balance_branches $clock_root $port_leaves "port leaves after the split" leaves
 # since the 10 ps tolerance of the port leaves let it stop at +5 ps of
 # the 15 ps planned (trial s6a).
 set tap_tolerance 3.0
-balance_branches $clock_root [list [$sample_leaf findITerm A] $sample_pins] "stage sample leaf" leaves
+balance_branches $clock_root [list [$sample_delay findITerm A] $sample_pins] "stage sample leaf" leaves
 set tap_tolerance 10.0
 
 # A pin still over the target after the balance gets a driver of its own
@@ -878,6 +909,69 @@ puts "cts.tcl: $repeated clock pins over [format %.0f $clock_slew_target] ps get
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# A pin with a driver of its own arrives early, and the port leaves that
+# its neighbours lose drift late: one pixel port leaf ended 54.6 ps behind
+# the mean of the port registers at sign-off, over the 41.65 ps bound
+# (trial t1). The port leaves alone are balanced once more. Balancing the
+# gates as well took the tree stage's setup from +48.2 to +37.5 ps and
+# its hold buffers from 36 to 133 (trial t2).
+balance_branches $clock_root $port_leaves "port leaves after the slew buffers" leaves
+
+# ----------------------------------------------------------------------------
+# Stage sample lag
+# ----------------------------------------------------------------------------
+
+# The splits and buffers above move the stage sample leaf as well, which
+# ended 40.9 ps behind the free registers against 22 ps planned (trial
+# t3). Its delay buffer is now tried on each tree net within reach and in
+# each size, with the arrivals estimated for every try, and the closest to
+# the planned lag is kept. Nothing else of the tree moves.
+set sample_input [$sample_delay findITerm A]
+set own_nets [tree_nets $delay_net]
+set tries [list [$sample_input getNet]]
+foreach net [tap_candidates $clock_root $tap_slew_limit] {
+  if {$net in $tries || $net in $own_nets || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  lassign [$sample_delay getLocation] delay_x delay_y
+  if {abs($x - $delay_x) + abs($y - $delay_y) > [ord::microns_to_dbu 80.0]} {
+    continue
+  }
+  lappend tries $net
+}
+proc sample_lag {} {
+  estimate_parasitics -placement
+  return [expr {[mean_arrival $::sample_pins] - [mean_arrival [register_clock_pins [tree_nets $::clock_root]]]}]
+}
+
+# Nets first at the present size, then every size on the three best nets
+set ranked {}
+foreach net $tries {
+  move_pin $sample_input $net
+  lappend ranked [list $net [expr {abs([sample_lag] - $::env(FLOW_STAGE_SAMPLE_LAG))}]]
+}
+set best {}
+foreach entry [lrange [lsort -real -index 1 $ranked] 0 2] {
+  set net [lindex $entry 0]
+  move_pin $sample_input $net
+  foreach name $::env(CTS_SAMPLE_DELAY_BUFFERS) {
+    $sample_delay swapMaster [[ord::get_db] findMaster $name]
+    set lag [sample_lag]
+    set miss [expr {abs($lag - $::env(FLOW_STAGE_SAMPLE_LAG))}]
+    if {$best eq "" || $miss < [lindex $best 3]} {
+      set best [list $net $name $lag $miss]
+    }
+  }
+}
+lassign $best net name lag
+move_pin $sample_input $net
+$sample_delay swapMaster [[ord::get_db] findMaster $name]
+detailed_placement
+estimate_parasitics -placement
+puts "cts.tcl: stage sample leaf behind $name on [$net getName] of [llength $tries] nets tried,\
+ [format %.1f [sample_lag]] ps after the free registers at SS against $::env(FLOW_STAGE_SAMPLE_LAG) ps planned"
 
 # ----------------------------------------------------------------------------
 # Trunk rule

@@ -240,6 +240,9 @@ estimate_parasitics -global_routing
 # 25 ps (run b3). Where a port misses the hold margin, the loads of its
 # first cell that lead to the failing registers get one RVT buffer of
 # their own, if the setup through them can pay the 15 ps of the cell at SS.
+# The buffer stands at its loads. Placed at the port buffer, such a BUFx2
+# drove the 75 um stage wire itself and set the worst sign-off path of
+# release 1.3 (run r13g).
 set ::SIGNOFF_MODE func
 read_constraints
 estimate_parasitics -global_routing
@@ -278,7 +281,15 @@ foreach port [lsort [lmap input [all_inputs] {get_full_name $input}]] {
     continue
   }
   set driver [[[sta::sta_to_db_pin [sta::find_pin [lindex $load_pins 0]]] getNet] getFirstOutput]
-  lassign [[$driver getInst] getLocation] x y
+  set sum_x 0
+  set sum_y 0
+  foreach pin $load_pins {
+    lassign [[[sta::sta_to_db_pin [sta::find_pin $pin]] getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $load_pins]}]
+  set y [expr {$sum_y / [llength $load_pins]}]
   insert_buffer -buffer_cell $port_delay_cell -load_pins [get_pins $load_pins] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name port_hold_$port_holds -net_name port_hold_${port_holds}_net

@@ -30,6 +30,8 @@ UNITS = [
     (r"u_sequencer|u_phase|stage_|sample_|next_row|start_row|slope", (120, 90, 40)),
     (r"entry_", (20, 20, 20)),
 ]
+SPARE = (225, 25, 25)
+SPARE_USED = (0, 190, 60)
 PINS = {"pixel": (200, 60, 90), "stage": (120, 90, 40), "entry": (20, 20, 20),
         "ring": (120, 80, 200), "scan": (0, 0, 0)}
 
@@ -108,6 +110,35 @@ for bterm in block.getBTerms():
             grown = odb.Rect(box.xMin() - int(0.6 / scale), box.yMin() - int(0.6 / scale),
                              box.xMax() + int(0.6 / scale), box.yMax() + int(0.6 / scale))
             fill(grown, PINS.get(kind, (0, 0, 0)))
+
+# ----------------------------------------------------------------------------
+# Spare clusters
+# ----------------------------------------------------------------------------
+
+# Each cluster is a red square at its centroid. A spare whose inputs have
+# left the cluster's tie net is in use and gets a green square of its own.
+def square(x, y, size, colour):
+    half = int(size / scale / 2)
+    fill(odb.Rect(int(x) - half, int(y) - half, int(x) + half, int(y) + half), colour)
+
+
+clusters = {}
+used = []
+for inst in block.getInsts():
+    found = re.match(r"spare_(\d+)_", inst.getName())
+    if not found:
+        continue
+    box = inst.getBBox()
+    clusters.setdefault(found.group(1), []).append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+    inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getMTerm().getName() not in
+              ("CLK", "SE", "SI")]
+    if any(iterm.getNet() is None or not iterm.getNet().getName().endswith("_tie_low") for iterm in inputs):
+        used.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+for points in clusters.values():
+    square(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points), 6, SPARE)
+for x, y in used:
+    square(x, y, 7, (0, 0, 0))
+    square(x, y, 5, SPARE_USED)
 
 # ----------------------------------------------------------------------------
 # PNG

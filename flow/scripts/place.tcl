@@ -126,12 +126,19 @@ foreach inst $sample_registers {
 }
 
 # ----------------------------------------------------------------------------
-# Scan chains
+# Spare cells and scan chains
 # ----------------------------------------------------------------------------
 
-# Stitched by location once the flops have their global places, and before
-# repair, so that the new scan nets are buffered and legalized with the rest.
+# Spare clusters go where the placed logic is (spares.tcl). Scan chains are
+# stitched by location once the flops have their global places, and before
+# repair, so that the new scan nets are buffered and legalized with the
+# rest. The spare flops are placed first, so that every chain takes its
+# share of them.
+source $::env(FLOW_ROOT)/flow/scripts/spares.tcl
+set spare_sites [spare_sites]
+spare_flops $spare_sites
 source $::env(FLOW_ROOT)/flow/scripts/scan_stitch.tcl
+spare_cells $spare_sites
 
 # ----------------------------------------------------------------------------
 # Repair and legalization

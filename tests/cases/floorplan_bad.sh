@@ -17,7 +17,8 @@ fi
 
 # Each fault must be named
 for fault in "settings *FLOORPLAN_UTILIZATION" "settings *TECH_SIGNAL_LAYERS" \
-             "keep-out *1 instances inside" "pins .*pixel_valid on east" "macros *group 1 odd  MY"; do
+             "keep-out *1 instances inside" "pins .*pixel_valid on east" "macros *group 1 odd  MY" \
+             "spares *farthest placed cell"; do
   if ! grep -q "^FAIL $fault" $report; then
     echo "floorplan_bad: no failure for '$fault' ($report)"
     exit 1

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan_bad.tcl    Placed database with four floorplan faults
+# floorplan_bad.tcl    Placed database with five floorplan faults
 # ============================================================================
 
 read_db $::env(BUILD)/4_place.odb
@@ -29,6 +29,13 @@ foreach inst [$block getInsts] {
   if {[string match BUFx2* [[$inst getMaster] getName]]} {
     $inst setLocation [expr {[$die xMax] - 5 * $dbu}] [expr {[$die yMax] - 5 * $dbu}]
     break
+  }
+}
+
+# Spare clusters of the west quarter removed
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [lindex [$inst getLocation] 0] < [$die xMax] / 4} {
+    odb::dbInst_destroy $inst
   }
 }
 
