@@ -304,21 +304,21 @@ check-views: $(BUILD)/views/canoas_tdl.lef
 own_checks = check-floorplan scan-shift xcheck mutant-proofs-all vt-mix check-bumps clock-slew correlation check-views hold-buffers clock-insertion
 
 # The base and the ECO are signed off side by side, each on half the
-# threads.
+# threads, while the own checks run.
 eco_checks = eco-bench-base eco-mutants eco-diff-bad eco-check-views
 
-signoff: place cts grt route eco finish views eco-spare eco-views
+signoff: place cts grt route eco finish views eco-spare eco-synth eco-views
 	@failed=""; \
 	$(SIGNOFF) run signoff/canoas_tdl.toml -j $$(( $(THREADS) / 2 )) -D build=$(BUILD) \
 	  > $(BUILD)/reports/signoff.txt 2>&1 & base=$$!; \
 	$(SIGNOFF) run signoff/canoas_tdl_eco.toml -j $$(( $(THREADS) / 2 )) -D build=$(BUILD) -D eco=$(ECO_BUILD) \
 	  > $(ECO_BUILD)/reports/signoff.txt 2>&1 & eco=$$!; \
-	wait $$base || failed="signoff"; \
-	wait $$eco || failed="$$failed signoff-eco"; \
-	tail -3 $(BUILD)/reports/signoff.txt $(ECO_BUILD)/reports/signoff.txt; \
 	for check in $(own_checks) $(eco_checks); do \
 	  $(MAKE) --no-print-directory $$check check_db=final.odb || failed="$$failed $$check"; \
 	done; \
+	wait $$base || failed="$$failed signoff"; \
+	wait $$eco || failed="$$failed signoff-eco"; \
+	tail -3 $(BUILD)/reports/signoff.txt $(ECO_BUILD)/reports/signoff.txt; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: signoff of the base and the ECO and own checks passed"
 

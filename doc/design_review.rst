@@ -153,3 +153,140 @@ table.
 |     | could expose a blank segment.          |          | supplies pixels of 0 to the blend      | test_blanking_missing_row      |
 |     |                                        |          | (Section 4.4).                         |                                |
 +-----+----------------------------------------+----------+----------------------------------------+--------------------------------+
+
+4 Findings on the Release 1.4 ECO Plan
+======================================
+
+The plan of release 1.4, Canoas-TDL Release 1.4 Metal-Only ECO, was
+reviewed before any run, against the statement of work, the sign-off
+configurations of the base and the ECO, and the flow scripts. Section
+numbers in this table refer to that plan. The RTL of the column group,
+skew buffer, dose mapper and sequencer was read, and the logic claim of
+Section 2 holds. Every group registers blank and underflow from the same
+check row at the same edge, one cycle ahead of blank_product, and the
+check_valid gate of underflow covers the cycles in which a segment is
+checked, so the OR of the four underflow registers blanks the same segment
+in all four groups. The net u_sequencer.underflow_found (OR4x1 _69363_,
+one load) and the four blank nets (two pins each) exist in the release 1.3
+netlist. The release 1.4 base was not built, so they were not seen there.
+
+The release 1.3 database of run r13g was read in OpenROAD, and the new net
+was tried there in a scratch session that wrote nothing. That trial used
+wire estimated from placement, not extraction. At 833 ps the path from an
+underflow register to the sequencer reads +570.1 ps of setup at SS and
++42.8 ps of hold at FF on the routed parasitics. With the 12 cells a
+cluster of the flow settings and the 34 bins of release 1.3 that hold 60
+cells or more, the spares come to about 40 clusters, 480 cells (about 1%
+of the placed cells) and 42 um2. How the frozen check counts moved wires,
+and that equivalence needs no entry for spare cells, tie cells and spare
+flops, was read from the help of the sign-off command and not run. Clock
+skew and power with the spare flops on the tree were not estimated. The
+review was made before any run, and the fixes and covers that followed are
+given after the table.
+
+The findings on the plan of release 1.4 are given in the following table.
+
++-----+----------------------------------------+----------+----------------------------------------+--------------------------------+
+| No. | Failing case                           | Severity | Fix in the plan                        | Covered by                     |
++=====+========================================+==========+========================================+================================+
+| 1   | The OR4 (OR4x1) that drives            | serious  | The BUFx4f of the north-band cluster   | signoff timing and electrical  |
+|     | u_sequencer.underflow_found must also  |          | nearest the OR4 drives the four group  | checks of canoas_tdl_eco, run  |
+|     | reach the four group NOR2 cells, about |          | branches, and the AND2 of the          | r14a                           |
+|     | 200 um of wire. With the NOR2 cells    |          | sequencer stays on the OR4. The cell   |                                |
+|     | set at the blank_product registers of  |          | count and the net table of Section 2   |                                |
+|     | release 1.3 and wire estimated from    |          | gain the buffer and its output net.    |                                |
+|     | placement, the net carries 29 fF, and  |          | Section 5 gives the slew and the slack |                                |
+|     | its five loads see 372 to 395 ps of    |          | of the new path at SS and FF.          |                                |
+|     | slew at SS against the Liberty limit   |          |                                        |                                |
+|     | of 320 ps. A metal-only change cannot  |          |                                        |                                |
+|     | size the OR4 up. The path to the       |          |                                        |                                |
+|     | sequencer keeps about 430 ps of setup  |          |                                        |                                |
+|     | in that trial, and hold at FF only     |          |                                        |                                |
+|     | gains delay.                           |          |                                        |                                |
++-----+----------------------------------------+----------+----------------------------------------+--------------------------------+
+| 2   | The spare cells and their tie nets are | serious  | The ECO clears dont_touch on the cells | ECO stage of trial t1          |
+|     | dont_touch. In a scratch session on    |          | that it takes and on their tie nets,   |                                |
+|     | the release 1.3 database,              |          | makes the connections, and sets it     |                                |
+|     | disconnecting a pin of a dont_touch    |          | again on those cells and on every tie  |                                |
+|     | cell stopped with ODB-0370, and        |          | net that still holds spare inputs.     |                                |
+|     | connecting a pin to a dont_touch net   |          |                                        |                                |
+|     | stopped with ODB-0373. The edit of     |          |                                        |                                |
+|     | Section 4 therefore stops before any   |          |                                        |                                |
+|     | wire is removed.                       |          |                                        |                                |
++-----+----------------------------------------+----------+----------------------------------------+--------------------------------+
+| 3   | Detailed route on a routed database    | serious  | The changed nets are routed in a       | signoff frozen check of        |
+|     | also moves neighbouring nets and clock |          | scratch session read from the base     | canoas_tdl_eco, run r14a       |
+|     | trunks, whatever their wire type or    |          | DEF, in which every other net is made  |                                |
+|     | dont_touch. The clock nets of this     |          | special with its own wiring, and their |                                |
+|     | flow use M4 to M7, so one moved trunk  |          | wiring is spliced into the database.   |                                |
+|     | changes wires on M6 or cuts on V5 and  |          | The ECO report lists every net whose   |                                |
+|     | fails the held layers of the [frozen]  |          | wires differ from the base.            |                                |
+|     | table, and every moved net counts      |          |                                        |                                |
+|     | against nets_rerouted. Lowering the    |          |                                        |                                |
+|     | top routing layer to M5 instead stops  |          |                                        |                                |
+|     | at the old guides (DRT-0155).          |          |                                        |                                |
++-----+----------------------------------------+----------+----------------------------------------+--------------------------------+
+| 4   | The goal of 17 rerouted nets equals    | serious  | The count of Section 2 and the goal    | signoff frozen check of        |
+|     | the largest count of Section 2 and     |          | are stated again with the buffer (at   | canoas_tdl_eco, run r14a       |
+|     | leaves nothing for the DRT-1231 retry  |          | most 19 nets). A retry runs only in    |                                |
+|     | of Section 4, which removes the wires  |          | the scratch session of finding 3,      |                                |
+|     | of nets that the change did not touch. |          | where only the changed nets are        |                                |
+|     | Any retry therefore fails the goal.    |          | routed.                                |                                |
+|     | The buffer of finding 1 adds one net,  |          |                                        |                                |
+|     | and a fifth tie net where its cluster  |          |                                        |                                |
+|     | serves no group, which makes 19.       |          |                                        |                                |
++-----+----------------------------------------+----------+----------------------------------------+--------------------------------+
+| 5   | The spare flops are DFFHQNx1 outside   | serious  | The spare flops are SDFHx1 on clk,     | CI floorplan check and scan    |
+|     | the chains. The CI floorplan check     |          | placed before the chains are stitched  | shift simulation, run r14a     |
+|     | fails on every DFFHQN cell left in the |          | and stitched into the 16 chains by     |                                |
+|     | placed design and on any scan flop     |          | location with the other flops. Their D |                                |
+|     | outside the 16 chains. The reason of   |          | pin stays on the tie net until an ECO  |                                |
+|     | Section 3 does not hold, because an    |          | takes them.                            |                                |
+|     | ECO that uses a chained scan flop      |          |                                        |                                |
+|     | changes only its D pin. A DFFHQNx1     |          |                                        |                                |
+|     | that an ECO uses becomes a register    |          |                                        |                                |
+|     | outside full scan.                     |          |                                        |                                |
++-----+----------------------------------------+----------+----------------------------------------+--------------------------------+
+| 6   | Clusters stand at the centroid of each | minor    | Each site moves to the nearest free    | CI floorplan check and make    |
+|     | 30 um bin of placed cells. On the      |          | rows outside the macros and the        | signoff floorplan check, run   |
+|     | release 1.3 placement the bin at x 0   |          | keep-out that hold the whole cluster.  | r14a                           |
+|     | to 30 um and y 90 to 120 um holds 780  |          | The floorplan check measures the 30 um |                                |
+|     | cells whose centroid (21.2, 105.1 um)  |          | reach from every placed standard cell, |                                |
+|     | lies over the even macro of group 0,   |          | and the macro and keep-out rules, on   |                                |
+|     | and legalization then scatters that    |          | the final database.                    |                                |
+|     | cluster. Reach is also measured after  |          |                                        |                                |
+|     | global placement, ahead of the 5,000   |          |                                        |                                |
+|     | or so cells that repair, the clock     |          |                                        |                                |
+|     | tree and hold repair add.              |          |                                        |                                |
++-----+----------------------------------------+----------+----------------------------------------+--------------------------------+
+| 7   | The mix serves this change, but likely | minor    | Each cluster adds an AOI22xp5 and an   | signoff cell_area_um2 goal of  |
+|     | next ones find no cell. Every logic    |          | HB1xp67, and the clusters of the ring  | canoas_tdl, run r14a           |
+|     | spare but the buffer is an xp33 or xp5 |          | add a flop on ring_clk. With about 40  |                                |
+|     | size with a 23 fF limit. A 2:1 select  |          | clusters of 1.05 um2 today, the        |                                |
+|     | takes three NAND2 and an inverter, and |          | additions take under 7 um2 and stay    |                                |
+|     | a cluster holds two NAND2. A hold miss |          | inside the 80 um2 of spares.           |                                |
+|     | finds no delay cell, and a fix in the  |          |                                        |                                |
+|     | ring or its holding register finds no  |          |                                        |                                |
+|     | flop on ring_clk, where a clk spare    |          |                                        |                                |
+|     | adds a crossing.                       |          |                                        |                                |
++-----+----------------------------------------+----------+----------------------------------------+--------------------------------+
+| 8   | Section 4 routes the changed nets on   | minor    | The ECO routes on M2 to M5, and the    | ECO stage of trial t1, run     |
+|     | M1 to M5, as does the reason of the    |          | plan and the reason say so.            |                                |
+|     | [frozen] table. The flow routes        |          |                                        |                                |
+|     | signals on M2 to M7, and global route  |          |                                        |                                |
+|     | gives M1 no resource.                  |          |                                        |                                |
++-----+----------------------------------------+----------+----------------------------------------+--------------------------------+
+
+The fixes were made as follows, and the covers ran in trials t1 to t5 and
+in run r14a of the release 1.4 record. Finding 3 was met in part. Detailed
+route of the changed nets with every other net made special was not
+written. The guides of the changed nets above M5 are moved down instead,
+and the router then took one via from M5 to M6 on the branch of
+``eco_row_underflow``, so the ``[frozen]`` table holds M7 to M9 and V6 to
+V8, and M6 and V5 are masks of the change. Of finding 7 the AOI22xp5, the
+HB1xp67 and a third NAND2 were added. Spare flops on ``ring_clk`` were
+tried in trial t1 and dropped, because they joined the free ring
+registers that the tree stage gathers on its delay chain and took the
+ring body's clock lag with them, which cost 317 hold buffers on the ring.
+A fix in the ring that needs a register must take a spare flop on ``clk``
+and add a crossing.

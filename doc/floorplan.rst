@@ -334,7 +334,67 @@ south band 3       618.6         1,615.3       38.3%
 north band         1,526.3       5,675.6       26.9%
 =================  ============  ============  =========
 
-10 Floorplan Check
+10 Spare Cells
+==============
+
+From release 1.4 the base holds spare cells, so that a logic fix after
+tape-out can be made on the metal layers alone. ``flow/scripts/spares.tcl``
+places them after global placement. Every placed standard cell is binned
+into squares of 30 um, and each bin with 60 cells or more takes a cluster
+at the centroid of its cells. Clusters are then added at the centroid of
+any cells still farther than 25 um from one, which leaves 5 um of the
+30 um spread for legalization and for the cells that repair, the clock
+tree and hold repair add later. A site over a macro, its 2 um halo or the
+keep-out moves to the nearest edge. The clusters therefore follow the
+logic: the channels and south band of every group, the row assembler, the
+phase tracker and sequencer, the ring and the port interfaces.
+
+Each cluster holds the cells of the following table. Their inputs are on a
+tie-low cell of the cluster and their outputs are open. The logic cells,
+the tie and its net are dont_touch, so that no repair sizes, buffers or
+removes them.
+
+==========================  =====  ==========================================
+Cell                        Count  Use
+==========================  =====  ==========================================
+INVx1                       2      inversion, OR and AND from NOR and NAND
+NAND2xp5                    3      a 2:1 select with an inverter
+NOR2xp33                    2      OR terms
+AOI21xp5, OAI21xp5          1, 1   AND-OR and OR-AND terms
+AOI22xp5                    1      a select or a two-term sum of products
+XNOR2xp5                    1      a parity or counter bit
+BUFx4f                      1      a long new net
+HB1xp67                     1      a hold fix
+SDFHx1 on ``clk``           1      a register
+TIELOx1                     1      the inputs' tie
+==========================  =====  ==========================================
+
+The spare flop is a scan flop with D tied low. It is placed before the
+scan chains are stitched, so it sits in one of the 16 chains, and a spare
+flop that an ECO takes changes only its D pin and stays in full scan. It
+is a sink of the clock tree, so that a register added on metal alone
+finds a balanced clock. A dont_touch flop stops the tree builder, so the
+flops are left free. Spare flops on ``ring_clk`` were tried and dropped:
+they joined the free ring registers that the tree stage gathers on its
+delay chain, and the ring body then lost its clock lag behind the holding
+register (trial t1 of the release 1.4 record).
+
+The spares of run r14a are given in the following table.
+
+==================================  ==============
+Figure                              Run r14a
+==================================  ==============
+Clusters                            39
+Spare cells                         585 (1.23% of the placed cells)
+Spare area                          51.74 um2
+Farthest placed cell               25.4 um from a cluster (limit 30 um)
+==================================  ==============
+
+.. figure:: images/spares.png
+
+   Final database of run r14a, clusters as red squares.
+
+11 Floorplan Check
 ==================
 
 ``scripts/check_floorplan.py`` holds a placed or final database and the
@@ -364,6 +424,9 @@ macros        group and parity by name, even MY and odd R0, on the site, row and
 scan          no DFFHQN left, every SE on ``scan_en``, and once stitched 16 chains from
               ``scan_in`` to ``scan_out``, each on one clock, lengths within 5%
 density       each region of Section 5 at 65% or less
+spares        every cluster of Section 10 complete, logic inputs tied, outputs open, logic
+              cells dont_touch, the flop on ``clk``, none over a macro or in the keep-out,
+              at most 80 um2 in all, and no placed cell farther than 30 um from a cluster
 ============  ===============================================================================
 
 Before the chains are stitched every SI pin is tied low, and the check
@@ -371,12 +434,13 @@ reports the chain rules as skipped. A chain that is partly stitched fails.
 The chains are stitched in placement, so the check of a placed database
 judges them (run f4-place: 16 chains, lengths within 0.4%).
 The check was seen to fail on ``tests/cases/floorplan_bad.tcl``, which turns
-the odd macro of group 1 to MY, moves ``pixel_valid`` to the east edge and
-places a buffer in the keep-out, together with the settings of
+the odd macro of group 1 to MY, moves ``pixel_valid`` to the east edge,
+places a buffer in the keep-out and removes the spare clusters of the west
+quarter, together with the settings of
 ``tests/cases/floorplan_bad.mk``. ``tests/cases/floorplan_bad.sh`` runs it
 and requires each fault to be named.
 
-11 Open Items
+12 Open Items
 =============
 
 The items that this stage leaves open are listed below.

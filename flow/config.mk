@@ -96,12 +96,11 @@ export CTS_RING_BODY_LAG      = 25
 # Lag of the stage sample registers' clock behind the free clk registers
 # (ps at SS): planned as ideal latency before the tree (setup.tcl) and
 # built by a leaf of their own (cts.tcl). Their input paths from the south
-# pins carry the on-chip variation of two whole clock paths once the tree
-# is built, and lost 34 to 47 ps from placement to the tree stage, while
-# the adder paths out of them lost about 27 ps. With 16.4 ps built the
-# tree stage read +46.4 ps into them and +61.6 ps out of them (trial t1),
-# so 24 ps brings both to about +54 ps.
-export FLOW_STAGE_SAMPLE_LAG  = 24
+# pins set the worst slack of placement and of the tree stage, where they
+# carry the on-chip variation of two whole clock paths. Plans of 22 and
+# 24 ps gave other placements, whose trees missed setup elsewhere (trials
+# t3 and t4) or stopped global route (trial t6), so the plan stays at 15 ps.
+export FLOW_STAGE_SAMPLE_LAG  = 15
 
 # Delay buffers tried ahead of the stage sample leaf, the one closest to
 # the lag kept (cts.tcl)

@@ -124,6 +124,22 @@ r13e            593ab5e   grt        +40.1     0         +15.5 / +5.8    0
 r13e            593ab5e   route      +27.7     0         +16.2 / +1.6    0         0
 r13e            593ab5e   eco        +27.7     0         +16.2 / +4.2    0         0
 r13e            593ab5e   finish     +27.7     0         +16.2 / +4.2    0         0      47,841
+t1              trial     placement  +80.1     0         -0.1 / -14.7
+t1              trial     cts        +48.2     0         +14.1 / +0.0
+t1              trial     grt        +40.1     0         +21.9 / +6.0    0
+t1              trial     route      +25.8     0         +20.1 / +2.0    0         0
+t1              trial     eco        +25.8     0         +21.7 / +4.1    0         0
+t1              trial     finish     +25.8     0         +21.7 / +4.1    0         0      48,787
+t2              trial     cts        +37.5     0         +12.2 / +0.1
+t3              trial     cts        +17.8     0         +1.2 / +0.0
+t4              trial     cts        +17.9     0         +1.2 / +0.0
+t5              trial     placement  +78.7     0         -0.1 / -14.7
+t5              trial     cts        +39.7     0         +4.7 / +0.1
+t5              trial     grt        +35.9     0         +22.9 / +6.0    0
+t5              trial     route      +30.4     0         +20.7 / +4.4    0         0
+t5              trial     eco        +30.4     0         +20.7 / +4.4    0         0
+t5              trial     finish     +30.4     0         +20.7 / +4.4    0         0      48,318
+t6              trial     cts        +48.8     0         +6.1 / +0.4
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
 
 Runs dev and dev2 were made in two build folders at once on eight threads
@@ -226,3 +242,8 @@ its build, run r13h is ``signoff run --record``, r13i the sign-off at
 - ``recovery.rst``: release 1.2, the area, power and hold buffers taken back from closure, with its trials and release run.
 - ``speed.rst``: release 1.3 at 833 ps, the path classes of release 1.2 at that period, the fixes, trials and release run.
 - ``verification.rst``: the reset runs, the mutant proofs and the netlist X-check.
+
+Trials t1 to t6 are the base of release 1.4 in work trees of changed
+scripts, seeded with the synthesis, floorplan and grid of run r13g
+(``release14.rst``, Section 1). Trial t2 and trials t3 and t4 stopped after
+the tree stage, and trial t6 stopped in global route with EST-0104.

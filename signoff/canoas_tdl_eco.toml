@@ -27,11 +27,14 @@ gds   = "$eco/final.gds"
 # Metal-only change
 # ----------------------------------------------------------------------------
 
+# The changed nets are routed on M2 to M5, and the router takes one via
+# from M5 to M6 on the 200 um branch of eco_row_underflow (trial t1), so
+# M6 and V5 are the highest layers that the change needs.
 [frozen]
 start  = "$build/final.odb"
 keep   = ["base_layers", "pins", "outline"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
-reason = "release 1.4 base: the ECO connects spare cells and routes its nets on M1 to M5"
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+reason = "release 1.4 base: the ECO connects spare cells and routes its nets on M2 to M6"
 
 # ----------------------------------------------------------------------------
 # Release 1.4 ECO goals
@@ -46,7 +49,7 @@ figure = "power_mw"
 max    = 75.0
 
 # The nets whose pins change (doc/eco.rst): four blank nets, the
-# underflow OR, eight new nets and the tie nets of the clusters used.
+# underflow OR, nine new nets and the tie nets of the five clusters used.
 [[goal]]
 figure = "nets_rerouted"
-max    = 17
+max    = 19

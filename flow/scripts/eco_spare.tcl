@@ -14,6 +14,26 @@ set ::SIGNOFF_MODE func
 load_design final.odb
 
 set block [ord::get_db_block]
+
+# Wires of every net as laid in the base, to name the nets that the router
+# moves besides the changed ones
+proc wire_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set data {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+      lappend data [$wire getOpcode $index] [$wire getData $index]
+    }
+    dict set signatures [$net getName] $data
+  }
+  return $signatures
+}
+set base_wires [wire_signatures]
+
 set fill_before 0
 foreach inst [$block getInsts] {
   if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
@@ -288,7 +308,19 @@ puts $report "\nNets whose wires were laid again"
 foreach name [lsort [dict keys $eco_touched]] {
   puts $report "  $name"
 }
+set final_wires [wire_signatures]
+set moved {}
+dict for {name data} $final_wires {
+  if {![dict exists $eco_touched $name] && (![dict exists $base_wires $name] || [dict get $base_wires $name] ne $data)} {
+    lappend moved $name
+  }
+}
+puts $report "\nNets whose wires the router moved besides"
+foreach name [lsort $moved] {
+  puts $report "  $name"
+}
 puts $report [format "\n%-32s %8d" "nets laid again" [dict size $eco_touched]]
+puts $report [format "%-32s %8d" "nets moved besides" [llength $moved]]
 puts $report [format "%-32s %8d" "retries after DRT-1231" $retries]
 puts $report [format "%-32s %8d" "router violations" $violations]
 close $report
