@@ -10,7 +10,7 @@
 # flow/ and signoff/) and stops with an error when a report or a section of
 # one is missing, so that an excerpt is never written from part of a run.
 #
-#   python3 scripts/excerpts.py BUILD_ROOT RUN_NAME > runs/excerpts.txt
+#   python3 scripts/excerpts.py BUILD_ROOT RUN_NAME [SIGNOFF_NAME] > runs/excerpts.txt
 
 import csv
 import re
@@ -87,14 +87,15 @@ def section(lines, start, stop):
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: excerpts.py BUILD_ROOT RUN_NAME")
+    if len(sys.argv) not in (3, 4):
+        fail("usage: excerpts.py BUILD_ROOT RUN_NAME [SIGNOFF_NAME]")
     root = Path(sys.argv[1])
     run = sys.argv[2]
-    signoff = root / "signoff" / "canoas_tdl"
+    name = sys.argv[3] if len(sys.argv) == 4 else "canoas_tdl"
+    signoff = root / "signoff" / name
     reports = root / "flow" / "reports"
     out = []
-    out.append(f"Excerpts of the reports of run {run}, written by scripts/excerpts.py")
+    out.append(f"Excerpts of the reports of run {run} ({name}), written by scripts/excerpts.py")
     out.append("from the sign-off command's reports and the flow's stage reports.")
     out.append("Times in the path reports are in ns, the slacks in the headings in ps.")
 

@@ -33,8 +33,12 @@ foreach inst [$block getInsts] {
 }
 
 # Spare clusters of the west quarter removed
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && [lindex [$inst getLocation] 0] < [$die xMax] / 4} {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
   }
 }
