@@ -318,7 +318,7 @@ signoff: place cts grt route eco finish views eco-spare eco-synth eco-views
 	done; \
 	wait $$base || failed="$$failed signoff"; \
 	wait $$eco || failed="$$failed signoff-eco"; \
-	tail -3 $(BUILD)/reports/signoff.txt $(ECO_BUILD)/reports/signoff.txt; \
+	tail -n 3 $(BUILD)/reports/signoff.txt $(ECO_BUILD)/reports/signoff.txt; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: signoff of the base and the ECO and own checks passed"
 
