@@ -381,14 +381,14 @@ register (trial t1 of the release 1.4 record).
 
 The spares of run r14a are given in the following table.
 
-==================================  ==============
+==================================  ====================================
 Figure                              Run r14a
-==================================  ==============
+==================================  ====================================
 Clusters                            39
-Spare cells                         585 (1.23% of the placed cells)
+Spare cells                         585, 1.23% of the placed cells
 Spare area                          51.74 um2
-Farthest placed cell               25.4 um from a cluster (limit 30 um)
-==================================  ==============
+Farthest placed cell                25.4 um from a cluster, limit 30 um
+==================================  ====================================
 
 .. figure:: images/spares.png
 

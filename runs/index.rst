@@ -140,6 +140,12 @@ t5              trial     route      +30.4     0         +20.7 / +4.4    0      
 t5              trial     eco        +30.4     0         +20.7 / +4.4    0         0
 t5              trial     finish     +30.4     0         +20.7 / +4.4    0         0      48,318
 t6              trial     cts        +48.8     0         +6.1 / +0.4
+r14a            88b2e80   placement  +78.7     0         -0.1 / -14.7
+r14a            88b2e80   cts        +39.7     0         +4.7 / +0.1
+r14a            88b2e80   grt        +35.9     0         +22.9 / +6.0    0
+r14a            88b2e80   route      +30.4     0         +20.7 / +4.4    0         0
+r14a            88b2e80   eco        +30.4     0         +20.7 / +4.4    0         0
+r14a            88b2e80   finish     +30.4     0         +20.7 / +4.4    0         0      48,318
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
 
 Runs dev and dev2 were made in two build folders at once on eight threads
@@ -246,4 +252,6 @@ its build, run r13h is ``signoff run --record``, r13i the sign-off at
 Trials t1 to t6 are the base of release 1.4 in work trees of changed
 scripts, seeded with the synthesis, floorplan and grid of run r13g
 (``release14.rst``, Section 1). Trial t2 and trials t3 and t4 stopped after
-the tree stage, and trial t6 stopped in global route with EST-0104.
+the tree stage, and trial t6 stopped in global route with EST-0104. Run
+r14a is the release build of release 1.4 from an empty build folder, with
+the stage reports of trial t5 (``release14.rst``, Section 3).

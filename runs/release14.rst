@@ -147,3 +147,40 @@ stage script in its later forms. The frozen table holds M7 to M9 and V6
 to V8, since the branch of ``eco_row_underflow`` takes a via to M6. On the
 base of t5 the router moved 106 nets besides the 19 whose pins changed,
 on M2 to M6, which the frozen check counts as rerouted.
+
+3 Release Runs
+==============
+
+Run r14a is ``make signoff THREADS=8`` of commit 88b2e80 in a clean
+checkout with an empty build folder. It rebuilt the base of trial t5 with
+equal stage reports, sign-off figures and stage sample search (BUFx5 on
+``clknet_4_15__leaf_clk``, 14.2 ps), and the ECO on it with the same 9
+spares and 125 rerouted nets. Both sign-offs ended with SIGNOFF PASS, the
+record check included. Their figures are given in the following table.
+
+==============================  ==============  ==============
+Figure                          Base            ECO
+==============================  ==============  ==============
+Setup at SS                     +30.4 ps        +30.4 ps
+Hold at FF                      +4.4 ps         +4.4 ps
+Power at TT                     69.62 mW        69.62 mW
+Static IR drop                  2.42%           2.42%
+Cell area                       6,812.3 um2     6,812.3 um2
+Port-register skew              35.2 ps         35.2 ps
+Cells added, removed, resized                   0, 0, 0
+Nets rerouted                                   125 (goal 125)
+==============================  ==============  ==============
+
+``runs/excerpts.txt`` and ``runs/excerpts_eco.txt`` hold the worst paths,
+the IR summaries, the clock-tree arrivals and the own checks' figures of
+both sign-offs, and ``runs/eco_nets.txt`` the ECO stage's report with the
+spares used and the nets rerouted by name.
+
+The target of run r14a then stopped on its summary line, a ``tail -3``
+with two files, after every check had passed. Run r14d is ``make signoff``
+of commit 2be8a0e, which mends that line, in the build folder of r14a,
+where every stage was up to date, so it ran the two sign-offs and the own
+checks again. It ended with ``make signoff: signoff of the base and the ECO and own
+checks passed``, both sign-offs at SIGNOFF PASS. Runs r14b and r14c are ``signoff run --release`` of
+the base and the ECO on the same build. Both ended with SIGNOFF PASS, the lock check included (29 checks of the
+base and 30 of the ECO).
