@@ -174,8 +174,8 @@ steps start an exposure.
 The specification allows the stage to stand at ``start_row`` - 193 when
 ``enable`` rises. At the largest slopes, where group 3 lies 192 rows
 ahead, the first shift then starts within two cycles and reads image row 0
-before it can have been written. Group 3 is blanked in that segment and the
-underflow flag sets. One more row of run-up, as in step 1, avoids this.
+before it can have been written. That segment gives 0 in all 128 columns and
+the underflow flag sets. One more row of run-up, as in step 1, avoids this.
 
 A stage that is further on when ``enable`` rises starts catch-up shifts,
 one each 20 cycles, with the overrun flag. A stage moving back starts

@@ -427,6 +427,10 @@ class Simulator:
             underflow |= missing
             for i, bit in enumerate(bits):
                 word |= bit << (low + i)
+
+        # A missing row in any group blanks all 128 columns
+        if underflow:
+            word = 0
         shift.bits[segment] = word
         return underflow
 

@@ -34,6 +34,7 @@ module canoas_tdl #(
 
   logic             core_reset_n;
   logic             ring_reset_n;
+  logic             core_port_gate_n;
 
   logic             request;
   logic             acknowledge;
@@ -88,16 +89,21 @@ module canoas_tdl #(
   // Resets
   // ==========================================================================
 
+  // core_reset_n and ring_reset_n are asserted and released at edges of
+  // their own clocks. Only the two core port gates take the assertion of
+  // rst_n at once.
   tdl_reset_sync u_core_reset (
-    .clk        (clk),
-    .reset_in_n (rst_n),
-    .reset_n    (core_reset_n)
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .reset_n     (core_reset_n),
+    .port_gate_n (core_port_gate_n)
   );
 
   tdl_reset_sync u_ring_reset (
-    .clk        (ring_clk),
-    .reset_in_n (ring_rst_n),
-    .reset_n    (ring_reset_n)
+    .clk         (ring_clk),
+    .reset_in_n  (ring_rst_n),
+    .reset_n     (ring_reset_n),
+    .port_gate_n ()
   );
 
   // ==========================================================================
@@ -207,6 +213,7 @@ module canoas_tdl #(
     .pixel_data      (pixel_data),
     .pixel_last      (pixel_last),
     .pixel_ready     (pixel_ready),
+    .port_gate_n     (core_port_gate_n),
     .enable          (enable),
     .control_copy    (control_copy),
     .exposure_start  (exposure_start),
@@ -248,6 +255,7 @@ module canoas_tdl #(
       .odd_write_data    (odd_row[group * 128 +: 128]),
       .segment_threshold (segment_threshold),
       .dither            (dither[group * 128 +: 128]),
+      .row_underflow     (|group_underflow),
       .entry_bits        (entry_bits[group * 32 +: 32]),
       .underflow         (group_underflow[group])
     );
@@ -257,11 +265,13 @@ module canoas_tdl #(
   // Entry-row port
   // ==========================================================================
 
-  // Row and segment are cleared at the first edge of a core reset, because
-  // only entry_valid is gated at the port
+  // Row and segment are cleared at the first edge after rst_n falls, because
+  // only entry_valid is gated at the port. They take the port gate, which
+  // falls at once: in a cycle with entry_valid low their bits are ignored,
+  // so an edge at which some bits clear and others load decides nothing.
   always_ff @(posedge clk) begin
-    entry_row     <= entry_bits & {128{core_reset_n}};
-    entry_segment <= load_segment & {4{entry_load & core_reset_n}};
+    entry_row     <= entry_bits & {128{core_port_gate_n}};
+    entry_segment <= load_segment & {4{entry_load & core_port_gate_n}};
   end
 
   always_ff @(posedge clk) begin
@@ -272,7 +282,7 @@ module canoas_tdl #(
     end
   end
 
-  assign entry_valid = entry_valid_register & core_reset_n;
+  assign entry_valid = entry_valid_register & core_port_gate_n;
 
   // Scan chains are stitched in layout
   assign scan_out = 16'd0;

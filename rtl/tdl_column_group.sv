@@ -24,6 +24,7 @@ module tdl_column_group #(
   input  logic [127:0] odd_write_data,
   input  logic [7:0]   segment_threshold,
   input  logic [127:0] dither,
+  input  logic         row_underflow,
   output logic [31:0]  entry_bits,
   output logic         underflow
 );
@@ -64,11 +65,14 @@ module tdl_column_group #(
     .underflow       (underflow)
   );
 
-  // Phase and blanking beside the lanes
+  // Phase and blanking beside the lanes. An underflow in any group blanks
+  // the whole entry row (Section 4.4, rule 2): row_underflow is the OR of
+  // the four groups' underflow registers, which stand at the same stage as
+  // blank.
   always_ff @(posedge clk) begin
     phase_check   <= group_phase;
     phase_blend   <= phase_check;
-    blank_product <= blank;
+    blank_product <= blank | row_underflow;
   end
 
   // Blend lanes

@@ -1,23 +1,53 @@
 // ============================================================================
-// tdl_reset_sync.sv    Reset synchronizer, asynchronous assert
+// tdl_reset_sync.sv    Reset synchronizer of one domain
 // ============================================================================
 
+// Two chains take the reset pin. Both release at the second rising edge
+// after the pin rises.
+//
+// reset_n is asserted at the first rising edge after the pin falls: the
+// pin clears the first stage at once, and the last stage, which has no
+// asynchronous clear, takes it at an edge. Every register, every
+// synchronous reset and every clock-gate enable of the domain uses
+// reset_n, so each of them sees one decision at each edge.
+//
+// port_gate_n falls at once with the pin, through the asynchronous clear
+// of both stages. It gates the outputs pixel_ready and entry_valid and
+// clears the entry-row data registers, and reaches no control register or
+// clock-gate enable. A domain without such a port leaves it open, and
+// synthesis removes its chain.
+//
+// The flops with an asynchronous clear stay out of the scan chains, and
+// reset_n is scanned like any other register.
 module tdl_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
-  output logic reset_n
+  output logic reset_n,
+  output logic port_gate_n
 );
 
   logic release_stage;
+  logic gate_stage;
 
-  // Both flops keep their asynchronous clear and stay out of the scan chains
   always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
       release_stage <= 1'b0;
-      reset_n       <= 1'b0;
     end else begin
       release_stage <= 1'b1;
-      reset_n       <= release_stage;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reset_n <= release_stage;
+  end
+
+  always_ff @(posedge clk or negedge reset_in_n) begin
+    if (!reset_in_n) begin
+      gate_stage  <= 1'b0;
+      port_gate_n <= 1'b0;
+    end else begin
+      gate_stage  <= 1'b1;
+      port_gate_n <= gate_stage;
     end
   end
 

@@ -10,6 +10,7 @@ module tdl_row_assembler (
   input  logic [63:0]  pixel_data,
   input  logic         pixel_last,
   output logic         pixel_ready,
+  input  logic         port_gate_n,
   input  logic         enable,
   input  logic         control_copy,
   input  logic         exposure_start,
@@ -40,14 +41,19 @@ module tdl_row_assembler (
   logic [2:0]  beat_count_next;
   logic        even_full_next;
   logic        odd_full_next;
+  logic        accepted;
   logic        closing;
-  logic        room_left;
-  logic        rows_left;
+  logic        room_open;
+  logic        room_closing;
+  logic        rows_open;
+  logic        rows_closing;
   logic        ready_running;
   logic        ready_next;
 
-  // Pixel port registers
-  assign pixel_ready = ready_register & reset_n;
+  // Pixel port registers. The port gate falls at once with rst_n; every
+  // register below sees the reset only through reset_n, at an edge.
+  assign pixel_ready = ready_register & port_gate_n;
+  assign accepted    = pixel_valid & ready_register;
 
   always_ff @(posedge clk) begin
     port_data <= pixel_data;
@@ -58,7 +64,7 @@ module tdl_row_assembler (
     if (!reset_n) begin
       port_valid <= 1'b0;
     end else begin
-      port_valid <= pixel_valid & pixel_ready;
+      port_valid <= accepted;
     end
   end
 
@@ -106,13 +112,16 @@ module tdl_row_assembler (
   end
 
   // Ready is formed a cycle before the beat accepted at this edge reaches the
-  // port registers, so that beat is not counted yet. Ready falls whenever it
-  // could be the eighth beat of a row that fills the last free buffer or ends
-  // the image, which can cost one cycle while the stream pauses before it.
-  assign closing       = ready_register & (beat_count_next == 3'd7);
-  assign room_left     = ~(even_full_next & odd_full_next) & ~(closing & (even_full_next | odd_full_next));
-  assign rows_left     = (rows_remaining != 20'd0) & ~((rows_remaining == 20'd1) & (row_done | closing));
-  assign ready_running = enable & room_left & rows_left;
+  // port registers, so that beat is not counted yet. Ready falls only after
+  // a beat that is accepted at this edge is the eighth of a row and fills the
+  // last free buffer or ends the image; while no beat is accepted it stays
+  // up. The two outcomes are formed before the late pixel_valid selects one.
+  assign closing       = accepted & (beat_count_next == 3'd7);
+  assign room_open     = ~(even_full_next & odd_full_next);
+  assign room_closing  = ~(even_full_next | odd_full_next);
+  assign rows_open     = (rows_remaining != 20'd0) & ~((rows_remaining == 20'd1) & row_done);
+  assign rows_closing  = (rows_remaining != 20'd0) & (rows_remaining != 20'd1);
+  assign ready_running = enable & (closing ? (room_closing & rows_closing) : (room_open & rows_open));
 
   // An update that starts an exposure raises ready at its own edge, so the
   // held fields are read here under the same qualifier as the core copy

@@ -114,6 +114,7 @@ module control_unit (
     .pixel_data      (pixel_data),
     .pixel_last      (pixel_last),
     .pixel_ready     (pixel_ready),
+    .port_gate_n     (reset_n),
     .enable          (enable),
     .control_copy    (control_copy),
     .exposure_start  (exposure_start),
