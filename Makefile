@@ -27,7 +27,7 @@ stamps      := $(BUILD)/stamps
 logs        := $(BUILD)/logs
 tech        := $(BUILD)/tech/files.tcl
 
-.PHONY: all tech synth hold-buffers clock-insertion scan-shift xcheck mutant-proofs mutant-proofs-all vt-mix check-floorplan check-bumps clock-slew correlation check-views test-cases early ci signoff clean FORCE
+.PHONY: all tech synth hold-buffers clock-insertion scan-shift xcheck reset-assertion mutant-proofs mutant-proofs-all vt-mix check-floorplan check-bumps clock-slew correlation check-views test-cases early ci signoff clean FORCE
 all: finish
 
 # ----------------------------------------------------------------------------
@@ -150,72 +150,6 @@ $(eval $(call timing_report,eco,7_eco.odb))
 $(eval $(call timing_report,finish,final.odb))
 
 # ----------------------------------------------------------------------------
-# Release 1.4 ECO on the routed base
-# ----------------------------------------------------------------------------
-
-# The patched copy of the sources, its synthesis with the flow's script,
-# the registers that the patch changes, and the change on spare cells of
-# the base's final database. ECO_BUILD holds the ECO as BUILD holds the
-# base, with a copy of the base's technology set-up.
-ECO_BUILD   ?= $(dir $(BUILD))eco
-eco_sources := $(sort $(wildcard eco/*.patch)) eco/apply.sh
-eco_script  := eco/blank_row.tcl
-base_files   = $(SYNTH_FILES)
-eco_files    = $(addprefix $(ECO_BUILD)/src/,$(SYNTH_FILES))
-
-export ECO_SIGNAL_LAYERS = M2-M5
-
-$(stamps)/eco_src: FORCE
-	$(call stamp,$(eco_sources) $(DESIGN_JSON) $(shell find rtl tb model doc tests -type f | sort),)
-
-$(ECO_BUILD)/src/design.json: $(stamps)/eco_src
-	sh eco/apply.sh $(ECO_BUILD)/src
-
-$(ECO_BUILD)/tech/files.tcl: $(tech) $(ECO_BUILD)/src/design.json
-	rm -rf $(ECO_BUILD)/tech
-	mkdir -p $(ECO_BUILD)
-	cp -a $(BUILD)/tech $(ECO_BUILD)/tech
-
-$(stamps)/eco_synth: $(ECO_BUILD)/src/design.json $(tech) FORCE
-	$(call stamp,$(ECO_BUILD)/src/design.json $(eco_files) $(scripts)/synth.tcl $(stamps)/tech,$(call settings,SYNTH) yosys_version)
-
-$(ECO_BUILD)/1_synth.v: $(stamps)/eco_synth $(ECO_BUILD)/tech/files.tcl
-	mkdir -p $(ECO_BUILD)/logs
-	BUILD=$(ECO_BUILD) SYNTH_FILES="$(eco_files)" $(YOSYS) -q -l $(ECO_BUILD)/logs/synth.log -c $(scripts)/synth.tcl
-	test -s $@
-
-$(stamps)/eco_diff: $(ECO_BUILD)/src/design.json $(tech) FORCE
-	$(call stamp,$(ECO_BUILD)/src/design.json $(base_files) $(eco_files) $(scripts)/eco_diff.tcl $(stamps)/tech,$(call settings,SYNTH) yosys_version)
-
-$(ECO_BUILD)/reports/eco_diff.txt: $(stamps)/eco_diff
-	mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
-	ECO_BASE_FILES="$(base_files)" ECO_PATCHED_FILES="$(eco_files)" ECO_DIFF_REPORT=$@.next \
-	  $(YOSYS) -q -l $(ECO_BUILD)/logs/eco_diff.log -c $(scripts)/eco_diff.tcl
-	mv $@.next $@
-
-$(stamps)/eco_spare: $(BUILD)/final.odb $(ECO_BUILD)/reports/eco_diff.txt FORCE
-	$(call stamp,$(BUILD)/final.odb $(ECO_BUILD)/reports/eco_diff.txt $(eco_script) $(scripts)/eco_spare.tcl $(scripts)/stream.tcl $(openroad_common) $(stamps)/tech,$(call settings,FLOW) ECO_SIGNAL_LAYERS THREADS openroad_version)
-
-$(ECO_BUILD)/final.odb: $(stamps)/eco_spare $(ECO_BUILD)/tech/files.tcl
-	ECO_BUILD=$(ECO_BUILD) ECO_SCRIPT=$(eco_script) ECO_DIFF_REPORT=$(ECO_BUILD)/reports/eco_diff.txt \
-	  $(OPENROAD) -exit -no_init -threads $(THREADS) $(scripts)/eco_spare.tcl 2>&1 | tee $(logs)/eco_spare.log
-	test -s $@
-
-$(stamps)/eco_views: $(ECO_BUILD)/final.odb FORCE
-	$(call stamp,$(ECO_BUILD)/final.odb $(scripts)/views.tcl $(openroad_common) $(stamps)/tech,$(call settings,FLOW) $(call settings,VIEWS) THREADS openroad_version)
-
-$(ECO_BUILD)/views/canoas_tdl.lef: $(stamps)/eco_views
-	BUILD=$(ECO_BUILD) $(OPENROAD) -exit -no_init -threads $(THREADS) $(scripts)/views.tcl 2>&1 | tee $(logs)/eco_views.log
-	test -s $@
-
-.PHONY: eco-src eco-synth eco-diff eco-spare eco-views eco-bench-base eco-mutants eco-diff-bad eco-check-views
-eco-src: $(ECO_BUILD)/src/design.json
-eco-synth: $(ECO_BUILD)/1_synth.v
-eco-diff: $(ECO_BUILD)/reports/eco_diff.txt
-eco-spare: $(ECO_BUILD)/final.odb
-eco-views: $(ECO_BUILD)/views/canoas_tdl.lef
-
-# ----------------------------------------------------------------------------
 # Checks and sign-off
 # ----------------------------------------------------------------------------
 
@@ -236,11 +170,16 @@ test-cases: $(BUILD)/4_place.odb
 	BUILD=$(BUILD) sh tests/cases/shift_timer_bad.sh
 	BUILD=$(BUILD) sh tests/cases/pair_write_bad.sh
 	BUILD=$(BUILD) sh tests/cases/ready_reset_bad.sh
+	BUILD=$(BUILD) sh tests/cases/reset_assertion_bad.sh
 	sh tests/cases/hold_buffers_bad.sh
 
 # Own checks of what sign-off does not measure
 xcheck: $(BUILD)/1_synth.v
 	BUILD=$(BUILD) sh scripts/xcheck_reset.sh $<
+
+# The reset pins reach no register or clock-gate enable before an edge
+reset-assertion: $(BUILD)/1_synth.v
+	$(PYTHON) scripts/check_reset_assertion.py $< --design $(DESIGN_JSON) | tee $(BUILD)/reports/reset_assertion.txt
 
 # Mutants that no bench run can catch, each proved unseen at its unit
 mutant-proofs:
@@ -266,12 +205,8 @@ early: $(BUILD)/4_place.odb
 ci:
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(SIGNOFF) run signoff/canoas_tdl.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
-	$(MAKE) eco-src
-	cd $(ECO_BUILD)/src && $(PYTHON) -m pytest -q tests/test_model.py
-	$(SIGNOFF) run signoff/canoas_tdl_eco.toml -j $(THREADS) -D eco=$(ECO_BUILD) --only design,bench --out $(BUILD)/signoff-ci-eco
-	BUILD=$(BUILD) sh tests/cases/eco_bench_base.sh
 	$(MAKE) place
-	$(MAKE) early check-floorplan test-cases check-bumps scan-shift xcheck mutant-proofs vt-mix
+	$(MAKE) early check-floorplan test-cases check-bumps scan-shift xcheck reset-assertion mutant-proofs vt-mix
 
 # The committed bump sources must follow the grid that the flow builds.
 check-bumps: $(BUILD)/3_pdn.odb
@@ -301,43 +236,20 @@ check-views: $(BUILD)/views/canoas_tdl.lef
 
 # The whole level from RTL to views, then the sign-off command and the own
 # checks. Every step runs, and the target fails at the end if one failed.
-own_checks = check-floorplan scan-shift xcheck mutant-proofs-all vt-mix check-bumps clock-slew correlation check-views hold-buffers clock-insertion
+own_checks = check-floorplan scan-shift xcheck reset-assertion mutant-proofs-all vt-mix check-bumps clock-slew correlation check-views hold-buffers clock-insertion
 
-# The base and the ECO are signed off side by side, each on half the
-# threads, while the own checks run.
-eco_checks = eco-bench-base eco-mutants eco-diff-bad eco-check-views
-
-signoff: place cts grt route eco finish views eco-spare eco-synth eco-views
+# The sign-off command runs on half the threads while the own checks run.
+signoff: place cts grt route eco finish views
 	@failed=""; \
 	$(SIGNOFF) run signoff/canoas_tdl.toml -j $$(( $(THREADS) / 2 )) -D build=$(BUILD) \
 	  > $(BUILD)/reports/signoff.txt 2>&1 & base=$$!; \
-	$(SIGNOFF) run signoff/canoas_tdl_eco.toml -j $$(( $(THREADS) / 2 )) -D build=$(BUILD) -D eco=$(ECO_BUILD) \
-	  > $(ECO_BUILD)/reports/signoff.txt 2>&1 & eco=$$!; \
-	for check in $(own_checks) $(eco_checks); do \
+	for check in $(own_checks); do \
 	  $(MAKE) --no-print-directory $$check check_db=final.odb || failed="$$failed $$check"; \
 	done; \
 	wait $$base || failed="$$failed signoff"; \
-	wait $$eco || failed="$$failed signoff-eco"; \
-	tail -n 3 $(BUILD)/reports/signoff.txt $(ECO_BUILD)/reports/signoff.txt; \
+	tail -n 3 $(BUILD)/reports/signoff.txt; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
-	echo "make signoff: signoff of the base and the ECO and own checks passed"
-
-# The patched bench: its one-group underflow case fails on the base RTL
-# and on the base's final netlist, and every mutant of the changed logic
-# is caught.
-eco-bench-base: $(BUILD)/final.odb $(ECO_BUILD)/src/design.json
-	BUILD=$(BUILD) sh tests/cases/eco_bench_base.sh
-	BUILD=$(BUILD) sh tests/cases/eco_bench_base.sh $(BUILD)/final.v
-
-eco-mutants: $(ECO_BUILD)/src/design.json
-	BUILD=$(BUILD) sh tests/cases/eco_mutants.sh
-
-# The ECO stage stops when its change script misses a changed register.
-eco-diff-bad: $(ECO_BUILD)/final.odb
-	BUILD=$(BUILD) ECO_BUILD=$(ECO_BUILD) sh tests/cases/eco_diff_bad.sh
-
-eco-check-views: $(ECO_BUILD)/views/canoas_tdl.lef
-	BUILD=$(ECO_BUILD) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_views.tcl 2>&1 | tee $(logs)/eco_check_views.log
+	echo "make signoff: signoff and own checks passed"
 
 clean:
 	rm -rf $(BUILD)

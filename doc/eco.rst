@@ -23,6 +23,15 @@ The base RTL, testbench and flow scripts stay as they are, so that ``make``
 rebuilds the base database. The patches in ``eco/`` change a copy of the
 RTL, model, testbench, specification and interface notes.
 
+From release 1.5 the change is part of the RTL, testbench, model and
+specification, and the block is laid out from them in a full run. The
+patches, ``eco/apply.sh``, ``eco/blank_row.tcl``, the ECO stage scripts
+(``eco_spare.tcl``, ``eco_diff.tcl``), the ECO's tests and its sign-off
+configuration ``canoas_tdl_eco.toml`` stay in the tree as the record of
+release 1.4. They are outside the build and CI of release 1.5, and they
+run at commit 2be8a0e, whose ``make signoff`` builds the base and the ECO
+as this document describes.
+
 2 Logic
 =======
 

@@ -86,9 +86,11 @@ clock tree.
 3 Resets
 ========
 
-The resets are given in the following table. Both are active low, are
-asserted asynchronously and are released through a two-stage synchronizer
-in their own domain.
+The resets are given in the following table. Both are active low and
+may be asserted asynchronously. Each goes through a two-stage synchronizer
+in its own domain, whose reset reaches the block's registers and clock-gate
+enables at clock edges only, asserted at the first edge after the pin falls
+and released at the second after it rises.
 
 ================  ============  ====================================
 Reset             Domain        Minimum length

@@ -114,12 +114,26 @@ The two modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` =
 ----------
 
 Each domain has one active-low reset, ``rst_n`` for ``clk`` and
-``ring_rst_n`` for ``ring_clk``. Each is asserted asynchronously and
-released through a two-stage ``tdl_reset_sync`` in its own domain. Every
-other register uses the synchronized reset synchronously or has none. Only
-control state is reset. Datapath registers, the ring register, the holding
-register and the core copy of the fields are not reset and are qualified by
-valid bits or by the handshake.
+``ring_rst_n`` for ``ring_clk``. The pin may be asserted at any time and
+goes through a two-stage ``tdl_reset_sync`` in its own domain. The
+synchronized reset is asserted at the first rising edge after the pin falls
+and released at the second rising edge after the pin rises. Every other
+register uses it synchronously or has no reset, and every clock-gate enable
+that depends on a reset takes it. Only control state is reset. Datapath
+registers, the ring register, the holding register and the core copy of
+the fields are not reset and are qualified by valid bits or by the
+handshake.
+
+The pin reaches no register or clock-gate enable before a clock edge,
+because its assertion would otherwise be sampled at one edge by some of
+them and not by others. An update of the ring taken at the edge at which
+``ring_rst_n`` is asserted is therefore taken whole (holding register
+loaded and request raised) or not at all. In the core domain a second last
+stage of the synchronizer keeps its asynchronous clear. It falls at once
+with ``rst_n``, gates ``pixel_ready`` and ``entry_valid`` and clears the
+data of ``entry_row`` and ``entry_segment``, which are ignored while
+``entry_valid`` is low. The RTL gives each last stage a first stage of its
+own, and synthesis merges the two identical first stages into one.
 
 A port accepts no transfer while the logic behind it is in reset. The
 synchronized reset is released at the second rising edge after the port
@@ -128,8 +142,8 @@ ignored and those at the third are taken. The synchronizers of a domain are
 held in reset with it. A request of the ring that is up while ``rst_n`` is
 low is therefore seen by the core at the fourth edge after ``rst_n`` rises
 and copied (C1, Section 6.3) at the fifth, never earlier. ``pixel_ready`` and
-``entry_valid`` are gated by the synchronizer output, so they fall in the
-cycle in which ``rst_n`` is asserted.
+``entry_valid`` are gated by the second chain, so they fall in the cycle in
+which ``rst_n`` is asserted.
 
 The effect of each reset alone is given in the following table.
 
@@ -638,3 +652,18 @@ of their own clocks, followed by 300 idle cycles. ``pixel_ready``,
 core cycle from the second edge in reset on, and ``ring_out`` in the five
 status bits after a capture. A ring whose reset does not clear the refused
 flag makes it fail at status bit 4.
+
+10.5 Reset Assertion
+--------------------
+
+``scripts/check_reset_assertion.py`` reads the synthesized netlist with the
+pin functions of the kit's Liberty files. From ``rst_n`` and ``ring_rst_n``
+it follows the assertion through combinational cells and through the
+asynchronous clear of a flip-flop to its output, and lists every register
+data pin, clock-gate enable, latch, macro input and output port that it
+reaches before a clock edge. Only the synchronizers' own stages, the
+outputs ``pixel_ready`` and ``entry_valid`` and the data pins of
+``entry_row`` and ``entry_segment`` may be reached. The check is structural
+and does not time the race at an edge. Its failing case connects the ring
+to a reset that falls at once, as the ring of release 1.4 did, and the
+check must then name the enable of the holding register's clock gate.

@@ -2,7 +2,8 @@
 # canoas_tdl.common.toml    Modes, ports and crossings of every build
 # ============================================================================
 
-# Shared by the base (canoas_tdl.toml) and the ECO (canoas_tdl_eco.toml).
+# Shared by the block (canoas_tdl.toml) and the release 1.4 ECO
+# (canoas_tdl_eco.toml, run at its own commit).
 # The functional period comes from the including file's core_period_ps.
 
 [[macro]]
@@ -84,7 +85,7 @@ load_ff   = 5.0
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
-reason = "asynchronous resets of the pins, released through tdl_reset_sync in each domain"
+reason = "asynchronous resets of the pins; tdl_reset_sync in each domain asserts and releases the reset of every register and clock-gate enable at edges of its own clock, and only its second chain in the clk domain, cleared at once by rst_n, gates pixel_ready and entry_valid and clears the entry_row and entry_segment data"
 
 [[crossing]]
 scheme = "synchroniser"
