@@ -345,7 +345,11 @@ of every group once the stage has passed stage row
 ``start_row`` + ``image_rows`` + 206.
 
 ``pixel_ready`` is high only while ``enable`` is 1, fewer than
-``image_rows`` rows have been taken, and a row buffer has room. An update
+``image_rows`` rows have been taken, and a row buffer has room. It is high
+in every cycle in which a beat can be stored, whether or not a beat was
+offered in the cycle before. It falls only at the edge at which the eighth
+beat of a row is accepted and that row fills the last free buffer or ends
+the image. After a write frees a buffer it rises within 4 edges. An update
 that clears ``enable`` stops new shifts. The shift in flight finishes, and
 rows in the row buffers are dropped.
 
@@ -511,7 +515,9 @@ Run               Content
 workload          sustained exposure at 20 cycles a row, shift interval
 latency           sample-to-entry-row latency, stage parked and moving back,
                   an empty image and a six-row image
-pixel_gaps        gaps of 40 to 100 cycles in the pixel stream, lookahead
+pixel_gaps        gaps of 40 to 100 cycles in the pixel stream, lookahead,
+                  then one-cycle offers every 2 and 4 cycles in both phases
+                  through the last image row and into the last free buffer
 start_row         first shift row, every image row read by every segment
 stage_motion      19.9 cycles a row, skipped rows, backward motion, sparse
                   samples
@@ -528,7 +534,8 @@ random            random updates, stage motion and pixel stream, seed 7
 ================  ============================================================
 
 The one-group underflow case at the end of errors can also be run alone
-with ``+test=one_group_underflow``. Group 3 at a slope of +32 rows and
+with ``+test=one_group_underflow``, and the one-cycle offers at the end of
+pixel_gaps with ``+test=pixel_offers``. Group 3 at a slope of +32 rows and
 group 0 at -32 miss the held-back last image row while the other three
 groups read present rows. Groups 1 and 2 lie between their neighbours, so
 they can miss a row alone only while a neighbour reads wholly outside the

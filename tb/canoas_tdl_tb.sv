@@ -243,6 +243,7 @@ package canoas_tdl_tb_pkg;
     int         stat_edge;
     int         stat_late_edge;
     int         stat_far;
+    int         stat_last_free;
     int         stat_first_row;
     int         stat_lone [4];
     int         stat_lone_present [4];
@@ -300,6 +301,7 @@ package canoas_tdl_tb_pkg;
       stat_edge      = 0;
       stat_late_edge = 0;
       stat_far       = 0;
+      stat_last_free = 0;
       stat_first_row = -1;
       foreach (stat_lone[g]) stat_lone[g] = 0;
       foreach (stat_lone_present[g]) stat_lone_present[g] = 0;
@@ -361,6 +363,7 @@ package canoas_tdl_tb_pkg;
       m.stat_edge        = stat_edge;
       m.stat_late_edge   = stat_late_edge;
       m.stat_far         = stat_far;
+      m.stat_last_free   = stat_last_free;
       m.stat_first_row   = stat_first_row;
       m.stat_lone        = stat_lone;
       m.stat_lone_present = stat_lone_present;
@@ -421,6 +424,7 @@ package canoas_tdl_tb_pkg;
       if (o.stat_underflow > stat_underflow) stat_underflow = o.stat_underflow;
       if (o.stat_overrun > stat_overrun) stat_overrun = o.stat_overrun;
       if (o.stat_framing > stat_framing) stat_framing = o.stat_framing;
+      if (o.stat_last_free > stat_last_free) stat_last_free = o.stat_last_free;
       for (int g = 0; g < 4; g++) begin
         if (o.stat_lone[g] > stat_lone[g]) stat_lone[g] = o.stat_lone[g];
         if (o.stat_lone_present[g] > stat_lone_present[g]) stat_lone_present[g] = o.stat_lone_present[g];
@@ -654,8 +658,14 @@ package canoas_tdl_tb_pkg;
         if (!enable) kill($sformatf("cycle %0d: pixel_ready high while enable is 0", n - 1));
         else if (taken >= int'(image_rows)) kill($sformatf("cycle %0d: pixel_ready high after %0d rows of %0d", n - 1, taken, image_rows));
       end
-      if (judge && !reset_edge && !in_reset && !pr && ready_due >= READY_LAG) begin
-        kill($sformatf("cycle %0d: pixel_ready low with a free row buffer for %0d cycles", n - 1, ready_due));
+      // Pixel ready where a beat may be taken. The next beat of a row that
+      // has begun always has its buffer, so only a freed buffer gets the lag.
+      if (judge && !reset_edge && !in_reset && !pr && enable && taken < int'(image_rows)) begin
+        if (beat != 0) begin
+          kill($sformatf("cycle %0d: pixel_ready low after %0d beats of image row %0d of %0d", n - 1, beat, taken, image_rows));
+        end else if (ready_due >= READY_LAG) begin
+          kill($sformatf("cycle %0d: pixel_ready low with a free row buffer for %0d cycles", n - 1, ready_due));
+        end
       end
 
       // Core reset
@@ -726,6 +736,7 @@ package canoas_tdl_tb_pkg;
         end
         partial[64 * beat +: 64] = pd;
         if (beat == 7) begin
+          if (complete.size() == 1) stat_last_free++;
           rows[taken % 1024] = partial;
           complete.push_back(n);
           taken++;
@@ -812,8 +823,8 @@ package canoas_tdl_tb_pkg;
       if (set_overrun) overrun = change_to(overrun, 1, t, t + 2 * period);
       if (set_framing) framing = change_to(framing, 1, t, t + 2 * period);
 
-      // A free row buffer must raise pixel_ready
-      if (enable && taken < int'(image_rows) && complete.size() == 0) ready_due++;
+      // Edges for which a beat may have been taken
+      if (enable && taken < int'(image_rows) && (beat != 0 || complete.size() < 2)) ready_due++;
       else ready_due = 0;
 
       if (uncertain != 0) begin
@@ -1268,6 +1279,8 @@ module canoas_tdl_tb;
   // 3 pixel_last one beat late, 4 a single beat with pixel_last.
   bit        pix_on         = 1'b0;
   int        pix_drop_pct   = 0;
+  int        pix_every      = 1;
+  int        pix_phase      = 0;
   longint    pix_hold_until = 0;
   int        pix_value      = -1;
   int        pix_kinds [$];
@@ -1333,7 +1346,7 @@ module canoas_tdl_tb;
       pix_choose();
       pixel_last  = (pix_beat == pix_last_at);
       pixel_valid = pix_on && edge_n >= pix_hold_until && edge_n < pix_stop_at && (pix_bad || pix_rows < pix_row_limit)
-                    && int'(rnd() % 100) >= pix_drop_pct;
+                    && edge_n % pix_every == pix_phase && int'(rnd() % 100) >= pix_drop_pct;
     end
   end
 
@@ -1862,6 +1875,109 @@ module canoas_tdl_tb;
     if (final_ahead < 100) fail($sformatf("lookahead did not recover: %0d rows", final_ahead));
     expect_quiet("pixel_gaps", 1, 1, 1);
     expect_flags(5'b11111, 5'b00000, "after the pixel gaps");
+
+    run_pixel_offers();
+  endtask
+
+  // ==========================================================================
+  // Run: pixel_gaps, one-cycle offers
+  // ==========================================================================
+
+  // The decompressor offers a beat in one cycle of every two or four and
+  // drops pixel_valid in the others, taken or not. pixel_ready must stay up
+  // through the eighth beat of a row that ends the image or fills the last
+  // free row buffer, since an even offer period that meets a ready low in
+  // every other cycle never delivers that beat.
+  task automatic run_pixel_offers();
+    bit [704:0] words [$];
+    int         periods [4] = '{2, 2, 4, 4};
+    int         start_row, image_rows, rows_before, free_before, rate, parked_rows;
+    longint     start;
+
+    // Off and on again for each exposure, with the flags kept
+    start_row  = 60000 + seed % 29;
+    image_rows = 5;
+    for (int i = 0; i < 5; i++) begin
+      words.push_back(ring_word(0, 20'(start_row), 20'(image_rows), 0, ramp(35, 12), '0, 4'b0000));
+      if (i < 4) words.push_back(ring_word(1, 20'(start_row), 20'(image_rows), 0, ramp(35, 12), '0, 4'b0000));
+    end
+    words.push_back(ring_word(1, 20'(start_row), 20'd3000, SLOPE_MAX, ramp(35, 12), '0, 4'b0000));
+    stream_plans(words);
+    stage_rate(0.0);
+    stage_every = 1;
+    stage_on    = 1;
+
+    // Image end: five rows, slope 0, the stage run up at 20 cycles a row
+    for (int i = 0; i < 4; i++) begin
+      note = $sformatf("offers every %0d cycles from cycle %0d, image end", periods[i], i % 2);
+      ring_to_plan(2 * i);
+      ring_update_now();
+      ring_idle(16);
+      pix_on = 0;
+      pix_restart();
+      stage_place(start_row - 196, 0.3);
+
+      ring_to_plan(2 * i + 1);
+      pix_every   = periods[i];
+      pix_phase   = i % 2;
+      rows_before = pix_rows;
+      free_before = model().stat_last_free;
+      pix_on      = 1;
+      ring_update_now();
+      ring_idle(16);
+      stage_rate(20.0);
+      wait_row(start_row + image_rows + 16, 240 * 20);
+      stage_rate(0.0);
+      $display("offers every %0d cycles from cycle %0d: %0d of %0d image rows taken, %0d into the last free buffer",
+               periods[i], i % 2, model().taken, image_rows, model().stat_last_free - free_before);
+      if (model().taken != image_rows || pix_rows - rows_before != image_rows) begin
+        fail($sformatf("%0d of %0d image rows taken", model().taken, image_rows));
+      end
+    end
+
+    // Last free buffer: the stall rule holds row 112 while the stage is
+    // parked, and then lets one row through each shift. The stage moves
+    // slower than the offers deliver rows, so both buffers stay in use.
+    note = "offers every 2 cycles from cycle 0, stall rule";
+    ring_to_plan(8);
+    ring_update_now();
+    ring_idle(16);
+    pix_on = 0;
+    pix_restart();
+    stage_place(start_row - 194, 0.5);
+    ring_to_plan(9);
+    pix_every = 2;
+    pix_phase = 0;
+    pix_on    = 1;
+    ring_update_now();
+    ring_idle(16);
+    parked_rows = STALL_AHEAD + 1 - LEAD_IN;
+    start       = edge_n;
+    while (model().taken < parked_rows + 2 && edge_n - start < 20 * parked_rows) wait_clk(1);
+    wait_clk(100);
+    $display("stage parked: %0d rows written, %0d taken", model().written, model().taken);
+    if (model().written != parked_rows || model().taken != parked_rows + 2) begin
+      fail($sformatf("%0d rows written and %0d taken with the stage parked, expected %0d and %0d",
+                     model().written, model().taken, parked_rows, parked_rows + 2));
+    end
+    for (int i = 0; i < 4; i++) begin
+      note        = $sformatf("offers every %0d cycles from cycle %0d, stall rule", periods[i], i % 2);
+      pix_every   = periods[i];
+      pix_phase   = i % 2;
+      rate        = 10 * periods[i];
+      free_before = model().stat_last_free;
+      stage_rate(real'(rate));
+      wait_clk(16 * rate);
+      $display("offers every %0d cycles from cycle %0d with the stage at %0d cycles a row: %0d rows into the last free buffer",
+               periods[i], i % 2, rate, model().stat_last_free - free_before);
+      if (model().stat_last_free - free_before < 12) fail("bench: too few rows filled the last free buffer");
+    end
+    note = "";
+    stage_rate(0.0);
+    pix_every = 1;
+    pix_phase = 0;
+    expect_quiet("pixel offers", 1, 1, 1);
+    expect_flags(5'b11111, 5'b00000, "after the one-cycle offers");
   endtask
 
   // ==========================================================================
@@ -2722,6 +2838,7 @@ module canoas_tdl_tb;
       "workload":     run_workload();
       "latency":      run_latency();
       "pixel_gaps":   run_pixel_gaps();
+      "pixel_offers": run_pixel_offers();
       "start_row":    run_start_row();
       "stage_motion": run_stage_motion();
       "ring":         run_ring();
