@@ -171,6 +171,8 @@ test-cases: $(BUILD)/4_place.odb
 	BUILD=$(BUILD) sh tests/cases/pair_write_bad.sh
 	BUILD=$(BUILD) sh tests/cases/ready_reset_bad.sh
 	BUILD=$(BUILD) sh tests/cases/reset_assertion_bad.sh
+	BUILD=$(BUILD) sh tests/cases/underflow_bad.sh
+	BUILD=$(BUILD) sh tests/cases/port_gate_bad.sh
 	sh tests/cases/hold_buffers_bad.sh
 
 # Own checks of what sign-off does not measure
@@ -185,6 +187,8 @@ reset-assertion: $(BUILD)/1_synth.v
 mutant-proofs:
 	BUILD=$(BUILD) sh tests/formal/shift_timer.sh
 	BUILD=$(BUILD) sh tests/formal/pair_write.sh
+	BUILD=$(BUILD) sh tests/formal/underflow.sh
+	BUILD=$(BUILD) sh tests/formal/port_gate.sh
 
 # The proof for the ready register takes about 8 minutes on two cores, so
 # it runs in make signoff and not in the landing checks, which run its case.

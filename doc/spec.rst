@@ -606,37 +606,58 @@ started from one state, with every other input of the unit free and
 unless the table says otherwise. The survivors of the current draw are
 given in the following table.
 
-==========================  ==========================================  ===============================
-Mutant                      Reason                                      Check
-==========================  ==========================================  ===============================
-``shift_timer`` reset to 2  The timer runs down to 0 at the second      ``tests/formal/shift_timer.sh``
-instead of 0                edge after the synchronized reset rises.    over the sequencer and the
-                            Until then ``enable`` is 0, the copy is     configuration copy, which fails
-                            idle and the request synchronizer holds 0,  with a reset value of 4
-                            so no shift, read or dose copy can use it.
-``next_room`` stuck at 0,   Both row buffers are full in a write slot   ``tests/formal/pair_write.sh``
-no pair write in one slot   with room for two rows only in the first    over the configuration copy,
-                            slot after a read window. The second row    sequencer and row assembler,
-                            is then written one cycle later, in the     with one tracked macro word;
-                            second of the four slots, before the next   it fails with ``next_room``
-                            read. W and the macro words of present      stuck at 1
-                            rows agree in every read and check cycle,
-                            and ``pixel_ready`` in every cycle.
-Request synchronizer of     A request that is up through a core reset   reset_core and reset_both fail
-the core without reset      is copied at the fourth edge after          on it
-                            ``rst_n`` rises instead of the fifth
-                            (Section 3.2).
-``ready_register`` reset    The register loads ``ready_next`` at the    ``tests/formal/ready_reset.sh``
-stuck inactive              first edge of a core reset, where it can    on z3 over the configuration
-                            be 1. That edge clears ``enable``,          copy, sequencer and row
-                            ``control_copy`` and the request            assembler, from any one state
-                            synchronizer, so ``ready_next`` is 0 at     and with every reset held for
-                            the second edge. ``pixel_ready`` is gated   4 edges or more; it fails with
-                            by the reset until then, and a core reset   resets of one edge
-                            of the minimum length holds the
-                            synchronized reset for more than four
-                            edges (Section 3.2).
-==========================  ==========================================  ===============================
+================================  ==========================================  ===============================
+Mutant                            Reason                                      Check
+================================  ==========================================  ===============================
+``shift_timer`` reset to 2        The reset value is 2 instead of 0. The      ``tests/formal/shift_timer.sh``
+                                  timer runs down to 0 at the second edge     over the sequencer and the
+                                  after the synchronized reset rises. Until   configuration copy, which fails
+                                  then ``enable`` is 0, the copy is idle and  with a reset value of 4
+                                  the request synchronizer holds 0, so no
+                                  shift, read or dose copy can use it.
+``next_room`` stuck at 0          No pair write in one slot. Both row         ``tests/formal/pair_write.sh``
+                                  buffers are full in a write slot with room  over the configuration copy,
+                                  for two rows only in the first slot after   sequencer and row assembler,
+                                  a read window. The second row is then       with one tracked macro word; it
+                                  written one cycle later, in the second of   fails with ``next_room`` stuck
+                                  the four slots, before the next read. W     at 1
+                                  and the macro words of present rows agree
+                                  in every read and check cycle, and
+                                  ``pixel_ready`` in every cycle.
+Request synchronizer not reset    A request that is up through a core reset   reset_core and reset_both fail
+                                  is copied at the fourth edge after          on it
+                                  ``rst_n`` rises instead of the fifth
+                                  (Section 3.2).
+``ready_register`` not reset      The register loads ``ready_next`` at the    ``tests/formal/ready_reset.sh``
+                                  first edge of a core reset, where it can    on z3 over the configuration
+                                  be 1. That edge clears ``enable``,          copy, sequencer and row
+                                  ``control_copy`` and the request            assembler, from any one state
+                                  synchronizer, so ``ready_next`` is 0 at     and with every reset held for 4
+                                  the second edge. ``pixel_ready`` is gated   edges or more; it fails with
+                                  by the port gate of the reset until then,   resets of one edge
+                                  and a core reset of the minimum length
+                                  holds the synchronized reset for more than
+                                  four edges (Section 3.2).
+``underflow_product`` not reset   The register takes ``underflow_found`` in   ``tests/formal/underflow.sh``
+                                  reset as well, which can be 1 at the first  over the sequencer and the
+                                  edge. That input is the OR of the groups'   configuration copy, from any
+                                  ``underflow`` registers, which the same     one state, with
+                                  edge clears, and ``underflow_level`` is     ``underflow_found`` at 0 after
+                                  cleared until release, so the register      every edge in reset and every
+                                  holds 0 from the second edge in reset on.   reset held for 4 edges or more.
+                                                                              It fails with resets of one
+                                                                              edge.
+``gate_stage`` not reset          ``port_gate_n`` of the core rises at the    ``tests/formal/port_gate.sh``
+                                  first edge after ``rst_n`` rises, one edge  over the core synchronizer, row
+                                  early. The synchronized reset is still      assembler and entry-port
+                                  low, and ``ready_register`` and             registers, fed by the sequencer
+                                  ``entry_valid_register`` hold 0. A reset    and dose mappers, from any one
+                                  that keeps ``rst_n`` low over two edges or  state and with ``rst_n`` held
+                                  more has cleared ``level_valid`` and        for 4 cycles or more. It fails
+                                  ``entry_load`` by then, and ``entry_row``   with resets of 0 and 1 cycles.
+                                  and ``entry_segment`` load 0 at the next
+                                  edge as in the RTL.
+================================  ==========================================  ===============================
 
 A presence compare that admits fewer than 512 rows is caught by
 config_rate, which must read a row exactly 512 rows behind W. One that
