@@ -106,6 +106,12 @@ while its logic is in reset or at the first two ``clk`` edges after
 asserted. This is a path from the ``rst_n`` pin through the reset
 synchronizer to two outputs, and chip timing must treat it as asynchronous.
 
+At power-up both resets must be asserted together, and ``rst_n`` must
+stay low until ``ring_clk`` has risen twice with ``ring_rst_n`` low,
+because the ring's request register is unknown until its reset has acted
+(block specification, Section 3.2). Holding both pins for the ring's
+minimum of 4 ``ring_clk`` cycles meets this.
+
 After ``rst_n`` alone the slice asks the ring for its held configuration
 again and needs no ring update. When that configuration has ``enable``
 set, the reload starts a new exposure (block specification, Section 5.3).

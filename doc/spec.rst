@@ -172,6 +172,14 @@ sees the request, about 21 ns), because the core may still be reading the
 holding register while the ring comes out of reset. Four ring cycles are
 40 ns.
 
+At power-up every register starts in any state, and the ring's request is
+known only from the second ``ring_clk`` edge with ``ring_rst_n`` low, at
+which its synchronized reset acts. Until then the core could take a
+request that no update made. When both resets are asserted together, as
+at power-up, ``rst_n`` must therefore stay low until ``ring_clk`` has
+risen twice with ``ring_rst_n`` low. A power-up reset that holds both pins
+for the 4 ``ring_clk`` cycles of the ring meets this.
+
 4 Shift Schedule and Pipeline
 =============================
 
