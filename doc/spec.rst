@@ -557,7 +557,8 @@ and every ring reset 4 ``ring_clk`` cycles, the minimum lengths of Section
 3.2. The exceptions are one core reset of 2 us in reset_core and the
 random lengths of 4 to 30 and 4 to 5 cycles in the first part of
 reset_both. The power-up of every run but reset_both holds ``rst_n`` for 8
-cycles and ``ring_rst_n`` for 5. Traffic runs through every reset, and the
+cycles and ``ring_rst_n`` for 5 ring cycles, and every power-up holds
+``rst_n`` until the second ring edge as well (Section 3.2). Traffic runs through every reset, and the
 reference model checks the ports before, during and after it. The reset
 requirements are mapped to the runs in the following table.
 
@@ -682,8 +683,9 @@ stored changes its image row, and every run fails on it.
 (``1_synth.v``) in Icarus with the kit's Verilog cell models, in which
 every flip-flop and latch starts unknown. The models are written for the
 RVT cells, so they are renamed to the LVT cells of the netlist, and their
-timing checks are removed. Both resets are asserted together for 4 cycles
-of their own clocks, followed by 300 idle cycles. ``pixel_ready``,
+timing checks are removed. Both resets are asserted together, ``ring_rst_n``
+for 4 ``ring_clk`` cycles and ``rst_n`` for 4 ``clk`` cycles and until the
+second ring edge, followed by 300 idle cycles. ``pixel_ready``,
 ``entry_valid``, ``entry_segment`` and ``scan_out`` must be known in every
 core cycle from the second edge in reset on, and ``ring_out`` in the five
 status bits after a capture. A ring whose reset does not clear the refused

@@ -1684,31 +1684,44 @@ module canoas_tdl_tb;
   // Power-up
   // ==========================================================================
 
+  // rst_n low for `edges` clk cycles and over the first two ring edges
+  task automatic power_up_core(int edges, longint ring_start);
+    repeat (edges) @(posedge clk);
+    while (ring_n < ring_start + 2) @(posedge clk);
+    #(clk_period * 0.25);
+    rst_n = 1'b1;
+  endtask
+
+  // The ring's request starts in any state and clears only at the second
+  // ring edge in reset, so rst_n is held past that edge to keep the core
+  // from copying a configuration that was never written.
   task automatic power_up();
+    longint ring_start;
     #0.3;
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
     ring_reset_event();
-    repeat (8) @(posedge clk);
-    #(clk_period * 0.25);
-    rst_n = 1'b1;
-    repeat (5) ring_next();
-    ring_rst_n = 1'b1;
+    ring_start = ring_n;
+    fork
+      power_up_core(8, ring_start);
+      begin
+        repeat (5) ring_next();
+        ring_rst_n = 1'b1;
+      end
+    join
     ring_idle(4);
   endtask
 
   // both resets together at their minimum lengths
   task automatic power_up_minimum();
+    longint ring_start;
     #0.3;
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
     ring_reset_event();
+    ring_start = ring_n;
     fork
-      begin
-        repeat (4) @(posedge clk);
-        #(clk_period * 0.25);
-        rst_n = 1'b1;
-      end
+      power_up_core(4, ring_start);
       begin
         repeat (4) ring_next();
         ring_rst_n = 1'b1;

@@ -37,9 +37,10 @@ module xcheck_tb;
   wire          ring_out;
   wire  [15:0]  scan_out;
 
-  logic         core_checked = 1'b0;
-  int           unknowns     = 0;
-  int           samples      = 0;
+  logic         core_checked     = 1'b0;
+  int           unknowns         = 0;
+  int           samples          = 0;
+  int           ring_reset_edges = 0;
 
   canoas_tdl dut (
     .clk            (clk),
@@ -67,6 +68,11 @@ module xcheck_tb;
 
   always #(CORE_PERIOD / 2) clk = ~clk;
   always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
+
+  // Ring edges in reset
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) ring_reset_edges++;
+  end
 
   // --------------------------------------------------------------------------
   // Control outputs, sampled between edges
@@ -103,9 +109,12 @@ module xcheck_tb;
     #(CORE_PERIOD / 4);
     core_checked = 1'b1;
 
+    // The ring's request is unknown until the second ring edge in reset,
+    // so rst_n is held past that edge as well as for CORE_RESET cycles.
     fork
       begin
         repeat (CORE_RESET - 2) @(posedge clk);
+        while (ring_reset_edges < 2) @(posedge clk);
         #(CORE_PERIOD / 4);
         rst_n = 1'b1;
       end

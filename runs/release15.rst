@@ -1,0 +1,138 @@
+.. ============================================================================
+.. release15.rst    Record of release 1.5, pixel ready and reset repair
+.. ============================================================================
+
+==========================================
+Release 1.5: Pixel Ready and Reset Repair
+==========================================
+
+1 Faults
+========
+
+Release 1.5 mends two faults of release 1.4, the base RTL with the row
+blanking of its ECO. The row blanking is now part of the RTL, testbench,
+model and specification (commit be74bf7, from the patches in ``eco/``).
+
+1.1 Pixel ready on the last row
+-------------------------------
+
+A decompressor that drops ``pixel_valid`` between beats could not deliver
+the eighth beat of a row that ends the image or fills the last free row
+buffer. The row assembler formed ``closing`` from ``ready_register`` and
+the beat count, so it counted every cycle with ``pixel_ready`` high as a
+cycle in which a beat was taken. With seven beats in, ready then fell
+after every cycle in which it was high, and an offer every second cycle
+met it low every time. An image of five rows gave four, and the segments
+that read the fifth underflowed.
+
+``closing`` is now formed from the beat accepted at that edge
+(``pixel_valid`` and ``ready_register``). The two outcomes of the ready
+logic are formed first and the late ``pixel_valid`` selects one. The
+testbench run ``pixel_gaps`` ends with one-cycle offers every 2 and 4
+cycles in both phases, through the last row of five-row images and, with
+the stage parked and then slower than the offers, into the last free
+buffer. ``pixel_ready`` must be up after every beat of a row that has
+begun, and within 4 edges of a freed buffer. The run was built with
+Verilator on the RTL of release 1.4 (commit 0b75d03 with its patches) and
+failed as follows.
+
+::
+
+    BENCH FAIL pixel_gaps: cycle 23540: pixel_ready low after 7 beats of
+    image row 4 of 5 (at 22151000 ps, in offers every 2 cycles from cycle
+    0, image end)
+
+Each of the four image-end cases and the last-buffer case failed on its
+own in the same way. The stricter check also fails reset_core, reset_both
+and random on that RTL, whose random drops of ``pixel_valid`` had met the
+fault without a check that saw it. On commit be74bf7 every run passes,
+with coverage at 100% and the mutant draw at 27 of 30 and 18 of 20.
+
+A beat offered in the cycle in which ``rst_n`` is asserted can still be
+registered inside, because ``accepted`` uses ``ready_register`` and not
+the gated port. The pin shows ``pixel_ready`` low in that cycle, and the
+next edge clears the beat count, the buffer flags and the beat, so nothing
+of it is seen.
+
+1.2 Reset assertion at an update edge
+-------------------------------------
+
+The output of ``tdl_reset_sync`` fell at once through the asynchronous
+clear of both stages. In the ring it entered ``update_taken``, the enable
+of the holding register's clock gate, the enables of the body and status
+gates, and the synchronous reset of ``request``, ``pending``,
+``hold_valid`` and ``refused``. A ring reset inside the setup and hold
+window of an update edge could load the holding register without a
+request, or raise the request for one ring cycle with a clipped or missing
+load, so that the core copied old or mixed fields and applied flag clears
+again. The core domain had the same structure.
+
+Each synchronizer now gives ``reset_n`` from a last stage without an
+asynchronous clear, so the assertion reaches every register and
+clock-gate enable at the first edge after the pin falls, and the release
+stays at the second edge after it rises. In the core a second last stage
+keeps the clear and gates ``pixel_ready`` and ``entry_valid`` at once, as
+the interface requires, and clears the entry-row data. Synthesis merges
+the two identical first stages of the core.
+
+A zero-delay simulation cannot show this race, and the crossing check of
+sign-off does not judge reset-domain crossings. The own check
+``scripts/check_reset_assertion.py`` follows each reset pin through
+combinational cells and asynchronous clears to every endpoint that it
+reaches before a clock edge. On the synthesized netlist of release 1.4
+(``make synth`` of commit 0b75d03, without the ECO, whose change does not
+touch the resets) it failed as follows.
+
+::
+
+    RESET ASSERTION FAIL: 204 endpoints of 58 registers, gates or ports
+    take a reset assertion without a clock edge (clock gate enable 3,
+    flip-flop data 201): u_ring.u_body_gate.gate ENA,
+    u_ring.u_hold_gate.gate ENA, u_ring.u_status_gate.gate ENA, ...
+
+    ring_rst_n   request                    D     flip-flop data      1  no
+    ring_rst_n   u_ring.hold_valid          D     flip-flop data      1  no
+    ring_rst_n   u_ring.pending             D     flip-flop data      1  no
+    ring_rst_n   u_ring.refused             D     flip-flop data      1  no
+    ring_rst_n   u_ring.u_hold_gate.gate    ENA   clock gate enable   1  no
+
+On commit be74bf7 it passes with 140 endpoints, all in the synchronizers,
+the two port gates and the 132 entry-row data pins. Its failing case
+rebuilds the ring of release 1.4 on the current RTL and must name the
+enable of ``u_hold_gate``. The check is structural. A timed gate-level
+simulation with ``ring_rst_n`` inside the window of an update edge was not
+run, and no recovery, removal or metastability figure of the
+synchronizers is measured.
+
+1.3 Mutants
+-----------
+
+The new RTL gave two survivors of the mutant draw besides the three of
+release 1.4: ``underflow_product`` without reset and ``gate_stage``
+without reset. Neither can change an output that the core reads, and
+``tests/formal/underflow.sh`` and ``tests/formal/port_gate.sh`` prove it
+for resets of the minimum length. Each fails on a shorter reset.
+
+1.4 Power-up order
+------------------
+
+The reset X-check of the netlist of commit be74bf7 failed where release
+1.4 passed.
+
+::
+
+    9.420 ns: pixel_ready is x
+    ...
+    XCHECK FAIL: 385 unknown control outputs in 392 core samples
+
+Its bench asserted both resets at 1 ns and released ``rst_n`` after 4
+``clk`` cycles. The ring's request register starts unknown, and with the
+reset asserted at an edge it is cleared at the second ``ring_clk`` edge
+after ``ring_rst_n`` falls (15 ns in that bench) instead of the first
+(5 ns). The core, out of reset at about 6 ns, took the unknown request and
+copied an unknown configuration. Release 1.4 needed the same order with
+one ring edge, and neither the specification nor the benches stated it.
+The specification (Section 3.2) and the integration notes (Section 3) now
+require ``rst_n`` to stay low at power-up until ``ring_clk`` has risen
+twice with ``ring_rst_n`` low, and the power-up of the X-check bench and
+the testbench follows that rule.
