@@ -6,7 +6,7 @@
 // after the pin rises.
 //
 // reset_n is asserted at the first rising edge after the pin falls: the
-// pin clears the first stage at once, and the last stage, which has no
+// pin sets the first stage at once, and the last stage, which has no
 // asynchronous clear, takes it at an edge. Every register, every
 // synchronous reset and every clock-gate enable of the domain uses
 // reset_n, so each of them sees one decision at each edge.
@@ -17,8 +17,12 @@
 // clock-gate enable. A domain without such a port leaves it open, and
 // synthesis removes its chain.
 //
-// The flops with an asynchronous clear stay out of the scan chains, and
-// reset_n is scanned like any other register.
+// The first stage of reset_n is set by the pin and holds the inverted
+// level. A cleared first stage would equal the port gate's, and synthesis
+// would merge the two, giving one first stage with two loads.
+//
+// The flops with an asynchronous clear or set stay out of the scan chains,
+// and reset_n is scanned like any other register.
 module tdl_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
@@ -26,19 +30,19 @@ module tdl_reset_sync (
   output logic port_gate_n
 );
 
-  logic release_stage;
+  logic reset_stage;
   logic gate_stage;
 
   always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
-      release_stage <= 1'b0;
+      reset_stage <= 1'b1;
     end else begin
-      release_stage <= 1'b1;
+      reset_stage <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    reset_n <= release_stage;
+    reset_n <= ~reset_stage;
   end
 
   always_ff @(posedge clk or negedge reset_in_n) begin

@@ -114,7 +114,7 @@ module port_gate_miter #(
   wire         rtl_entry_valid,     mutant_entry_valid;
   wire [3:0]   rtl_entry_segment,   mutant_entry_segment;
   wire [127:0] rtl_entry_row,       mutant_entry_row;
-  wire         rtl_release_stage,   mutant_release_stage;
+  wire         rtl_reset_stage,     mutant_reset_stage;
   wire         rtl_gate_stage,      mutant_gate_stage;
   wire         rtl_port_gate_n,     mutant_port_gate_n;
   wire         rtl_valid_register,  mutant_valid_register;
@@ -149,7 +149,7 @@ module port_gate_miter #(
     .entry_valid                  (rtl_entry_valid),
     .entry_segment                (rtl_entry_segment),
     .entry_row                    (rtl_entry_row),
-    .\u_core_reset.release_stage  (rtl_release_stage),
+    .\u_core_reset.reset_stage  (rtl_reset_stage),
     .\u_core_reset.gate_stage     (rtl_gate_stage),
     .\core_port_gate_n            (rtl_port_gate_n),
     .\entry_valid_register        (rtl_valid_register),
@@ -185,7 +185,7 @@ module port_gate_miter #(
     .entry_valid                  (mutant_entry_valid),
     .entry_segment                (mutant_entry_segment),
     .entry_row                    (mutant_entry_row),
-    .\u_core_reset.release_stage  (mutant_release_stage),
+    .\u_core_reset.reset_stage  (mutant_reset_stage),
     .\u_core_reset.gate_stage     (mutant_gate_stage),
     .\core_port_gate_n            (mutant_port_gate_n),
     .\entry_valid_register        (mutant_valid_register),
@@ -228,7 +228,7 @@ module port_gate_miter #(
     rtl_entry_row     == mutant_entry_row;
 
   wire registers_agree =
-    rtl_release_stage  == mutant_release_stage &&
+    rtl_reset_stage    == mutant_reset_stage &&
     rtl_valid_register == mutant_valid_register &&
     rtl_ready_register == mutant_ready_register &&
     rtl_port_valid     == mutant_port_valid &&
