@@ -136,3 +136,26 @@ The specification (Section 3.2) and the integration notes (Section 3) now
 require ``rst_n`` to stay low at power-up until ``ring_clk`` has risen
 twice with ``ring_rst_n`` low, and the power-up of the X-check bench and
 the testbench follows that rule.
+
+1.5 Merged first stage
+----------------------
+
+Run r15a is ``make finish THREADS=8`` of commit be74bf7 from an empty
+build folder. It met every stage margin (placement +80.1 ps, tree stage
++50.2 ps, final +27.9 ps at SS and +4.7 ps of hold at FF), but sign-off's
+crossing check failed on the core's reset synchronizer.
+
+::
+
+    fail reset/rst_n: rst_n to u_core_reset.gate_stage: stage 1 of 2
+    (u_core_reset.gate_stage) must feed one flip-flop of its own clock
+    and nothing else, and feeds core_port_gate_n, core_reset_n
+
+The RTL gave each last stage a first stage of its own, but both were
+cleared by the pin and loaded 1, so synthesis merged them. The first stage
+of ``reset_n`` is now set by the pin and holds the inverted level (commit
+b906b53), which synthesis keeps apart. The crossing check passes on that
+netlist, read into a database without placement, and the layout was built
+again as run r15b. Sign-off of r15a also failed its gate-level runs, on
+the power-up order of Section 1.4, and its record check, since the record
+held release 1.4.
