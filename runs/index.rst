@@ -146,6 +146,11 @@ r14a            88b2e80   grt        +35.9     0         +22.9 / +6.0    0
 r14a            88b2e80   route      +30.4     0         +20.7 / +4.4    0         0
 r14a            88b2e80   eco        +30.4     0         +20.7 / +4.4    0         0
 r14a            88b2e80   finish     +30.4     0         +20.7 / +4.4    0         0      48,318
+r15a            be74bf7   placement  +80.1     0         -8.7 / -14.9
+r15a            be74bf7   cts        +50.2     0         +13.8 / +0.1
+r15a            be74bf7   grt        +39.7     0         +19.9 / +6.0    0
+r15a            be74bf7   route      +28.0     0         +14.0 / +1.4    0         0
+r15a            be74bf7   finish     +27.9     0         +18.1 / +4.7    0         0      48,635
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
 
 Runs dev and dev2 were made in two build folders at once on eight threads
@@ -248,6 +253,8 @@ its build, run r13h is ``signoff run --record``, r13i the sign-off at
 - ``recovery.rst``: release 1.2, the area, power and hold buffers taken back from closure, with its trials and release run.
 - ``speed.rst``: release 1.3 at 833 ps, the path classes of release 1.2 at that period, the fixes, trials and release run.
 - ``verification.rst``: the reset runs, the mutant proofs and the netlist X-check.
+- ``release14.rst``: release 1.4, the spare cells, the base trials and the row-blanking ECO.
+- ``release15.rst``: release 1.5, the pixel-ready and reset repairs, their tests and the new layout.
 
 Trials t1 to t6 are the base of release 1.4 in work trees of changed
 scripts, seeded with the synthesis, floorplan and grid of run r13g
@@ -255,3 +262,8 @@ scripts, seeded with the synthesis, floorplan and grid of run r13g
 the tree stage, and trial t6 stopped in global route with EST-0104. Run
 r14a is the release build of release 1.4 from an empty build folder, with
 the stage reports of trial t5 (``release14.rst``, Section 3).
+
+Run r15a is the first layout of release 1.5, ``make finish`` of commit
+be74bf7 from an empty build folder. Its crossing check failed on a merged
+synchronizer stage, and run r15b, of commit b906b53, is the release build
+(``release15.rst``, Sections 1.5 and 2).
