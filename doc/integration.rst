@@ -270,10 +270,8 @@ map is known.
 
 ``make views`` writes the views of the block from its final database into
 ``views/`` of the build folder, and ``make check-views`` reads each of them
-back. From release 1.4 the hand-off views are those of the ECO, which
-``make eco-views`` writes from the ECO's final database into
-``build/eco/views`` and ``make eco-check-views`` reads back. The views and
-the tools that read them are given in the following table.
+back. The views and the tools that read them are given in the following
+table.
 
 ==============================  ======================================  ==================
 File                            Contents                                Read back by

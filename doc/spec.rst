@@ -126,7 +126,10 @@ handshake.
 
 The pin reaches no register or clock-gate enable before a clock edge,
 because its assertion would otherwise be sampled at one edge by some of
-them and not by others. An update of the ring taken at the edge at which
+them and not by others. At the first edge after the pin falls the domain
+still acts as out of reset: the ring takes an update, a capture or a
+shift, and the core may take a stage sample, start a shift or copy the
+configuration. The synchronous resets act from the second edge. An update of the ring taken at the edge at which
 ``ring_rst_n`` is asserted is therefore taken whole (holding register
 loaded and request raised) or not at all. In the core domain a second last
 stage of the synchronizer keeps its asynchronous clear. It falls at once
@@ -600,6 +603,12 @@ of an update                                  that takes the update
 of a reload                                   followed by the update that the reload waits for
 Both in each cycle of an        reset_both    as for minimum length together
 update
+``ring_rst_n`` at update edge  reset_ring    ``ring_update`` and ``ring_shift`` high at a
+                                              ring edge with no update pending, the pin
+                                              falling 0.3 ns before and 0.3 ns after that
+                                              edge; the core must copy that configuration
+                                              whole and apply its framing clear once, or
+                                              keep its own
 ==============================  ============  ================================================
 
 10.3 Mutants

@@ -440,7 +440,9 @@ package canoas_tdl_tb_pkg;
       return value_in(pending, t - 1, t - 1);
     endfunction
 
-    function void accept_update(longint t, int cfg, longint next_edge, bit core_busy);
+    // An update at the first ring edge after ring_rst_n falls (ring_ending)
+    // is taken whole or not at all, so the core may never copy it.
+    function void accept_update(longint t, int cfg, longint next_edge, bit core_busy, bit ring_ending);
       hold_cfg   = cfg;
       hold_valid = 1;
       pending    = force_to(pending, 1, t);
@@ -451,7 +453,7 @@ package canoas_tdl_tb_pkg;
         copy_open     = 1;
         copy_lo       = next_edge + 1;
         copy_hi       = next_edge + COPY_EDGES;
-        copy_may_skip = 0;
+        copy_may_skip = ring_ending;
         copy_reload   = reload_wait;
       end
       reload_wait = 0;
@@ -482,18 +484,18 @@ package canoas_tdl_tb_pkg;
       end
     endfunction
 
-    // The request register clears at the first ring edge in reset, so the
-    // core can still see a request that was up until then.
-    function void ring_reset(longint t, longint next_edge, longint period);
-      longint last_edge;
-      last_edge = next_edge + (RING_SLACK + period - 1) / period + 4;
-      if (value_in(pending, t, t) != 0) request_tail = t + RING_SLACK;
+    // Called at the second ring edge after ring_rst_n falls, where the
+    // request clears. The core edge last to sample it up is at most one
+    // past core_edge, and its copy follows two edges later.
+    function void ring_reset(longint t, longint core_edge);
+      if (value_in(pending, t, t) != 0) request_tail = t;
       pending    = force_to(pending, 0, t);
       refused    = force_to(refused, 0, t);
       hold_valid = 0;
       if (copy_open) begin
         copy_may_skip = 1;
-        if (copy_hi > last_edge) copy_hi = last_edge;
+        if (copy_hi > core_edge + 3) copy_hi = core_edge + 3;
+        if (copy_hi < copy_lo) copy_skipped();
       end
     endfunction
 
@@ -607,8 +609,11 @@ package canoas_tdl_tb_pkg;
     endfunction
 
     // One rising edge of clk. The port values are those sampled just before
-    // the edge, so the outputs belong to cycle n - 1.
-    function void clk_edge(longint n, longint t, longint period, bit reset_edge,
+    // the edge, so the outputs belong to cycle n - 1. The core acts on its
+    // synchronized reset (reset_edge), one edge behind rst_n, while the
+    // ports are gated from the fall of rst_n on (gated). At the edge before
+    // the reset acts (reset_next) the core still runs.
+    function void clk_edge(longint n, longint t, longint period, bit reset_edge, bit gated, bit reset_next,
                            bit pv, bit pr, bit [63:0] pd, bit pl, bit sv, bit [31:0] sp,
                            bit ev, bit [3:0] es, bit [127:0] er, bit judge,
                            ref model_c spawned [$]);
@@ -633,7 +638,7 @@ package canoas_tdl_tb_pkg;
         e     = due.pop_front();
         has_e = 1;
       end
-      if (judge && !reset_edge) begin
+      if (judge && !gated) begin
         if (has_e) begin
           if (!ev) begin
             kill($sformatf("cycle %0d: entry_valid low where segment %0d is due", n - 1, e.segment));
@@ -654,13 +659,13 @@ package canoas_tdl_tb_pkg;
       end
 
       // Pixel ready against enable and image size
-      if (judge && !reset_edge && !in_reset && pr) begin
+      if (judge && !gated && !in_reset && pr) begin
         if (!enable) kill($sformatf("cycle %0d: pixel_ready high while enable is 0", n - 1));
         else if (taken >= int'(image_rows)) kill($sformatf("cycle %0d: pixel_ready high after %0d rows of %0d", n - 1, taken, image_rows));
       end
       // Pixel ready where a beat may be taken. The next beat of a row that
       // has begun always has its buffer, so only a freed buffer gets the lag.
-      if (judge && !reset_edge && !in_reset && !pr && enable && taken < int'(image_rows)) begin
+      if (judge && !gated && !in_reset && !pr && enable && taken < int'(image_rows)) begin
         if (beat != 0) begin
           kill($sformatf("cycle %0d: pixel_ready low after %0d beats of image row %0d of %0d", n - 1, beat, taken, image_rows));
         end else if (ready_due >= READY_LAG) begin
@@ -791,7 +796,9 @@ package canoas_tdl_tb_pkg;
         enable      = c.enable;
         core_cfg    = hold_cfg;
         reload_wait = 0;
-        if (value_in(pending, t, t) != 0) begin
+        // A copy at the edge before the reset acts never reaches the
+        // acknowledge, so pending stays up for the reload.
+        if (value_in(pending, t, t) != 0 && !reset_next) begin
           pending = '{old_value: 1'b1, new_value: 1'b0, lo: t + PENDING_MIN,
                       hi: (pending_t0 + PENDING_SPAN > t + 60_000) ? pending_t0 + PENDING_SPAN : t + 60_000};
         end
@@ -803,6 +810,9 @@ package canoas_tdl_tb_pkg;
         if (s >= 0 && s < 16) read_segment(n, s, set_underflow);
         if (s >= 15) shift_active = 0;
       end
+
+      // The underflow of a read reaches the flag edges later, after the reset
+      if (reset_next) set_underflow = 0;
 
       // A flag set at the edge of its clear stays set. A clear that meets a
       // set still in its window may land either side of it.
@@ -981,7 +991,6 @@ module canoas_tdl_tb;
   bit [3:0]    smp_segment;
   bit [127:0]  smp_row;
 
-  bit          rsmp_rst_n;
   bit          rsmp_shift;
   bit          rsmp_capture;
   bit          rsmp_update;
@@ -1007,11 +1016,9 @@ module canoas_tdl_tb;
   end
 
   initial begin : ring_sampler
-    rsmp_rst_n = 1'b0;
     forever begin
       @(posedge ring_clk);
       #(ring_period - 1.0);
-      rsmp_rst_n   = ring_rst_n;
       rsmp_shift   = ring_shift;
       rsmp_capture = ring_capture;
       rsmp_update  = ring_update;
@@ -1049,10 +1056,14 @@ module canoas_tdl_tb;
   longint   edge_n        = 0;
   longint   ring_n        = 0;
   int       since_release = 0;
-  bit       reset_edge    = 1'b1;
+  bit       port_gated    = 1'b1;
   bit       rst_seen_high = 1'b1;
-  int       ring_since    = 0;
-  bit       ring_reset_edge = 1'b1;
+  bit       core_stage    = 1'b0;
+  bit       core_sync     = 1'b0;
+  bit       ring_stage    = 1'b1;
+  bit       ring_sync     = 1'b1;
+  bit       ring_fell     = 1'b0;
+  int       ring_awake    = 1;
   int       most_states   = 1;
   bit       verbose       = 1'b0;
 
@@ -1101,21 +1112,29 @@ module canoas_tdl_tb;
     model_c   spawned [$];
     model_c   parents [$];
     bit       judge;
+    bit       reset_edge;
+    bit       reset_next;
     t = now_ps();
     edge_n++;
     core_edge_ps = t;
     if (!smp_rst_n) begin
       since_release = 0;
-      reset_edge    = 1;
+      port_gated    = 1;
     end else begin
       since_release++;
-      reset_edge = since_release <= 2;
+      port_gated = since_release <= 2;
     end
     judge = edge_n > 3;
 
+    // Synchronized reset, as it stood before this edge
+    reset_edge = !core_sync;
+    reset_next = core_sync && !smp_rst_n;
+    core_sync  = core_stage && smp_rst_n;
+    core_stage = smp_rst_n;
+
     // Gating by the reset synchronizer. The entry registers clear at the
     // first edge in reset, so only the cycle of the assertion may hold a row.
-    if (judge && reset_edge) begin
+    if (judge && port_gated) begin
       if (smp_ready) fail($sformatf("cycle %0d: pixel_ready high in reset", edge_n - 1));
       if (smp_entry) fail($sformatf("cycle %0d: entry_valid high in reset", edge_n - 1));
       if (!(!smp_rst_n && rst_seen_high) && (smp_segment != 0 || smp_row != 0)) begin
@@ -1151,7 +1170,7 @@ module canoas_tdl_tb;
     end
 
     foreach (states[i]) begin
-      states[i].clk_edge(edge_n, t, period_ps, reset_edge, smp_valid, smp_ready, smp_data, smp_last,
+      states[i].clk_edge(edge_n, t, period_ps, reset_edge, port_gated, reset_next, smp_valid, smp_ready, smp_data, smp_last,
                          smp_stage, smp_position, smp_entry, smp_segment, smp_row, judge, spawned);
     end
     foreach (spawned[i]) states.push_back(spawned[i]);
@@ -1175,18 +1194,26 @@ module canoas_tdl_tb;
     foreach (mirror_kind[i]) mirror_kind[i] = 1;
   end
 
+  // A captured flag that every state agrees on is known, which lets an
+  // update follow a capture without a shift.
   function automatic int parse_mirror();
-    config_c c;
+    config_c    c;
+    bit [704:0] word;
+    bit [1:0]   values;
+    word = mirror_value;
     for (int i = 1; i < RING_BITS; i++) begin
-      if (mirror_kind[i] != 0) fail($sformatf("bench: ring_update with ring bit %0d not known", i));
+      values = 2'b00;
+      if (mirror_kind[i] >= 2) foreach (states[k]) values |= states[k].capture_allow[mirror_kind[i] - 2];
+      if (values == 2'b01 || values == 2'b10) word[i] = values[1];
+      else if (mirror_kind[i] != 0) fail($sformatf("bench: ring_update with ring bit %0d not known", i));
     end
-    c = new(mirror_value);
+    c = new(word);
     configs.push_back(c);
     if (verbose) $display("configuration %0d at %0d ps: enable %0d slope %0d start_row %0d clear %04b", configs.size() - 1, now_ps(), c.enable, int'(c.slope), c.start_row, c.clear);
     return configs.size() - 1;
   endfunction
 
-  function automatic void do_update(longint t);
+  function automatic void do_update(longint t, bit ring_ending);
     model_c added [$];
     int     cfg;
     bit     need;
@@ -1195,14 +1222,14 @@ module canoas_tdl_tb;
     cfg = need ? parse_mirror() : -1;
     foreach (states[i]) begin
       case (states[i].pending_at(t))
-        0: states[i].accept_update(t, cfg, edge_n + 1, core_busy());
+        0: states[i].accept_update(t, cfg, edge_n + 1, core_busy(), ring_ending);
         1: states[i].refuse_update(t);
         default: begin
           model_c child;
           child = states[i].clone();
           child.refuse_update(t);
           added.push_back(child);
-          states[i].accept_update(t, cfg, edge_n + 1, core_busy());
+          states[i].accept_update(t, cfg, edge_n + 1, core_busy(), ring_ending);
         end
       endcase
     end
@@ -1211,17 +1238,18 @@ module canoas_tdl_tb;
 
   always @(posedge ring_clk) begin : ring_edge
     longint t;
+    bit     ring_reset_edge;
     t = now_ps();
     ring_edge_ps = t;
     ring_n++;
-    if (!rsmp_rst_n) begin
-      ring_since      = 0;
-      ring_reset_edge = 1;
-    end else begin
-      ring_since++;
-      ring_reset_edge = ring_since <= 2;
-    end
     last_ring_out = rsmp_out;
+
+    // Synchronized reset, as it stood before this edge. ring_rst_n is
+    // read at the edge itself, since a run may switch it just before one.
+    ring_reset_edge = !ring_sync;
+    ring_sync       = ring_stage && !ring_fell && ring_rst_n;
+    ring_stage      = ring_rst_n;
+    ring_fell       = 0;
 
     // ring_out in the cycle before this edge
     if (ring_judge) begin
@@ -1233,11 +1261,16 @@ module canoas_tdl_tb;
       end
     end
 
-    if (!ring_reset_edge) begin
+    // The first edge in reset clears the request and the ring's flags
+    if (ring_reset_edge) begin
+      if (ring_awake > 0) foreach (states[i]) states[i].ring_reset(t, edge_n);
+      ring_awake = 0;
+    end else begin
+      ring_awake++;
       if (rsmp_update && stop_after != NO_STOP) pix_stop_at = edge_n + stop_after;
-      if (rsmp_update) do_update(t);
+      if (rsmp_update) do_update(t, !ring_sync);
       if (rsmp_capture) begin
-        foreach (states[i]) states[i].capture(t, ring_since < 6);
+        foreach (states[i]) states[i].capture(t, ring_awake < 4);
         for (int i = 0; i < 5; i++) mirror_kind[i] = byte'(2 + i);
         ring_judge = 1;
       end else if (rsmp_shift) begin
@@ -1257,12 +1290,10 @@ module canoas_tdl_tb;
 
   // called when ring_rst_n falls
   function automatic void ring_reset_event();
-    longint t;
-    t = now_ps();
-    if (verbose) $display("ring_rst_n low at %0d ps, clk edge %0d", t, edge_n);
+    if (verbose) $display("ring_rst_n low at %0d ps, clk edge %0d", now_ps(), edge_n);
     ring_judge         = 0;
     shifts_since_reset = 0;
-    foreach (states[i]) states[i].ring_reset(t, edge_n + 1, period_ps);
+    ring_fell          = 1;
   endfunction
 
   initial begin : model_start
@@ -2605,7 +2636,9 @@ module canoas_tdl_tb;
       offset = 3 * k - 2 + rnd_range(0, 1);
       ring_idle(offset);
 
-      // every control held high in reset and at the two edges after it
+      // Every control held high in reset and at the two edges after it. The
+      // first edge after the fall still acts, so its capture wins over the
+      // shift and its update is taken only when nothing is pending.
       ring_shift   = 1'b1;
       ring_update  = 1'b1;
       ring_capture = 1'b1;
@@ -2618,7 +2651,8 @@ module canoas_tdl_tb;
       ring_idle(2);
       $display("ring reset %0d ring cycles into the update handshake", offset);
 
-      // the ring still holds plan entry k, unshifted
+      // the ring still holds plan entry k, unshifted, with the flags
+      // captured at that edge in bits 4 to 0
       ring_update_now();
       ring_idle(16);
       ring_read(seen);
@@ -2697,6 +2731,104 @@ module canoas_tdl_tb;
       wait_clk(300);
     end
     $display("ring_update held through 4 ring resets right after an update with a shift");
+
+    // ring_rst_n just before and just after the ring edge of an update
+    words.delete();
+    words.push_back(ring_word(1, 20'(start_row), 20'd4000, rows_to_slope(-40.5), ramp(45, 7), '0, 4'b0100));
+    words.push_back(ring_word(1, 20'(start_row), 20'd4000, rows_to_slope(35.75), ramp(15, 12), '0, 4'b0100));
+    stream_plans(words);
+    ring_reset_at_update(0, 1);
+    ring_reset_at_update(1, 0);
+  endtask
+
+  // one image row with pixel_last early
+  task automatic send_framing_error();
+    int count;
+    count = model().stat_framing;
+    pix_kinds.push_back(1);
+    repeat (2000) if (model().stat_framing == count) wait_clk(1);
+    if (model().stat_framing == count) fail("bench: no framing error within 2000 cycles");
+  endtask
+
+  // A framing error is set, and ring_rst_n falls 0.3 ns before or after
+  // the ring edge that takes an update with a shift and nothing pending.
+  // The update clears framing. The core must either copy it whole, with
+  // the clear, or keep its own configuration and the flag.
+  task automatic ring_reset_at_update(int entry, bit early);
+    bit [4:0] seen;
+    int       kept, copied;
+    string    when, outcome;
+    if (early) when = "0.3 ns before";
+    else when = "0.3 ns after";
+    note = $sformatf("ring_rst_n %s the ring edge of an update", when);
+
+    // framing set well ahead of the update
+    send_framing_error();
+    ring_to_plan(entry);
+    wait_not_pending();
+    kept = model().core_cfg;
+    foreach (states[i]) begin
+      if (states[i].core_cfg != kept || !states[i].enable) fail("bench: no single running configuration before the update");
+    end
+
+    // Update and shift at edge U, with a shift in flight that holds the
+    // dose copy beyond U + 2, after the request has fallen. The pin stays
+    // low for 40 ns, the minimum.
+    ring_before_shift();
+    ring_align();
+    ring_update = 1'b1;
+    ring_shift  = 1'b1;
+    ring_in     = stream_bit(ring_shifts);
+    if (early) begin
+      #(ring_period - RING_DRIVE - 0.3);
+      ring_rst_n = 1'b0;
+      ring_reset_event();
+      ring_next();
+      ring_quiet();
+      #(40.0 - RING_DRIVE - 0.3);
+    end else begin
+      @(posedge ring_clk);
+      #0.3;
+      ring_rst_n = 1'b0;
+      ring_reset_event();
+      #(RING_DRIVE - 0.3);
+      ring_quiet();
+
+      // The capture at U + 1 is still made. Its status is shifted out
+      // after the reset and checked against the flags before U + 1.
+      ring_capture = 1'b1;
+      ring_next();
+      ring_quiet();
+      #(40.0 - ring_period - RING_DRIVE + 0.3);
+    end
+    ring_rst_n = 1'b1;
+    copied = configs.size() - 1;
+    foreach (states[i]) begin
+      if (states[i].hold_cfg != copied) fail("bench: the update at the ring edge of the reset was not taken");
+    end
+    ring_idle(4);
+    if (!early) ring_shift_bits(5);
+
+    // The entry rows leave one configuration
+    wait_clk(600);
+    foreach (states[i]) begin
+      if (states[i].core_cfg != model().core_cfg) fail("bench: the entry rows did not tell a copy from none");
+    end
+    if (model().core_cfg != kept && model().core_cfg != copied) begin
+      fail($sformatf("configuration %0d in use, neither the copy %0d nor the one kept %0d", model().core_cfg, copied, kept));
+    end
+    if (model().core_cfg == copied) outcome = "copied";
+    else outcome = "kept";
+    ring_read(seen);
+    $display("ring_rst_n %s the ring edge of an update: configuration %s, flags %s", when, outcome, flag_text(seen));
+    if (seen[3] != (model().core_cfg == kept)) fail("framing does not follow the configuration in use");
+
+    // A second framing error must stay, since the clear acts once
+    send_framing_error();
+    wait_clk(100);
+    ring_read(seen);
+    if (seen[3] != 1) fail("framing cleared again after the copy");
+    note = "";
   endtask
 
   // ==========================================================================
