@@ -104,6 +104,18 @@ simulation with ``ring_rst_n`` inside the window of an update edge was not
 run, and no recovery, removal or metastability figure of the
 synchronizers is measured.
 
+The reference model of the testbench follows the new timing: the ring and
+the core act at the first edge after their pin falls and reset at the
+second. reset_ring adds ``ring_rst_n`` falling 0.3 ns before and 0.3 ns
+after a ring edge that takes an update with a shift. The core must copy
+that configuration whole and apply its framing clear once, or keep its
+own. The RTL copied it in both cases on every seed tried. A copy of the
+RTL whose ring reset acts at once fails the run (the shift and capture at
+that edge are lost), and so does a core that drops a copy once the request
+falls. A core whose reset acts at once still passes, since its effects at
+the first edge are one-cycle pulses toward the ring that no run can force
+into view.
+
 1.3 Mutants
 -----------
 
