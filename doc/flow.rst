@@ -46,7 +46,7 @@ Placement               ``PLACE_MAX_WIRE``              wires cut at 70 um
 Useful skew             ``FLOW_STAGE_SAMPLE_LAG``       stage sample registers 15 ps after
                                                         the free registers, planned as ideal
                                                         latency before the tree
-Area recovery           ``GRT_RECOVERY_SLACK``          cells with 150 ps of setup sized down
+Area recovery           ``GRT_RECOVERY_SLACK``          cells with 100 ps of setup sized down
                                                         at global route
 Outline                 ``FLOORPLAN_*``                 52% at 1.5:1, keep-out 0.2 H
 Scan                    ``FLOORPLAN_SCAN_CHAINS``       16 chains

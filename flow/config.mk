@@ -117,9 +117,10 @@ export ROUTE_SETUP_MARGIN     = 15
 
 # Area recovery at global route (area_recovery.tcl): cells whose setup
 # slack at SS is at least this many ps are sized down, and kept at it.
-# It lies over four times the global-route margin, so no path that it
-# touches comes near the margins of the later stages.
-export GRT_RECOVERY_SLACK     = 150
+# It lies near three times the global-route margin, so no path that it
+# touches comes near the margins of the later stages. At 150 ps the base
+# of release 1.5 kept 10 um2 over its cell area goal (run r15b).
+export GRT_RECOVERY_SLACK     = 100
 
 # ----------------------------------------------------------------------------
 # Hold margins by stage (ps)
