@@ -379,16 +379,20 @@ they joined the free ring registers that the tree stage gathers on its
 delay chain, and the ring body then lost its clock lag behind the holding
 register (trial t1 of the release 1.4 record).
 
-The spares of run r14a are given in the following table.
+The spares of release 1.4 (run r14a) and release 1.5 (run r15c) are given
+in the following table.
 
-==================================  ====================================
-Figure                              Run r14a
-==================================  ====================================
-Clusters                            39
-Spare cells                         585, 1.23% of the placed cells
-Spare area                          51.74 um2
-Farthest placed cell                25.4 um from a cluster, limit 30 um
-==================================  ====================================
+==================================  ====================  ====================
+Figure                              Run r14a              Run r15c
+==================================  ====================  ====================
+Clusters                            39                    38
+Spare cells                         585, 1.23% of cells   570, 1.17% of cells
+Spare area                          51.74 um2             50.42 um2
+Farthest placed cell                25.4 um               25.1 um
+==================================  ====================  ====================
+
+The farthest placed cell is measured from the nearest cluster, against a
+limit of 30 um.
 
 .. figure:: images/spares.png
 

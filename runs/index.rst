@@ -151,6 +151,14 @@ r15a            be74bf7   cts        +50.2     0         +13.8 / +0.1
 r15a            be74bf7   grt        +39.7     0         +19.9 / +6.0    0
 r15a            be74bf7   route      +28.0     0         +14.0 / +1.4    0         0
 r15a            be74bf7   finish     +27.9     0         +18.1 / +4.7    0         0      48,635
+r15b            b906b53   placement  +80.2     0         -0.5 / -14.9
+r15b            b906b53   cts        +37.5     0         +1.2 / +0.3
+r15b            b906b53   grt        +34.5     0         +6.0 / +5.8     0
+r15b            b906b53   route      +10.5     0         +11.7 / +1.3    0         0
+r15b            b906b53   finish     +18.9     0         +11.7 / +4.0    0         0      49,109
+r15c            d91adb6   grt        +34.5     0         +6.0 / +5.8     0
+r15c            d91adb6   route      +9.3      0         +12.3 / +1.1    0         0
+r15c            d91adb6   finish     +18.7     0         +12.3 / +4.1    0         0      49,117
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
 
 Runs dev and dev2 were made in two build folders at once on eight threads
@@ -265,5 +273,7 @@ the stage reports of trial t5 (``release14.rst``, Section 3).
 
 Run r15a is the first layout of release 1.5, ``make finish`` of commit
 be74bf7 from an empty build folder. Its crossing check failed on a merged
-synchronizer stage, and run r15b, of commit b906b53, is the release build
-(``release15.rst``, Sections 1.5 and 2).
+synchronizer stage. Run r15b is ``make finish`` of commit b906b53 from an
+empty build folder, which missed the cell area goal by 10 um2. Run r15c
+took the placement and tree of r15b and ran global route onwards with the
+area recovery of commit d91adb6 (``release15.rst``, Section 2).
