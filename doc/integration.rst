@@ -44,36 +44,37 @@ blocks, or the difference must come out of the budgets.
 
 The chip balances its 32 slices against the block's clock insertion
 delay, the arrival at the register and macro clock pins measured from the
-block's clock pins. The figures of the final layout of release 1.3 (run
-r13g, ``make clock-insertion``) are given in the following table, as the
+block's clock pins. The figures of the final layout of release 1.5 (run
+r15c, ``make clock-insertion``) are given in the following table, as the
 mean of the early and late arrival with the 5% derates of sign-off, in
 ``func`` mode with one corner loaded in each session.
 
 ==============  =========  ======  ======  ======  ======
 Clock           Sinks      Corner  Min ps  Mean    Max ps
 ==============  =========  ======  ======  ======  ======
-``clk``         registers  SS      217.5   266.6   331.8
-``clk``         registers  FF      132.5   167.4   203.8
-``clk``         macros     SS      164.8   171.7   178.3
-``clk``         macros     FF      103.7   109.0   112.8
-``ring_clk``    registers  SS      235.1   283.7   339.1
-``ring_clk``    registers  FF      142.7   174.0   212.3
+``clk``         registers  SS      248.9   290.7   321.2
+``clk``         registers  FF      154.7   180.8   202.6
+``clk``         macros     SS      169.8   193.4   223.2
+``clk``         macros     FF      109.8   122.0   139.8
+``ring_clk``    registers  SS      244.4   291.1   335.6
+``ring_clk``    registers  FF      148.0   179.0   208.5
 ==============  =========  ======  ======  ======  ======
 
-The eight macros are clocked on purpose ahead of the registers, by about
-50 ps at FF. Their typical view asks 50 ps of hold on every input, and the
-lead also gives the read paths out of the macros that time. It is taken
-from the paths into the macro inputs, of which the address path from the
-sequencer was the worst of release 1.1 (``runs/recovery.rst``, Section 2).
-The ring body is clocked about 25 ps at SS behind the other ``ring_clk``
-registers, so that the holding register can copy it without hold buffers.
-The 33 stage sample registers are clocked behind the other ``clk``
-registers, 39.0 ps at SS and 21.3 ps at FF in run r13g (``cts.rpt``),
-which gives the stage inputs from the south pins the time of their 120 um
-(``runs/speed.rst``, Section 6). They are port registers, so the stage
-port budgets of Section 6 count from the mean arrival of the port
-registers: sign-off's port-register skew of ``clk`` is 38.3 ps at SS,
-set by ``sample_row[0]``, against its bound of 41.65 ps, 5% of the
+The eight macros are clocked on purpose ahead of the registers, by 40 to
+67 ps at FF in run r15c. Their typical view asks 50 ps of hold on every
+input, and the lead also gives the read paths out of the macros that time.
+It is taken from the paths into the macro inputs, of which the address
+path from the sequencer was the worst of release 1.1
+(``runs/recovery.rst``, Section 2). The ring body is clocked about 25 ps
+at SS behind the other ``ring_clk`` registers, so that the holding
+register can copy it without hold buffers. The 33 stage sample registers
+are clocked behind the other ``clk`` registers, 13.0 ps at SS and 10.0 ps
+at FF in run r15c (``cts.rpt``, 15 ps planned), which gives the stage
+inputs from the south pins the time of their 120 um (``runs/speed.rst``,
+Section 6). They are port registers, so the stage port budgets of
+Section 6 count from the mean arrival of the port registers: sign-off's
+port-register skew of ``clk`` is 19.7 ps at SS, set by
+``u_assembler.port_data[45]``, against its bound of 41.65 ps, 5% of the
 period.
 
 In ``shift`` mode (``scan_en`` = 1) both clocks come from the tester at

@@ -603,7 +603,7 @@ of an update                                  that takes the update
 of a reload                                   followed by the update that the reload waits for
 Both in each cycle of an        reset_both    as for minimum length together
 update
-``ring_rst_n`` at update edge  reset_ring    ``ring_update`` and ``ring_shift`` high at a
+``ring_rst_n`` at update edge   reset_ring    ``ring_update`` and ``ring_shift`` high at a
                                               ring edge with no update pending, the pin
                                               falling 0.3 ns before and 0.3 ns after that
                                               edge; the core must copy that configuration

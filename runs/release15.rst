@@ -171,3 +171,53 @@ netlist, read into a database without placement, and the layout was built
 again as run r15b. Sign-off of r15a also failed its gate-level runs, on
 the power-up order of Section 1.4, and its record check, since the record
 held release 1.4.
+
+2 Layouts
+=========
+
+Run r15b is ``make finish THREADS=8`` of commit b906b53 from an empty
+build folder. Its sign-off passed every check but the cell area goal.
+
+::
+
+    FAIL  goals        5 of 6 items passed
+            fail cell_area_um2: 6890.1 (at most 6880)
+
+Timing-driven placement of r15b kept 3,358 of its buffers where r15a kept
+2,826, from the same flow and a netlist that differs in four flops, and
+the final databases held 4,894 and 4,371 repair buffers (+44 um2). The
+area recovery at global route, which sizes down every cell with 150 ps of
+setup slack or more, recovered 37.5 um2. It keeps each cell that it sizes
+at or above that slack, so it cannot bring a path near the stage margins,
+and from 100 ps it is still near three times the global-route margin.
+Run r15c took the placement and tree of r15b and ran global route
+onwards with recovery from 100 ps (commit d91adb6). It recovered 55.9 um2,
+left the worst slack at global route where it was (+34.5 ps, on the stage
+inputs), and ended at 6,872.5 um2. Its ``signoff run --record`` ended with
+SIGNOFF PASS (28 checks) and wrote the record. The runs are compared in
+the following table.
+
+==============================  ==============  ==============  ==============
+Figure                          r15a            r15b            r15c
+==============================  ==============  ==============  ==============
+Setup at SS, final              +27.9 ps        +18.9 ps        +18.7 ps
+Hold at FF, final               +4.7 ps         +4.0 ps         +4.1 ps
+Cell area                       6,849.5 um2     6,890.1 um2     6,872.5 um2
+Repair buffers                  4,371           4,894           4,894
+Hold buffers                    346             307             315
+Power at TT                     69.95 mW        69.85 mW        69.80 mW
+Place and tree stage margins    +80.1, +50.2    +80.2, +37.5    +80.2, +37.5
+Route stage margins             +39.7, +28.0    +34.5, +10.5    +34.5, +9.3
+Sign-off failed on              crossings,      goals           none, PASS
+                                gatesim and
+                                record
+==============================  ==============  ==============  ==============
+
+The stage margins are given in ps, against 75 and 50 ps at placement and
+the tree stage and 35 and 15 ps at global and detailed route. Those of
+r15a were all met. Those of r15b and r15c miss
+the tree stage (+37.5 of 50 ps) and global route (+34.5 of 35 ps) on the
+stage inputs from ``stage_valid`` into the sample registers, and detailed
+route (+9.3 of 15 ps) on a dose path into ``entry_bits``, which the
+stage after it mends to +18.7 ps. The stage sample leaf was built 13.0 ps
+behind the free registers against 15 ps planned.
