@@ -221,3 +221,20 @@ stage inputs from ``stage_valid`` into the sample registers, and detailed
 route (+9.3 of 15 ps) on a dose path into ``entry_bits``, which the
 stage after it mends to +18.7 ps. The stage sample leaf was built 13.0 ps
 behind the free registers against 15 ps planned.
+
+``make signoff`` of commit 0d7139a on the build of r15c (run r15e) gave
+SIGNOFF PASS and passed every own check but the RC correlation.
+
+::
+
+    largest slack difference                           37.0 ps  entry_bits[31]$_DFF_P_/D
+    endpoints beyond 30.0 ps                              2 of 500
+    correlate: FAIL
+
+The two endpoints are ``entry_bits[30]`` (45.7 ps estimated, 9.3 ps
+routed) and ``entry_bits[31]`` (99.0 and 62.0 ps). In the routed path of
+``entry_bits[30]`` an AND3x1 drives 9.1 fF with a slew of 119 ps and
+takes 72.5 ps, the one stage whose delay is far from its neighbours'. The
+stage after detailed route mends the path to +18.7 ps. The estimate of
+that net was not traced further, and the check stays open in
+``signoff/pending``.
