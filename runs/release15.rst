@@ -233,8 +233,21 @@ SIGNOFF PASS and passed every own check but the RC correlation.
 
 The two endpoints are ``entry_bits[30]`` (45.7 ps estimated, 9.3 ps
 routed) and ``entry_bits[31]`` (99.0 and 62.0 ps). In the routed path of
-``entry_bits[30]`` an AND3x1 drives 9.1 fF with a slew of 119 ps and
-takes 72.5 ps, the one stage whose delay is far from its neighbours'. The
+``entry_bits[30]`` an AND3x1 at (55.1, 121.2) um drives an OR2x4 at
+(78.3, 101.5) um, 43 um away, with 9.1 fF and a slew of 119 ps, and takes
+72.5 ps, the one stage whose delay is far from its neighbours'. The
 stage after detailed route mends the path to +18.7 ps. The estimate of
 that net was not traced further, and the check stays open in
 ``signoff/pending``.
+
+3 Release Runs
+==============
+
+Run r15d is ``make finish views THREADS=8`` of commit d91adb6 in a clean
+checkout with an empty build folder. Its placement and tree repeat those
+of r15b, and its final netlist and DEF are equal to those of r15c. Run
+r15f is ``make signoff`` of commit c87feb3 on that build, where every
+stage was up to date. It ended with SIGNOFF PASS (28 checks) and every own
+check but the RC correlation, as r15e did. Run r15g is ``signoff run
+--release`` of the same build, which ended with SIGNOFF PASS, the lock and
+record checks included (29 checks).

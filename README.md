@@ -30,7 +30,11 @@ d91adb6. `signoff run --record` of r15c ended with **SIGNOFF PASS**
 build (run r15e) ended with SIGNOFF PASS and every own check but the RC
 correlation check. Run r15d, `make finish views THREADS=8` of commit
 d91adb6 from an empty build folder, rebuilt the same layout, with a final
-netlist and DEF equal to those of r15c.
+netlist and DEF equal to those of r15c. On that build, `make signoff` of
+commit c87feb3 (run r15f) again ended with SIGNOFF PASS and every own
+check but the RC correlation, and `signoff run --release` (run r15g)
+ended with SIGNOFF PASS, the lock and record checks included (29 checks).
+The commits after c87feb3 change documents only.
 
 The repairs are the following.
 
@@ -128,7 +132,7 @@ buildable from its commit.
 | 1.2 | 941 ps | 192bb0f | 4787e00 | r12W, r12Y | SIGNOFF PASS and every own check |
 | 1.3 | 833 ps | c0cf06c | 641c3d7 | r13g to r13j | SIGNOFF PASS and every own check; placement margin missed by 0.1 ps |
 | 1.4 | 833 ps | 2be8a0e (88b2e80) | 88b2e80 | t5, r14a to r14d | SIGNOFF PASS of the base and the ECO and every own check; tree-stage margin missed by 10.3 ps |
-| 1.5 | 833 ps | d91adb6 | 0d7139a | r15c to r15e | SIGNOFF PASS; own RC correlation check missed by 2 of 500 endpoints; tree, global-route and detailed-route margins missed |
+| 1.5 | 833 ps | d91adb6 | 0d7139a | r15c to r15g | SIGNOFF PASS; own RC correlation check missed by 2 of 500 endpoints; tree, global-route and detailed-route margins missed |
 
 The hand-off views of release 1.5 are written by `make views` into
 `build/flow/views` and read back by `make check-views`.
