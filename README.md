@@ -99,7 +99,7 @@ reports and the floorplan check give.
 | Sign-off | SIGNOFF PASS | PASS | PASS |
 
 The run record `runs/release15.rst` gives the faults, their tests, the
-runs r15a to r15c and the reason for the change of the area recovery.
+runs r15a to r15g and the reason for the change of the area recovery.
 `runs/excerpts.txt` holds the worst paths, the IR summary, the clock-tree
 arrivals and the own checks' figures of run r15e.
 
@@ -112,8 +112,10 @@ Two items stay open, as own rows of `signoff/pending`:
   release 1.4 after three attempts (trials t1, t4 and t6). The
   detailed-route miss is on a dose path into `entry_bits`, which the stage
   after it mends to +18.7 ps. Run r15a, whose RTL differs only in the
-  first stage of the core's reset synchronizer, met every stage margin (+80.1 / +50.2 / +39.7 / +28.0 ps),
-  so the misses follow from placement and were not pursued further.
+  first stage of the core's reset synchronizer and whose area recovery
+  started at 150 ps, met every stage margin (+80.1 / +50.2 / +39.7 /
+  +28.0 ps), so the misses follow from placement and were not pursued
+  further.
 - RC correlation: the own check `make correlation` finds 2 of 500
   endpoints whose slack differs by more than 30 ps between the
   global-route estimate and the extracted routing, `entry_bits[31]` by
