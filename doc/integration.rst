@@ -114,13 +114,14 @@ because the ring's request register is unknown until its reset has acted
 minimum of 4 ``ring_clk`` cycles meets this.
 
 After ``rst_n`` alone the slice asks the ring for its held configuration
-again and needs no ring update. When that configuration has ``enable``
-set, the reload starts a new exposure (block specification, Section 5.3).
-The decompressor must then send the image again from image row 0, and the
-stage must be run up again as in Section 5. After ``ring_rst_n`` the
-holding register is marked empty. The core keeps running with the
-configuration it holds, but a later ``rst_n``, or both resets together,
-leave the slice waiting for the next ring update.
+again and needs no ring update. The pending bit reads 1 while the reload
+is under way (block specification, Section 6.4). When that configuration
+has ``enable`` set, the reload starts a new exposure (block specification,
+Section 5.3). The decompressor must then send the image again from image
+row 0, and the stage must be run up again as in Section 5. After
+``ring_rst_n`` the holding register is marked empty. The core keeps
+running with the configuration it holds, but a later ``rst_n``, or both
+resets together, leave the slice waiting for the next ring update.
 
 The ring register and the holding register are not reset, so ``ring_out``
 is unknown after power-up until a capture or 705 shifts.
@@ -171,7 +172,7 @@ lead-in shifts before group 0 reaches the image. At the full rate of one
 row each 20 cycles the lead-in takes 3,860 cycles (3.63 us). The following
 steps start an exposure.
 
-1. Bring the stage to stage row ``start_row`` - 194 or earlier.
+1. Bring the stage to stage row ``start_row`` - 195 or earlier.
 2. Raise ``enable`` with an update that carries ``start_row`` and
    ``image_rows``, and have the decompressor offer image row 0 at once.
 3. Move the stage forward at no more than one row each 20 ``clk`` cycles.
@@ -180,20 +181,26 @@ steps start an exposure.
    206, every image row has been read by every segment of every group.
    Clear ``enable`` with an update.
 
-The specification allows the stage to stand at ``start_row`` - 193 when
-``enable`` rises. At the largest slopes, where group 3 lies 192 rows
-ahead, the first shift then starts within two cycles and reads image row 0
-before it can have been written. That segment gives 0 in all 128 columns and
-the underflow flag sets. One more row of run-up, as in step 1, avoids this.
+The block specification, Section 5.3, requires the stage to be behind
+stage row ``start_row`` - 193 when ``enable`` rises, and the first image
+rows to be written before it gets there, because at the largest slopes,
+where group 3 lies 192 rows ahead, the first shift already reads image
+row 0. A stage in stage row ``start_row`` - 194 does not meet this: from
+``start_row`` - 194 + 4095/4096 it passes ``start_row`` - 193 within a
+cycle of the control copy, before the eight beats of image row 0 can be
+written, so that segment gives 0 in all 128 columns and the underflow flag
+sets. From ``start_row`` - 195 or earlier, as in step 1, and at the speed
+of step 3, the first shift comes at least 20 cycles after the update,
+which leaves time for image row 0 to be written.
 
 A stage that is further on when ``enable`` rises starts catch-up shifts,
 one each 20 cycles, with the overrun flag. A stage moving back starts
 nothing until it passes the last shifted row again. The decompressor must
 stay ahead of the rows that the group furthest forward reads, which at a
 slope of s rows a group is about 3s + 1 rows beyond the row being shifted.
-The skew buffer holds 111 rows beyond the largest read window, and the
-pixel port carries up to 2.5 rows a shift, so lookahead lost to a gap in the
-pixel stream is regained.
+The skew buffer holds 111 rows beyond the largest read window, and at the
+full rate the pixel port carries 2 rows a shift against the one row used,
+so lookahead lost to a gap in the pixel stream is regained.
 
 6 Port Budgets and Edges
 ========================
@@ -320,10 +327,11 @@ behind clock gates are not timed from these files.
 
 The ``fakeram_256x128`` macros have a typical Liberty view only, with no
 power beyond what that view states. Sign-off times the paths that touch
-them from that view at every corner, with the 5% derate of the other
-cells, and adds 3.5 mW to each macro for power and static IR drop. The
-following figures of the block therefore rest on that view and are
-estimates until the memory is characterized at SS and FF.
+them from that view at every corner, with a 10% derate against the 5% of
+the other cells (block specification, Section 3.1), and adds 3.5 mW to
+each macro for power and static IR drop. The following figures of the
+block therefore rest on that view and are estimates until the memory is
+characterized at SS and FF.
 
 =====================================  ================================================
 Figure                                 Part that rests on the typical macro view

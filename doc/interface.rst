@@ -56,9 +56,9 @@ except in the cycle in which ``rst_n`` is asserted.
 Beat j of an image row carries columns 16j to 16j + 15, with the pixel of
 column 16j + i in ``pixel_data`` bits 4i + 3 to 4i. ``pixel_last`` is 1 on
 beat 7 only. Image rows arrive in order from image row 0 after ``enable``
-rises. ``pixel_ready`` is high only while ``enable`` is 1, fewer than
-``image_rows`` rows have been taken and a row buffer has room. The
-decompressor may drop ``pixel_valid`` in any cycle.
+rises. ``pixel_ready`` is high exactly while ``rst_n`` is high,
+``enable`` is 1, fewer than ``image_rows`` rows have been taken and a row
+buffer has room. The decompressor may drop ``pixel_valid`` in any cycle.
 
 2.2 Stage samples
 -----------------
@@ -90,11 +90,11 @@ to 0 read the flags and the pending state. In an update, a 1 in bits 4 to
 ============  ===========  ======  ======================================================
 Bits          Field        Reset   Meaning
 ============  ===========  ======  ======================================================
-0             pending      0       read only, an update is pending
+0             pending      0       read only, an update or a reload is pending
 1             underflow    0       a read of an image row that is not present
 2             overrun      0       a shift started with d of 2 or more
 3             framing      0       ``pixel_last`` out of place
-4             refused      0       ``ring_update`` while an update was pending
+4             refused      0       ``ring_update`` while pending is 1
 5             enable       0       expose; a rise starts an exposure
 25:6          start_row    none    stage row of image row 0, taken when enable rises
 45:26         image_rows   none    rows in the image, taken when enable rises
@@ -139,7 +139,9 @@ Flag set in the cycle of its clear        The flag stays set.
 ``ring_update`` with ``ring_shift``       The holding register takes R before the shift.
 ``ring_capture`` with ``ring_shift``      The capture loads bits 4 to 0 and R does not
                                           shift.
-``ring_update`` with ``ring_capture``     The holding register takes R before the capture.
+``ring_update`` with ``ring_capture``     The holding register takes R before the capture,
+                                          and the capture shows the flags and pending as
+                                          they stood before the update.
 Core reset during an update               The core takes the pending request again after
                                           release, so the update completes.
 Core reset with no update pending         The core asks for a reload, and the ring sends

@@ -136,7 +136,9 @@ stage of the synchronizer keeps its asynchronous clear. It falls at once
 with ``rst_n``, gates ``pixel_ready`` and ``entry_valid`` and clears the
 data of ``entry_row`` and ``entry_segment``, which are ignored while
 ``entry_valid`` is low. The RTL gives each last stage a first stage of its
-own, and synthesis merges the two identical first stages into one.
+own. The first stage of the synchronous chain is set by the pin and holds
+the inverted level, so that synthesis cannot merge it with the cleared
+first stage of the second chain.
 
 A port accepts no transfer while the logic behind it is in reset. The
 synchronized reset is released at the second rising edge after the port
@@ -355,14 +357,16 @@ cycles, with the overrun flag. Every image row is read by all 16 segments
 of every group once the stage has passed stage row
 ``start_row`` + ``image_rows`` + 206.
 
-``pixel_ready`` is high only while ``enable`` is 1, fewer than
-``image_rows`` rows have been taken, and a row buffer has room. It is high
-in every cycle in which a beat can be stored, whether or not a beat was
-offered in the cycle before. It falls only at the edge at which the eighth
-beat of a row is accepted and that row fills the last free buffer or ends
-the image. After a write frees a buffer it rises within 4 edges. An update
-that clears ``enable`` stops new shifts. The shift in flight finishes, and
-rows in the row buffers are dropped.
+``pixel_ready`` is high exactly while ``rst_n`` is high, ``enable`` is 1,
+fewer than ``image_rows`` rows have been taken, and a row buffer has room.
+It is high in every cycle in which a beat can be stored, whether or not a
+beat was offered in the cycle before. It falls only at the edge at which
+the eighth beat of a row is accepted and that row fills the last free
+buffer or ends the image. After a write frees a buffer it rises within 4
+edges. An update that clears ``enable`` stops new shifts. The shift in
+flight finishes, and rows in the row buffers are dropped. A beat taken at
+the control copy C1 (Section 6.3) of that update is dropped with them and
+sets no flag, and ``pixel_ready`` is low from C1 on.
 
 5.4 Row assembler
 -----------------
@@ -377,9 +381,10 @@ A pixel beat carries 16 pixels. Beat j of a row holds columns 16j to
 3. A beat with ``pixel_last`` = 1 at a count below 7 sets the framing
    flag, drops the partial row and returns the count to 0.
 
-Two row buffers let the pixel port deliver up to 2.5 rows a shift against
-the one row used, so lookahead that a gap in the pixel stream costs is
-regained.
+Rows enter the macros only in the four write cycles of a shift, from the
+two row buffers, so at the full rate the pixel port delivers 2 rows a
+shift. Against the one row used, this regains the lookahead that a gap in
+the pixel stream costs.
 
 6 Configuration Ring
 ====================
@@ -400,7 +405,10 @@ Control             Action
 ==================  ==========================================================
 ``ring_shift``      R = {``ring_in``, R[704:1]}
 ``ring_capture``    R[4:0] = {flags, pending}; the rest of R holds. Capture
-                    wins over a shift in the same cycle.
+                    wins over a shift in the same cycle. The capture loads
+                    the flags and pending as they stand before this edge,
+                    so an update or a refused update in the same edge shows
+                    at the next capture.
 ``ring_update``     When no request is pending, the holding register takes R
                     as it was before this edge, and the request rises.
                     Otherwise the update is refused and sets the refused
@@ -452,6 +460,13 @@ unchanged and refuses updates until the core acknowledges. The core then
 copies the register as in Section 6.3 and drops the reload request. After a
 ring reset the holding register is empty and the reload request waits for
 the next update.
+
+The core raises its reload request at the third ``clk`` edge after
+``rst_n`` rises. In ``func`` mode the ring raises the request by the
+fourth ``ring_clk`` edge after ``rst_n`` rises, when the holding register
+holds a configuration and no update is pending. Pending then reads 1, and
+the reload completes as an update does: pending clears within 12
+``ring_clk`` cycles of the request.
 
 6.5 Error flags
 ---------------
