@@ -94,17 +94,31 @@ export CTS_CLUSTER_DIAMETER   = 50
 export CTS_RING_BODY_LAG      = 25
 
 # Lag of the stage sample registers' clock behind the free clk registers
-# (ps at SS): planned as ideal latency before the tree (setup.tcl) and
-# built by a leaf of their own (cts.tcl). Their input paths from the south
-# pins set the worst slack of placement and of the tree stage, where they
-# carry the on-chip variation of two whole clock paths. Plans of 22 and
-# 24 ps gave other placements, whose trees missed setup elsewhere (trials
-# t3 and t4) or stopped global route (trial t6), so the plan stays at 15 ps.
+# (ps at SS): planned as ideal latency before the tree (setup.tcl), and
+# the first aim of the leaf of their own that the tree stage builds
+# (cts.tcl), whose final lag is chosen for slack below. Their input paths
+# from the south pins set the worst slack of placement and of the tree
+# stage, where they carry the on-chip variation of two whole clock
+# paths. Plans of 22 and 24 ps gave other placements, whose trees missed
+# setup elsewhere (trials t3 and t4) or stopped global route (trial t6),
+# so the plan stays at 15 ps.
 export FLOW_STAGE_SAMPLE_LAG  = 15
 
-# Delay buffers tried ahead of the stage sample leaf, the one closest to
-# the lag kept (cts.tcl)
+# The tree stage builds the stage sample leaf for slack and not for the
+# plan (cts.tcl): its delay buffer is tried on each tree net within reach
+# and in each size below, and the try with the best worst setup slack over
+# the paths into and out of the sample registers is kept. The input paths
+# carry the derate of two whole clock paths, which the ideal latency of the
+# plan leaves out, so the leaf built 13.0 ps behind the free registers, as
+# planned, left them at +37.5 ps at the tree stage against +70.4 ps out
+# of the registers (run r15c). A try must keep the lag within
+# CTS_SAMPLE_LAG_MAX ps at SS, which leaves about 10 ps of the 41.65 ps
+# port-register skew of sign-off, and the hold of the inputs at FF at
+# CTS_SAMPLE_HOLD_MIN ps or more, the global-route hold margin, so that no
+# hold buffer lands on a stage input.
 export CTS_SAMPLE_DELAY_BUFFERS = BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+export CTS_SAMPLE_LAG_MAX     = 32
+export CTS_SAMPLE_HOLD_MIN    = 6
 
 # ----------------------------------------------------------------------------
 # Setup margins by stage (ps)
@@ -121,6 +135,13 @@ export ROUTE_SETUP_MARGIN     = 15
 # touches comes near the margins of the later stages. At 150 ps the base
 # of release 1.5 kept 10 um2 over its cell area goal (run r15b).
 export GRT_RECOVERY_SLACK     = 100
+
+# Drivers of long nets (grt.tcl): a net with this much wire capacitance in
+# fF (about 25 um) or more, on a path with less than GRT_RECOVERY_SLACK ps
+# of setup slack, is driven at this slew in ps at SS or faster, since its
+# routed coupling exceeds the global-route estimate.
+export GRT_LONG_NET_CAP       = 4
+export GRT_LONG_NET_SLEW      = 60
 
 # ----------------------------------------------------------------------------
 # Hold margins by stage (ps)

@@ -925,9 +925,25 @@ balance_branches $clock_root $port_leaves "port leaves after the slew buffers" l
 # The splits and buffers above move the stage sample leaf as well, which
 # ended 40.9 ps behind the free registers against 22 ps planned (trial
 # t3). Its delay buffer is now tried on each tree net within reach and in
-# each size, with the arrivals estimated for every try, and the closest to
-# the planned lag is kept. Nothing else of the tree moves.
+# each size, with the arrivals estimated for every try. Nothing else of
+# the tree moves.
+#
+# The planned lag is ideal latency. Built, the input paths count from the
+# late arrival at the reference register of the port budgets and end at the
+# early arrival at the sample registers, while the paths out of them start
+# late, so the 5% derate of two whole clock paths falls on the inputs alone.
+# With the leaf 13.0 ps behind the free registers, as planned, the input
+# paths from stage_valid read +37.5 ps at the tree stage and the paths out
+# of the sample registers +70.4 ps (run r15c). The try kept is therefore
+# the one with the best worst setup slack at SS over the input and output
+# paths of the sample registers, among those whose lag stays within
+# CTS_SAMPLE_LAG_MAX, for the port-register skew of sign-off, and whose
+# inputs keep CTS_SAMPLE_HOLD_MIN of hold at FF, so that hold repair puts
+# no delay on the stage inputs. Where no try meets both bounds, the one
+# closest to the planned lag is kept.
 set sample_input [$sample_delay findITerm A]
+set sample_d_pins [lmap inst [stage_sample_registers] {sta::find_pin "[$inst getName]/D"}]
+set sample_clock_pins [lmap inst [stage_sample_registers] {sta::find_pin "[$inst getName]/CLK"}]
 set own_nets [tree_nets $delay_net]
 set tries [list [$sample_input getNet]]
 foreach net [tap_candidates $clock_root $tap_slew_limit] {
@@ -946,32 +962,98 @@ proc sample_lag {} {
   return [expr {[mean_arrival $::sample_pins] - [mean_arrival [register_clock_pins [tree_nets $::clock_root]]]}]
 }
 
+# Worst setup slack at SS of the paths into and out of the sample
+# registers, and worst hold slack at FF into them, in the func mode
+proc sample_slacks {} {
+  set setup_in [get_property [lindex [find_timing_paths -to $::sample_d_pins -path_delay max -scenes SS] 0] slack]
+  set setup_out [get_property [lindex [find_timing_paths -from $::sample_clock_pins -path_delay max -scenes SS] 0] slack]
+  set hold_in [get_property [lindex [find_timing_paths -to $::sample_d_pins -path_delay min -scenes FF] 0] slack]
+  return [list $setup_in $setup_out $hold_in]
+}
+
+# One try: lag, slacks and whether it meets both bounds
+proc sample_try {} {
+  set lag [sample_lag]
+  lassign [sample_slacks] setup_in setup_out hold_in
+  set setup [expr {min($setup_in, $setup_out)}]
+  set allowed [expr {$lag <= $::env(CTS_SAMPLE_LAG_MAX) && $hold_in >= $::env(CTS_SAMPLE_HOLD_MIN)}]
+  return [list $lag $setup_in $setup_out $hold_in $setup $allowed]
+}
+
+# A try ranks above another if it meets the bounds and the other does not,
+# then by its worst setup slack, or by its distance from the planned lag
+# where neither meets them.
+proc sample_better {try best} {
+  if {$best eq ""} {
+    return 1
+  }
+  lassign $try lag - - - setup allowed
+  lassign $best best_lag - - - best_setup best_allowed
+  if {$allowed != $best_allowed} {
+    return $allowed
+  }
+  if {$allowed} {
+    return [expr {$setup > $best_setup}]
+  }
+  set plan $::env(FLOW_STAGE_SAMPLE_LAG)
+  return [expr {abs($lag - $plan) < abs($best_lag - $plan)}]
+}
+
+set ::SIGNOFF_MODE func
+read_constraints
+
 # Nets first at the present size, then every size on the three best nets
 set ranked {}
+set present [[$sample_delay getMaster] getName]
 foreach net $tries {
   move_pin $sample_input $net
-  lappend ranked [list $net [expr {abs([sample_lag] - $::env(FLOW_STAGE_SAMPLE_LAG))}]]
+  set try [sample_try]
+  lappend ranked [list $net $try]
+}
+set order {}
+foreach entry $ranked {
+  set placed 0
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    if {[sample_better [lindex $entry 1] [lindex $order $i 1]]} {
+      set order [linsert $order $i $entry]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend order $entry
+  }
 }
 set best {}
-foreach entry [lrange [lsort -real -index 1 $ranked] 0 2] {
+foreach entry [lrange $order 0 2] {
   set net [lindex $entry 0]
   move_pin $sample_input $net
   foreach name $::env(CTS_SAMPLE_DELAY_BUFFERS) {
     $sample_delay swapMaster [[ord::get_db] findMaster $name]
-    set lag [sample_lag]
-    set miss [expr {abs($lag - $::env(FLOW_STAGE_SAMPLE_LAG))}]
-    if {$best eq "" || $miss < [lindex $best 3]} {
-      set best [list $net $name $lag $miss]
+    set try [sample_try]
+    puts [format "cts.tcl: stage sample try %s %s: lag %.1f ps, setup in %.1f out %.1f ps at SS, hold in %.1f ps at FF" \
+      [$net getName] $name {*}[lrange $try 0 3]]
+    if {$best eq "" || [sample_better $try [lindex $best 2]]} {
+      set best [list $net $name $try]
     }
   }
 }
-lassign $best net name lag
+lassign $best net name try
 move_pin $sample_input $net
 $sample_delay swapMaster [[ord::get_db] findMaster $name]
+unset ::SIGNOFF_MODE
+unset_case_analysis [get_ports scan_en]
+read_constraints
 detailed_placement
 estimate_parasitics -placement
+lassign $try lag setup_in setup_out hold_in setup allowed
+if {!$allowed} {
+  puts "cts.tcl: no stage sample try keeps the lag within $::env(CTS_SAMPLE_LAG_MAX) ps and the input hold at\
+ $::env(CTS_SAMPLE_HOLD_MIN) ps or more, the try closest to the planned lag is kept"
+}
 puts "cts.tcl: stage sample leaf behind $name on [$net getName] of [llength $tries] nets tried,\
- [format %.1f [sample_lag]] ps after the free registers at SS against $::env(FLOW_STAGE_SAMPLE_LAG) ps planned"
+ [format %.1f [sample_lag]] ps after the free registers at SS ($::env(FLOW_STAGE_SAMPLE_LAG) ps planned),\
+ setup in [format %.1f $setup_in] and out [format %.1f $setup_out] ps at SS, hold in [format %.1f $hold_in] ps at FF"
 
 # ----------------------------------------------------------------------------
 # Trunk rule

@@ -186,8 +186,95 @@ proc signal_nets {} {
   return $nets
 }
 
+# ----------------------------------------------------------------------------
+# Drivers of long nets
+# ----------------------------------------------------------------------------
+
+# The global-route estimate of a long net leaves out part of the coupling
+# that its routed wire picks up, and a weak driver turns that into delay
+# and slew. In run r15c an AND3x1 drove 43 um to an OR2x4, 6.6 fF of wire
+# estimated and 8.6 fF extracted, at 93 ps of slew, under the 96 ps bound
+# of the slow nets. Routed, it read 119 ps and 9 ps more delay, the OR2x4
+# behind it 11 ps more, and the endpoints entry_bits[30] and [31] lost
+# 36.5 and 37.0 ps against the estimate, the two misses of the RC
+# correlation and the detailed-route margin. Each signal net with
+# GRT_LONG_NET_CAP fF of wire or more whose driver has less than
+# GRT_RECOVERY_SLACK ps of setup slack, the slack below which area
+# recovery leaves cells alone, has its driver upsized until the slew at
+# the driver's pin is GRT_LONG_NET_SLEW ps or less. The pin's slew follows
+# the driver's strength, while the slew at the far load of a long net with
+# a strong driver follows its wire, which no driver size mends.
+proc driver_slew {net} {
+  set driver [$net getFirstOutput]
+  set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set value [$vertex slew_scenes_string $edge [sta::scenes] max 0 3]
+      if {[string is double -strict $value] && $value > $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+
+proc long_nets {} {
+  set nets {}
+  foreach net [signal_nets] {
+    set driver [$net getFirstOutput]
+    if {[sequential [$driver getInst]]} {
+      continue
+    }
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      continue
+    }
+    set wire [expr {[sta::Net_wire_capacitance $sta_net [sta::cmd_scene] max] * 1e15}]
+    if {$wire < $::env(GRT_LONG_NET_CAP)} {
+      continue
+    }
+    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $::env(GRT_RECOVERY_SLACK)} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Upsizes the driver of each net over the limit by one size a pass. Unlike
+# size_drivers, it looks only at the nets it was given, since the inputs of
+# an upsized driver are held by the slow-net bound.
+proc size_long_drivers {nets limit label} {
+  set resized 0
+  foreach pass {1 2 3 4 5 6} {
+    set changed 0
+    foreach net $nets {
+      set driver [$net getFirstOutput]
+      if {[[[$driver getInst] getMaster] getName] in $::hold_buffers || [driver_slew $net] <= $limit} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [stronger_master [$inst getMaster]]
+      if {$master eq ""} {
+        continue
+      }
+      replace_cell [$inst getName] [$master getName]
+      incr resized
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  set over [llength [lmap net $nets {expr {[driver_slew $net] > $limit ? $net : [continue]}}]]
+  puts "grt.tcl: $label, [llength $nets] nets, $resized upsizings, $over left over [format %.0f $limit] ps"
+}
+
 size_drivers [signal_nets] $slow_slew_limit "slow nets before repair"
 size_drivers [macro_cone] $macro_slew_limit "macro inputs before repair"
+size_long_drivers [long_nets] $::env(GRT_LONG_NET_SLEW) "long nets before repair"
 
 global_route -start_incremental
 detailed_placement
@@ -207,6 +294,7 @@ repair_timing -setup -setup_margin $setup_target
 # r12U and r12W, stopped at global route).
 size_drivers [signal_nets] $slow_slew_limit "slow nets after setup repair"
 size_drivers [macro_cone] $macro_slew_limit "macro inputs after setup repair"
+size_long_drivers [long_nets] $::env(GRT_LONG_NET_SLEW) "long nets after setup repair"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
