@@ -43,11 +43,17 @@ Layers                  ``TECH_*_LAYERS``               signals M2 to M7, power 
 Synthesis               ``SYNTH_*``                     LANES=128, area script, Sklansky
                                                         carry chains in four modules
 Placement               ``PLACE_MAX_WIRE``              wires cut at 70 um
-Useful skew             ``FLOW_STAGE_SAMPLE_LAG``       stage sample registers 15 ps after
-                                                        the free registers, planned as ideal
-                                                        latency before the tree
-Area recovery           ``GRT_RECOVERY_SLACK``          cells with 100 ps of setup sized down
+Useful skew             ``FLOW_STAGE_SAMPLE_LAG``,      stage sample registers planned 15 ps
+                        ``CTS_SAMPLE_*``                after the free registers as ideal
+                                                        latency before the tree, and built at
+                                                        the tree stage for the best slack into
+                                                        and out of them, at most 32 ps after
+Area recovery           ``GRT_RECOVERY_SLACK``          cells with 80 ps of setup sized down
                                                         at global route
+Long nets               ``GRT_LONG_NET_*``              drivers of nets with 4 fF of wire on
+                                                        the kit's values and under 130 ps of
+                                                        slack sized in SLVT for 75 ps at
+                                                        global route
 Outline                 ``FLOORPLAN_*``                 52% at 1.5:1, keep-out 0.2 H
 Scan                    ``FLOORPLAN_SCAN_CHAINS``       16 chains
 Stage margins           ``*_SETUP_MARGIN``              75, 50, 35 and 15 ps
@@ -101,7 +107,20 @@ uses a fit made again from a trial of its own flow (run r12t, commit
 38279bb). Both are recorded in ``runs/recovery.rst``, Section 5. Release
 1.3 uses a fit made from trial b3 of its own flow (``runs/speed.rst``). A new
 block repeats the fit once its tree and repairs are settled, because a fit
-of another design state left 6 of 500 endpoints beyond the bound.
+of another design state left 6 of 500 endpoints beyond the bound. The fit
+is a mean over all nets, and it gives M2 58% of the kit's capacitance,
+since the global route counts every net's pin access as M2 wire. A long
+net that the global route runs along M2 is therefore estimated low, and a
+weak driver turns the difference into delay: such nets set both
+correlation misses of release 1.5. Global route sizes the driver of every
+net with ``GRT_LONG_NET_CAP`` fF of wire on the kit's values and under
+``GRT_LONG_NET_SLACK`` ps of slack, in the repair flavour, for a slew at
+its pin of ``GRT_LONG_NET_SLEW`` ps or less, scaled to the kit's load
+(``grt.tcl``). The driver of a net over the limit is sized once, for the
+ratio of its slew to the limit, since the estimate cannot be made again
+between sizes: a resized cell drops the estimate of its nets until the
+next incremental route, and a second round of incremental route and
+estimate before a repair stops that repair (EST-0104).
 
 **Own checks.** ``make signoff`` runs the sign-off command and then the
 floorplan check, the scan shift simulation, the reset X-check, the Vt

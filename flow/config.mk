@@ -131,17 +131,22 @@ export ROUTE_SETUP_MARGIN     = 15
 
 # Area recovery at global route (area_recovery.tcl): cells whose setup
 # slack at SS is at least this many ps are sized down, and kept at it.
-# It lies near three times the global-route margin, so no path that it
-# touches comes near the margins of the later stages. At 150 ps the base
-# of release 1.5 kept 10 um2 over its cell area goal (run r15b).
-export GRT_RECOVERY_SLACK     = 100
+# It lies more than twice the global-route margin above it, so no path
+# that it touches comes near the margins of the later stages, and it
+# leaves the drivers of the long nets below alone. At 150 ps the base of
+# release 1.5 kept 10 um2 over its cell area goal (run r15b), and release
+# 1.5 used 100 ps. The long-net drivers cost about 10 um2 of cells, which
+# 80 ps recovers (about 9 um2 more than 100 ps in trial r16c).
+export GRT_RECOVERY_SLACK     = 80
 
 # Drivers of long nets (grt.tcl): a net with this much wire capacitance in
-# fF (about 25 um) or more, on a path with less than GRT_RECOVERY_SLACK ps
-# of setup slack, is driven at this slew in ps at SS or faster, since its
-# routed coupling exceeds the global-route estimate.
+# fF (about 25 um) or more on the kit's layer values, whose driver has
+# less than GRT_LONG_NET_SLACK ps of setup slack, has its driver sized in
+# the repair flavour for this slew in ps at SS or faster on the kit's
+# values, since its routed capacitance can exceed the fitted estimate.
 export GRT_LONG_NET_CAP       = 4
-export GRT_LONG_NET_SLEW      = 60
+export GRT_LONG_NET_SLACK     = 130
+export GRT_LONG_NET_SLEW      = 75
 
 # ----------------------------------------------------------------------------
 # Hold margins by stage (ps)

@@ -190,91 +190,193 @@ proc signal_nets {} {
 # Drivers of long nets
 # ----------------------------------------------------------------------------
 
-# The global-route estimate of a long net leaves out part of the coupling
-# that its routed wire picks up, and a weak driver turns that into delay
-# and slew. In run r15c an AND3x1 drove 43 um to an OR2x4, 6.6 fF of wire
-# estimated and 8.6 fF extracted, at 93 ps of slew, under the 96 ps bound
-# of the slow nets. Routed, it read 119 ps and 9 ps more delay, the OR2x4
-# behind it 11 ps more, and the endpoints entry_bits[30] and [31] lost
-# 36.5 and 37.0 ps against the estimate, the two misses of the RC
-# correlation and the detailed-route margin. Each signal net with
-# GRT_LONG_NET_CAP fF of wire or more whose driver has less than
-# GRT_RECOVERY_SLACK ps of setup slack, the slack below which area
-# recovery leaves cells alone, has its driver upsized until the slew at
-# the driver's pin is GRT_LONG_NET_SLEW ps or less. The pin's slew follows
-# the driver's strength, while the slew at the far load of a long net with
-# a strong driver follows its wire, which no driver size mends.
-proc driver_slew {net} {
+# The global-route estimate of a long net can miss a good part of the
+# capacitance that it has once routed, and a weak driver turns that into
+# delay and slew. The fit of flow/rc_fit.tcl gives M2 58% of the kit's
+# capacitance, because the global route counts the pin access of every
+# net as M2 wire, so a net that the global route runs along M2 is
+# estimated low. Two such nets set the misses of run r15c and of the
+# trial of this rule on the fitted values (run r16a):
+#
+# - an AND3x1 in lane 30 of group 0 drove 43 um to an OR2x4, 6.6 fF of
+#   wire estimated and 8.6 fF extracted, at 93 ps of slew, under the 96 ps
+#   bound of the slow nets. Routed, it read 119 ps, and entry_bits[30] and
+#   [31] lost 36.5 and 37.0 ps against the estimate (r15c). In r16a its
+#   neighbour, an AND5x1 with 29 um of M2 in its route, went from 4.9 fF
+#   estimated to 9.4 fF and took entry_bits[31] 37.1 ps below its estimate.
+# - the QN pin of an SDFHx1 in group 3 drove 53 um of M3 to an INVx1, 9.4 fF
+#   estimated and 12.1 fF routed, which took the detailed-route stage to
+#   +11.5 ps against its 15 ps margin (r16a).
+#
+# The drivers of such nets are therefore sized for their load on the
+# kit's layer values, which lie closer to the routed capacitance of long
+# wires. The layer values cannot be changed within the session, since
+# repair_timing then stops (EST-0104), so the kit's wire capacitance of a
+# net is taken from its global-route length on each layer, and the slew at
+# the driver's pin is scaled from the fitted estimate by the ratio of the
+# net's whole load on the kit's values to its load on the fit. The slew of
+# a cell grows less than in proportion to its load, so the scaled slew
+# errs high. Each signal net whose driver, flip-flops included, has less
+# than GRT_LONG_NET_SLACK ps of setup slack, and that has GRT_LONG_NET_CAP
+# fF of wire or more on the kit's values, has its driver upsized until the
+# scaled slew at the driver's pin is GRT_LONG_NET_SLEW ps or less. The
+# pin's slew follows the driver's strength, while the slew at the far load
+# of a long net with a strong driver follows its wire, which no driver
+# size mends. The slack bound covers the 500 worst endpoints of the RC
+# correlation, which reach 92 ps routed (r16a), and the 37 ps lost on
+# those nets. Area recovery keeps these drivers.
+proc driver_pin {net} {
   set driver [$net getFirstOutput]
-  set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  return [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+}
+
+# Worst slew at the driver's pin over the edges and corners
+proc driver_slew {net} {
+  set pin [driver_pin $net]
   set worst 0.0
-  foreach vertex [$pin vertices] {
-    foreach edge {rise fall} {
-      set value [$vertex slew_scenes_string $edge [sta::scenes] max 0 3]
-      if {[string is double -strict $value] && $value > $worst} {
-        set worst $value
-      }
+  foreach edge {rise fall} {
+    set value [get_property $pin slew_max_$edge]
+    if {[string is double -strict $value] && $value > $worst} {
+      set worst $value
     }
   }
   return $worst
 }
 
-proc long_nets {} {
+# The kit's capacitance of each routing layer in fF/um, by layer number
+set kit_layer_c [dict create]
+set rc_file [open $build/tech/rc.tcl]
+foreach line [split [read $rc_file] "\n"] {
+  if {[regexp {set_layer_rc -layer (\S+) -resistance \S+ -capacitance (\S+)} $line -> name c]} {
+    dict set kit_layer_c [[[ord::get_db_tech] findLayer $name] getNumber] $c
+  }
+}
+close $rc_file
+if {[dict size $kit_layer_c] == 0} {
+  error "grt.tcl: no layer capacitance read from $build/tech/rc.tcl"
+}
+
+# Wire capacitance in fF of a net's global route on the kit's values
+proc kit_wire_cap {net} {
+  set lengths [grt::route_layer_lengths $net]
+  set cap 0.0
+  for {set index 0} {$index < [llength $lengths]} {incr index} {
+    if {[dict exists $::kit_layer_c $index]} {
+      set cap [expr {$cap + [ord::dbu_to_microns [lindex $lengths $index]] * [dict get $::kit_layer_c $index]}]
+    }
+  }
+  return $cap
+}
+
+# Drive strength of a cell from its name (x1, xp5, x4f and so on), or 0
+proc drive_of {master} {
+  if {![regexp {x(p?)([0-9]+)f?_ASAP7} [$master getName] -> fraction digits]} {
+    return 0.0
+  }
+  return [expr {$fraction eq "p" ? "0.$digits" : double($digits)}]
+}
+
+# The cell of the same function in the repair flavour (TECH_VT_REPAIR),
+# the smallest whose drive is at least factor times that of the given
+# cell, or the strongest there is. The repair flavour drives harder than
+# the others at the same size, which the drive ratio leaves out, so the
+# choice errs strong.
+proc long_net_master {master factor} {
+  if {![regexp {^(.+?)x(p?[0-9]+)(f?)_ASAP7_75t_[A-Z]+$} [$master getName] -> function]} {
+    return ""
+  }
+  set flavour [dict get {LVT L RVT R SLVT SL} $::env(TECH_VT_REPAIR)]
+  set drive [drive_of $master]
+  set best ""
+  set strongest ""
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${function}x(p?\[0-9\]+)f?_ASAP7_75t_${flavour}\$" $name] || $name in $::dont_use} {
+        continue
+      }
+      set candidate_drive [drive_of $candidate]
+      if {$candidate_drive < $drive} {
+        continue
+      }
+      set area [expr {[$candidate getWidth] * [$candidate getHeight]}]
+      if {$strongest eq "" || $candidate_drive > [drive_of $strongest]} {
+        set strongest $candidate
+      }
+      if {$candidate_drive >= $factor * $drive && ($best eq "" || $area < [expr {[$best getWidth] * [$best getHeight]}])} {
+        set best $candidate
+      }
+    }
+  }
+  if {$best eq ""} {
+    set best $strongest
+  }
+  if {$best ne "" && [$best getName] eq [$master getName]} {
+    return ""
+  }
+  return $best
+}
+
+# Sizes the driver of each long net over the slew limit once, for the
+# ratio of its scaled slew to the limit, and returns the long nets. A
+# resized cell drops the estimate of the nets on its pins, which then read
+# their slew without wire (18.9 ps at place10892/Y where the estimate gives
+# 65.8 ps, run r16a), and a second round of incremental route and estimate
+# before the next repair stops that repair (EST-0104). So every net is
+# measured first, on an estimate that the repair before kept whole, and
+# each driver is sized once. Unlike size_drivers, it looks only at the long
+# nets, since the inputs of an upsized driver are held by the slow-net
+# bound.
+proc size_long_drivers {label} {
+  set candidates 0
   set nets {}
+  set ratio [dict create]
   foreach net [signal_nets] {
-    set driver [$net getFirstOutput]
-    if {[sequential [$driver getInst]]} {
+    set inst [[$net getFirstOutput] getInst]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set slack [get_property [driver_pin $net] slack_max]
+    if {![string is double -strict $slack] || $slack >= $::env(GRT_LONG_NET_SLACK)} {
+      continue
+    }
+    incr candidates
+    set kit_wire [kit_wire_cap $net]
+    if {$kit_wire < $::env(GRT_LONG_NET_CAP)} {
       continue
     }
     set sta_net [sta::find_net [$net getName]]
-    if {$sta_net eq "NULL" || $sta_net eq ""} {
-      continue
-    }
-    set wire [expr {[sta::Net_wire_capacitance $sta_net [sta::cmd_scene] max] * 1e15}]
-    if {$wire < $::env(GRT_LONG_NET_CAP)} {
-      continue
-    }
-    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-    set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack] && $slack < $::env(GRT_RECOVERY_SLACK)} {
-      lappend nets $net
+    set fit_wire [expr {[sta::Net_wire_capacitance $sta_net [sta::cmd_scene] max] * 1e15}]
+    set fit_load [expr {[sta::Net_capacitance $sta_net [sta::cmd_scene] max] * 1e15}]
+    lappend nets $net
+    dict set ratio $net [expr {($fit_load + $kit_wire - $fit_wire) / max($fit_load, 1e-3)}]
+  }
+  set limit $::env(GRT_LONG_NET_SLEW)
+  set over {}
+  foreach net $nets {
+    set inst [[$net getFirstOutput] getInst]
+    set slew [expr {[driver_slew $net] * [dict get $ratio $net]}]
+    if {[[$inst getMaster] getName] ni $::hold_buffers && $slew > $limit} {
+      lappend over [list $inst [expr {$slew / $limit}]]
     }
   }
+  set resized 0
+  foreach entry $over {
+    lassign $entry inst factor
+    set master [long_net_master [$inst getMaster] $factor]
+    if {$master ne ""} {
+      replace_cell [$inst getName] [$master getName]
+      incr resized
+    }
+  }
+  puts "grt.tcl: $label, [llength $nets] nets of $candidates under $::env(GRT_LONG_NET_SLACK) ps,\
+ [llength $over] over [format %.0f $limit] ps on the kit's values, $resized drivers resized"
   return $nets
 }
 
-# Upsizes the driver of each net over the limit by one size a pass. Unlike
-# size_drivers, it looks only at the nets it was given, since the inputs of
-# an upsized driver are held by the slow-net bound.
-proc size_long_drivers {nets limit label} {
-  set resized 0
-  foreach pass {1 2 3 4 5 6} {
-    set changed 0
-    foreach net $nets {
-      set driver [$net getFirstOutput]
-      if {[[[$driver getInst] getMaster] getName] in $::hold_buffers || [driver_slew $net] <= $limit} {
-        continue
-      }
-      set inst [$driver getInst]
-      set master [stronger_master [$inst getMaster]]
-      if {$master eq ""} {
-        continue
-      }
-      replace_cell [$inst getName] [$master getName]
-      incr resized
-      incr changed
-    }
-    if {$changed == 0} {
-      break
-    }
-  }
-  set over [llength [lmap net $nets {expr {[driver_slew $net] > $limit ? $net : [continue]}}]]
-  puts "grt.tcl: $label, [llength $nets] nets, $resized upsizings, $over left over [format %.0f $limit] ps"
-}
-
+set long_nets [size_long_drivers "long nets before repair"]
 size_drivers [signal_nets] $slow_slew_limit "slow nets before repair"
 size_drivers [macro_cone] $macro_slew_limit "macro inputs before repair"
-size_long_drivers [long_nets] $::env(GRT_LONG_NET_SLEW) "long nets before repair"
 
 global_route -start_incremental
 detailed_placement
@@ -292,9 +394,9 @@ repair_timing -setup -setup_margin $setup_target
 # of hold repair. Legalized only at the end of the stage, the 600 larger
 # cells took setup from +40 to +31.9 ps and hold at SS to -5.7 ps (runs
 # r12U and r12W, stopped at global route).
+set long_nets [size_long_drivers "long nets after setup repair"]
 size_drivers [signal_nets] $slow_slew_limit "slow nets after setup repair"
 size_drivers [macro_cone] $macro_slew_limit "macro inputs after setup repair"
-size_long_drivers [long_nets] $::env(GRT_LONG_NET_SLEW) "long nets after setup repair"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -309,10 +411,10 @@ repair_timing -setup -setup_margin $setup_target
 # each cell keeps the size that a repair gave it when a later repair takes
 # its path far past the margins. Cells with GRT_RECOVERY_SLACK ps of setup
 # or more are sized down (area_recovery.tcl), except the drivers of the
-# macro inputs, whose slew limit is tighter. The incremental route at the
-# end of the stage follows the new pins.
+# macro inputs and of the long nets, whose slew limits are tighter. The
+# incremental route at the end of the stage follows the new pins.
 source $flow_root/flow/scripts/area_recovery.tcl
-recover_area $::env(GRT_RECOVERY_SLACK) $slow_slew_limit [macro_cone]
+recover_area $::env(GRT_RECOVERY_SLACK) $slow_slew_limit [concat [macro_cone] $long_nets]
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
