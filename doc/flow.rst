@@ -170,20 +170,22 @@ Detailed route  15 ps   +32.5 ps    +2.9 ps       met
 ECO and finish          +32.6 ps    +4.3 ps
 ==============  ======  ==========  ============  ============
 
-The release run of release 1.3 (run r13g, ``runs/speed.rst``, Section 6)
-at 833 ps met the margins of the tree, global route and detailed route
-and missed that of placement by 0.1 ps, as given in the following table.
-The margins were kept, and the miss stands in ``signoff/pending``. The
-first release run (r13c) had missed three of them, by 2.4, 7.3 and 1.8 ps.
+The release run of release 1.6 (run r16b, ``runs/release16.rst``) at
+833 ps met every margin, as given in the following table. Release 1.3
+missed the placement margin by 0.1 ps, release 1.4 that of the tree
+stage, and release 1.5 those of the tree stage and global route on the
+stage inputs and that of detailed route on a weak driver of a long net,
+which the sample leaf built for slack and the long-net pass of global
+route now mend.
 
 ==============  ======  ==========  ============  ============
 Stage           Margin  Setup       Hold at FF    State
 ==============  ======  ==========  ============  ============
-Placement       75 ps   +74.9 ps    -14.7 ps      missed, 0.1 ps
-Clock tree      50 ps   +54.8 ps    +0.1 ps       met
-Global route    35 ps   +40.1 ps    +5.8 ps       met
-Detailed route  15 ps   +27.7 ps    +1.6 ps       met
-ECO and finish          +27.7 ps    +4.2 ps
+Placement       75 ps   +80.2 ps    -14.9 ps      met
+Clock tree      50 ps   +54.3 ps    +0.0 ps       met
+Global route    35 ps   +40.4 ps    +5.9 ps       met
+Detailed route  15 ps   +19.7 ps    -0.8 ps       met
+ECO and finish          +19.7 ps    +4.2 ps
 ==============  ======  ==========  ============  ============
 
 Hold at FF is repaired from the clock tree on, so the placement figure is

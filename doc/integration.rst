@@ -44,38 +44,39 @@ blocks, or the difference must come out of the budgets.
 
 The chip balances its 32 slices against the block's clock insertion
 delay, the arrival at the register and macro clock pins measured from the
-block's clock pins. The figures of the final layout of release 1.5 (run
-r15c, ``make clock-insertion``) are given in the following table, as the
+block's clock pins. The figures of the final layout of release 1.6 (run
+r16b, ``make clock-insertion``) are given in the following table, as the
 mean of the early and late arrival with the 5% derates of sign-off, in
 ``func`` mode with one corner loaded in each session.
 
 ==============  =========  ======  ======  ======  ======
 Clock           Sinks      Corner  Min ps  Mean    Max ps
 ==============  =========  ======  ======  ======  ======
-``clk``         registers  SS      248.9   290.7   321.2
-``clk``         registers  FF      154.7   180.8   202.6
-``clk``         macros     SS      169.8   193.4   223.2
-``clk``         macros     FF      109.8   122.0   139.8
-``ring_clk``    registers  SS      244.4   291.1   335.6
-``ring_clk``    registers  FF      148.0   179.0   208.5
+``clk``         registers  SS      246.7   289.2   319.8
+``clk``         registers  FF      153.2   179.7   200.7
+``clk``         macros     SS      169.6   192.4   223.4
+``clk``         macros     FF      109.6   121.2   140.0
+``ring_clk``    registers  SS      243.9   289.9   332.7
+``ring_clk``    registers  FF      147.6   178.5   207.8
 ==============  =========  ======  ======  ======  ======
 
 The eight macros are clocked on purpose ahead of the registers, by 40 to
-67 ps at FF in run r15c. Their typical view asks 50 ps of hold on every
+67 ps at FF in run r16b. Their typical view asks 50 ps of hold on every
 input, and the lead also gives the read paths out of the macros that time.
 It is taken from the paths into the macro inputs, of which the address
 path from the sequencer was the worst of release 1.1
 (``runs/recovery.rst``, Section 2). The ring body is clocked about 25 ps
 at SS behind the other ``ring_clk`` registers, so that the holding
 register can copy it without hold buffers. The 33 stage sample registers
-are clocked behind the other ``clk`` registers, 13.0 ps at SS and 10.0 ps
-at FF in run r15c (``cts.rpt``, 15 ps planned), which gives the stage
-inputs from the south pins the time of their 120 um (``runs/speed.rst``,
-Section 6). They are port registers, so the stage port budgets of
-Section 6 count from the mean arrival of the port registers: sign-off's
-port-register skew of ``clk`` is 19.7 ps at SS, set by
-``u_assembler.port_data[45]``, against its bound of 41.65 ps, 5% of the
-period.
+are clocked behind the other ``clk`` registers, 30.9 ps at SS and 14.9 ps
+at FF in run r16b (``cts.rpt``). Placement plans 15 ps as ideal latency,
+and the tree stage builds the lag for the best setup slack of the paths
+into and out of the registers (``runs/release16.rst``, Section 2.1),
+which gives the stage inputs from the south pins the time of their
+120 um (``runs/speed.rst``, Section 6). They are port registers, so the
+stage port budgets of Section 6 count from the mean arrival of the port
+registers: sign-off's port-register skew of ``clk`` is 28.3 ps at SS, set
+by ``sample_row[0]``, against its bound of 41.65 ps, 5% of the period.
 
 In ``shift`` mode (``scan_en`` = 1) both clocks come from the tester at
 100 MHz. Scan is full, in 16 chains on ``scan_in[15:0]`` and

@@ -159,6 +159,18 @@ r15b            b906b53   finish     +18.9     0         +11.7 / +4.0    0      
 r15c            d91adb6   grt        +34.5     0         +6.0 / +5.8     0
 r15c            d91adb6   route      +9.3      0         +12.3 / +1.1    0         0
 r15c            d91adb6   finish     +18.7     0         +12.3 / +4.1    0         0      49,117
+r16a            trial     cts        +54.3     0         +2.9 / +0.0
+r16a            trial     grt        +40.1     0         +6.0 / +5.9     0
+r16a            trial     route      +11.5     0         +14.8 / +1.2    0         0
+r16a3           trial     grt        +39.9     0         +6.0 / +5.9     0
+r16a3           trial     route      +25.6     0         +14.2 / +1.9    0         0
+r16a7           trial     grt        +40.4     0         +6.0 / +5.9     0
+r16a7           trial     route      +19.7     0         +4.1 / -0.8     0         0
+r16b            7f77bed   placement  +80.2     0         -0.5 / -14.9
+r16b            7f77bed   cts        +54.3     0         +2.9 / +0.0
+r16b            7f77bed   grt        +40.4     0         +6.0 / +5.9     0
+r16b            7f77bed   route      +19.7     0         +4.1 / -0.8     0         0
+r16b            7f77bed   finish     +19.7     0         +4.1 / +4.2     0         0      49,109
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
 
 Runs dev and dev2 were made in two build folders at once on eight threads
@@ -263,6 +275,7 @@ its build, run r13h is ``signoff run --record``, r13i the sign-off at
 - ``verification.rst``: the reset runs, the mutant proofs and the netlist X-check.
 - ``release14.rst``: release 1.4, the spare cells, the base trials and the row-blanking ECO.
 - ``release15.rst``: release 1.5, the pixel-ready and reset repairs, their tests and the new layout.
+- ``release16.rst``: release 1.6, the new layout of release 1.5 for the stage margins and the RC correlation, with its trials and release run.
 
 Trials t1 to t6 are the base of release 1.4 in work trees of changed
 scripts, seeded with the synthesis, floorplan and grid of run r13g
@@ -277,3 +290,14 @@ synchronizer stage. Run r15b is ``make finish`` of commit b906b53 from an
 empty build folder, which missed the cell area goal by 10 um2. Run r15c
 took the placement and tree of r15b and ran global route onwards with the
 area recovery of commit d91adb6 (``release15.rst``, Section 2).
+
+Trials r16a to r16a7 are release 1.6 in work trees of changed scripts,
+seeded with the build folder of run r15d: r16a from the tree stage on,
+the others from global route on, on the tree of r16a. Trials r16a4 and
+r16a5 stopped in global route with EST-0104, and r16c, r16c2, r16c3 and
+r16c6 were global-route runs for the cell area alone
+(``release16.rst``, Section 2). Run r16b is the release build: synthesis
+to the tree stage from an empty build folder at commit 05372c6, whose
+tree script and settings are those of commit 7f77bed, and global route
+onwards at 7f77bed. Its final netlist, DEF, SPEF and GDS equal those of
+trial r16a7.
