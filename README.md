@@ -5,124 +5,119 @@ electron-beam direct-write tool. In each shift it takes one 512-bit image
 row of 4-bit gray pixels and emits 16 entry rows of 128 on/off bits, so
 that every pixel builds up its dose over 16 row segments in step with the
 stage. The block is one flat level, `canoas_tdl`, on ASAP7 at 1.2 GHz
-(833 ps), with 49,117 placed standard cells, eight `fakeram_256x128`
+(833 ps), with 49,109 placed standard cells, eight `fakeram_256x128`
 macros as the skew buffer, 128 blend lanes and a configuration ring on its
 own 100 MHz clock. The base holds 38 clusters of spare cells for
 metal-only changes after release.
 
-![Final layout of release 1.5, cells coloured by unit, row fill grey, spare clusters red](doc/images/final.png)
+![Final layout of release 1.6, cells coloured by unit, row fill grey, spare clusters red](doc/images/final.png)
 
 The picture is drawn by `flow/scripts/picture.py` from the final database
-of run r15c below. `doc/images/eco.png` shows the release 1.4 ECO and
+of run r16b below. `doc/images/eco.png` shows the release 1.4 ECO and
 `doc/images/final_routed.png` the routing of release 1.3.
 
 ## Status
 
-Release 1.5 repairs two faults of release 1.4 and is laid out in a new
-full run. Its flow inputs (RTL, constraints, flow scripts and settings)
-are those of commit d91adb6, and its sign-off record (`runs/signoff.csv`)
-is that of commit 0d7139a. The figures below come from run r15c, the
-placement and clock tree of run r15b (`make finish` of commit b906b53
-from an empty build folder, whose flow inputs differ from d91adb6 only in
-the area recovery at global route) with global route onwards at
-d91adb6. `signoff run --record` of r15c ended with **SIGNOFF PASS**
-(28 checks), and `make signoff THREADS=8` of commit 0d7139a on that
-build (run r15e) ended with SIGNOFF PASS and every own check but the RC
-correlation check. Run r15d, `make finish views THREADS=8` of commit
-d91adb6 from an empty build folder, rebuilt the same layout, with a final
-netlist and DEF equal to those of r15c. On that build, `make signoff` of
-commit c87feb3 (run r15f) again ended with SIGNOFF PASS and every own
-check but the RC correlation, and `signoff run --release` (run r15g)
-ended with SIGNOFF PASS, the lock and record checks included (29 checks).
-The commits after c87feb3 change documents only.
+**The design is not signed off.** Release 1.6 ends with SIGNOFF PASS and
+meets every stage margin, but the own RC correlation check of `make
+signoff` fails on 4 of the 500 worst endpoints, so item 3 of the flow
+bring-up of the statement of work does not hold on the final run. The
+design counts as signed off only when the sign-off command gives SIGNOFF
+PASS and every own check of `make signoff` passes on the same run, with
+every stage margin met.
 
-The repairs are the following.
+Release 1.6 is a new layout of the RTL of release 1.5, for the stage
+margins and the RC correlation that release 1.5 missed. Its RTL, tests,
+constraints and scripts up to placement are those of release 1.5, and
+its placement equals that of release 1.5. Its flow inputs are those of
+commit 7f77bed. The figures below come from run r16b: synthesis to the
+tree stage from an empty build folder at commit 05372c6, whose tree
+script and settings are those of 7f77bed, and `make finish views
+THREADS=8` of 7f77bed from there. Its final netlist, DEF, SPEF and GDS
+equal those of trial r16a7. `make signoff THREADS=8` on that build
+(commit 7f77bed) ended with **SIGNOFF PASS** (28 checks) and every own
+check but the RC correlation. `signoff run --record` of the same build
+(run r16r) ended with SIGNOFF PASS (28 checks) and wrote
+`runs/signoff.csv`, committed as 9741179. The commits after 7f77bed
+change records and documents only.
 
-- `pixel_ready` no longer starves a decompressor that drops `pixel_valid`
-  between beats. Ready fell after every cycle in which it was high once
-  seven beats of a row were in, when the eighth would end the image or fill
-  the last free row buffer, so an offer every second cycle never delivered
-  that beat. Ready now falls only after a beat that is accepted at that
-  edge closes the row. The testbench run `pixel_gaps` offers one-cycle
-  beats every 2 and 4 cycles in both phases and requires `pixel_ready` in
-  every cycle in which a beat can be stored. It fails on the RTL of
-  release 1.4.
-- The reset pins reach no register or clock-gate enable before a clock
-  edge. Each `tdl_reset_sync` gives a reset asserted at the first edge
-  after the pin falls and released at the second after it rises. Only the
-  port gates of `pixel_ready` and `entry_valid` and the entry-row data
-  clears in the core take the assertion of `rst_n` at once, as the
-  interface requires. An update taken at the ring edge at which
-  `ring_rst_n` is asserted is taken whole. The own check
-  `scripts/check_reset_assertion.py` lists every endpoint that a reset pin
-  reaches before an edge. It fails on the netlist of release 1.4 with 204
-  endpoints, among them the enable of the holding register's clock gate
-  and the request register. It is structural, and no timed gate-level
-  simulation of the race was run.
-- At power-up `rst_n` must now stay low until `ring_clk` has risen twice
-  with `ring_rst_n` low (specification, Section 3.2), because the ring's
-  request register is known only once its reset has acted at an edge.
-  Holding both pins for the ring's 4 cycles meets this. The X-check and
-  the testbench follow it.
+The flow changes two stages.
 
-The row blanking of the release 1.4 ECO (a segment with an underflow in
-any group gives 0 in all 128 columns) is now part of the RTL, testbench,
-model and specification. The reset repair adds a register to each reset
-synchronizer, and the base has no spare flop on `ring_clk`, so the
-release is a new layout and not an ECO on spare cells. The patches in
-`eco/`, `eco/apply.sh`, `eco/blank_row.tcl`, the ECO stage scripts
-(`flow/scripts/eco_spare.tcl`, `flow/scripts/eco_diff.tcl`), the ECO's
-tests (`tests/cases/eco_bench_base.sh`, `eco_mutants.sh`,
-`eco_diff_bad.sh`) and `signoff/canoas_tdl_eco.toml` stay in the tree as
-the record of release 1.4. They are outside the build and CI, and they
-run at commit 2be8a0e (`doc/eco.rst`).
+- The tree stage builds the leaf of the 33 stage sample registers for
+  slack. It keeps the tap and delay buffer with the best worst setup slack
+  over the paths into and out of the sample registers, within a lag of
+  32 ps and an input hold of 6 ps at FF. The plan of 15 ps is ideal
+  latency, while the built input paths carry the derate of two whole
+  clock paths, so the leaf built as planned (13.0 ps) had left the
+  `stage_valid` paths at +37.5 ps and the paths out at +70.4 ps. The leaf
+  now lags 30.9 ps, and the tree stage reads +54.3 ps.
+- Global route sizes the driver of each net with 4 fF of wire or more on
+  the kit's layer values and under 130 ps of slack, flip-flops included,
+  in SLVT for a slew of 75 ps at its pin on the kit's load. The fit of
+  `flow/rc_fit.tcl` gives M2 58% of the kit's capacitance, so a net that
+  the global route runs along M2 was estimated low, and a weak driver
+  turned that into the 37 ps of the release 1.5 correlation misses and
+  the detailed-route miss. Area recovery keeps these drivers and starts
+  at 80 ps instead of 100.
 
-The targets of release 1.4 and release 1.5 are compared in the following
+Release 1.5 repaired `pixel_ready` for a decompressor that drops
+`pixel_valid` between beats, made the reset pins reach no register or
+clock-gate enable before a clock edge (own check
+`scripts/check_reset_assertion.py`, structural), and requires `rst_n` to
+stay low at power-up until `ring_clk` has risen twice with `ring_rst_n`
+low (specification, Section 3.2). The row blanking of the release 1.4 ECO
+is part of the RTL. The patches in `eco/`, `eco/apply.sh`,
+`eco/blank_row.tcl`, the ECO stage scripts (`flow/scripts/eco_spare.tcl`,
+`flow/scripts/eco_diff.tcl`), the ECO's tests
+(`tests/cases/eco_bench_base.sh`, `eco_mutants.sh`, `eco_diff_bad.sh`)
+and `signoff/canoas_tdl_eco.toml` stay in the tree as the record of
+release 1.4. They are outside the build and CI, and they run at commit
+2be8a0e (`doc/eco.rst`).
+
+The targets of release 1.5 and release 1.6 are compared in the following
 table. The targets stand as `[[goal]]` entries in `signoff/canoas_tdl.toml`
 except the hold buffer count, which `make signoff` checks from the flow's
-own cell report, and the stage margins and spare spread, which the stage
-reports and the floorplan check give.
+own cell report, the stage margins and spare spread, which the stage
+reports and the floorplan check give, and the RC correlation, which
+`make correlation` gives.
 
-| Target | Limit | 1.4 ECO (r14a) | 1.5 (r15c) |
+| Target | Limit | 1.5 (r15c) | 1.6 (r16b) |
 |---|---|---|---|
-| Core period | at most 0.834 ns | 0.833 ns, setup +30.4 ps | 0.833 ns, setup +18.7 ps |
-| Hold at FF | not negative | +4.4 ps | +4.1 ps |
-| Cell area | at most 6,880 um2 | 6,812.3 um2 | 6,872.5 um2 |
-| Spare cell area, within the cell area | at most 80 um2 | 51.7 um2 (585 cells, 39 clusters) | 50.4 um2 (570 cells, 38 clusters) |
-| Power at TT, workload at 833 ps | at most 75.0 mW | 69.62 mW | 69.80 mW |
-| Hold buffers, final database | at most 500 | 271 | 315 |
-| Static IR drop | 3% | 2.42% | 2.34% |
-| Port-register skew of `clk` at SS | 41.65 ps | 35.2 ps | 19.7 ps |
-| Stage sample lag, planned and built at SS | as planned | 15 and 14.2 ps | 15 and 13.0 ps |
-| Stage margins | 75 / 50 / 35 / 15 ps | +78.7 / +39.7 / +35.9 / +30.4 ps | +80.2 / +37.5 / +34.5 / +9.3 ps |
-| Spare spread | every placed cell within 30 um | 25.4 um | 25.1 um |
+| Core period | at most 0.834 ns | 0.833 ns, setup +18.7 ps | 0.833 ns, setup +19.7 ps |
+| Hold at FF | not negative | +4.1 ps | +4.1 ps |
+| Cell area | at most 6,880 um2 | 6,872.5 um2 | 6,868.0 um2 |
+| Spare cell area, within the cell area | at most 80 um2 | 50.4 um2 (570 cells, 38 clusters) | 50.4 um2 (570 cells, 38 clusters) |
+| Power at TT, workload at 833 ps | at most 75.0 mW | 69.80 mW | 69.81 mW |
+| Hold buffers, final database | at most 500 | 315 | 322 |
+| Static IR drop | 3% | 2.34% | 2.34% |
+| Port-register skew of `clk` at SS | 41.65 ps | 19.7 ps | 28.3 ps |
+| Stage sample lag at SS, planned and built | built for slack | 15 and 13.0 ps | 15 and 30.9 ps |
+| Stage margins | 75 / 50 / 35 / 15 ps | +80.2 / +37.5 / +34.5 / +9.3 ps | +80.2 / +54.3 / +40.4 / +19.7 ps |
+| RC correlation | 0 of 500 beyond 30 ps | 2 of 500, 37.0 ps | 4 of 500, 39.8 ps |
+| Spare spread | every placed cell within 30 um | 25.1 um | 25.1 um |
 | Sign-off | SIGNOFF PASS | PASS | PASS |
 
-The run record `runs/release15.rst` gives the faults, their tests, the
-runs r15a to r15g and the reason for the change of the area recovery.
+The run record `runs/release16.rst` gives the causes of the misses of
+release 1.5, the mends, the trials r16a to r16a7 and the release run.
 `runs/excerpts.txt` holds the worst paths, the IR summary, the clock-tree
-arrivals and the own checks' figures of run r15e.
+arrivals and the own checks' figures of run r16b.
 
-Two items stay open, as own rows of `signoff/pending`:
+One item stays open, as an own row of `signoff/pending`:
 
-- Stage margins: the tree stage reads +37.5 ps against 50, global route
-  +34.5 against 35 and detailed route +9.3 against 15. The tree and
-  global-route misses are on the stage inputs from `stage_valid` into the
-  sample registers, the class that missed the tree-stage margin in
-  release 1.4 after three attempts (trials t1, t4 and t6). The
-  detailed-route miss is on a dose path into `entry_bits`, which the stage
-  after it mends to +18.7 ps. Run r15a, whose RTL differs only in the
-  first stage of the core's reset synchronizer and whose area recovery
-  started at 150 ps, met every stage margin (+80.1 / +50.2 / +39.7 /
-  +28.0 ps), so the misses follow from placement and were not pursued
-  further.
-- RC correlation: the own check `make correlation` finds 2 of 500
+- RC correlation: the own check `make correlation` finds 4 of 500
   endpoints whose slack differs by more than 30 ps between the
-  global-route estimate and the extracted routing, `entry_bits[31]` by
-  37.0 ps and `entry_bits[30]` by 36.5 ps, both with less slack after
-  detailed route than the estimate gave. The mean difference is 0.6 ps.
-  These are the dose paths of lanes 30 and 31 of group 0, and the stage
-  after detailed route repairs them. The cause was not traced.
+  global-route estimate and the extracted routing, the worst
+  `entry_bits[1]` by 39.8 ps, all of them `entry_bits` registers with
+  less slack routed than estimated. The mean difference is -0.4 ps. On
+  the worst path the difference builds up along the broadcast of
+  `u_dose.threshold[3]` through buffers that drive 10 to 15 loads, whose
+  wire delay to their far pins grows once routed (33.0 to 40.4 ps at the
+  last), which no driver size mends. Three attempts (trials r16a, r16a3
+  and r16a7) sized the drivers of long nets. They took the detailed-route
+  margin from +9.3 to +19.7 ps, but left 3, 3 and 4 of 500 endpoints
+  beyond the bound, against 2 of 500 in release 1.5. Shorter segments of
+  these broadcasts at placement were not tried, as they change the
+  placement.
 
 The releases are given in the following table. Each release stays
 buildable from its commit.
@@ -135,8 +130,9 @@ buildable from its commit.
 | 1.3 | 833 ps | c0cf06c | 641c3d7 | r13g to r13j | SIGNOFF PASS and every own check; placement margin missed by 0.1 ps |
 | 1.4 | 833 ps | 2be8a0e (88b2e80) | 88b2e80 | t5, r14a to r14d | SIGNOFF PASS of the base and the ECO and every own check; tree-stage margin missed by 10.3 ps |
 | 1.5 | 833 ps | d91adb6 | 0d7139a | r15c to r15g | SIGNOFF PASS; own RC correlation check missed by 2 of 500 endpoints; tree, global-route and detailed-route margins missed |
+| 1.6 | 833 ps | 7f77bed | 9741179 | r16b, r16r | SIGNOFF PASS and every stage margin; own RC correlation check missed by 4 of 500 endpoints; not signed off |
 
-The hand-off views of release 1.5 are written by `make views` into
+The hand-off views of release 1.6 are written by `make views` into
 `build/flow/views` and read back by `make check-views`.
 
 The macro figures rest on the typical-only `fakeram_256x128` views and its
@@ -144,6 +140,19 @@ LEF, so timing through the macros, power and IR drop are estimates
 (`doc/integration.rst`, Section 9).
 
 Known weaknesses beyond the open item:
+
+- The slow-net and macro-input passes of global route (`size_drivers` in
+  `grt.tcl`) measure slews after resizing without a new estimate, so a
+  net beside a resized cell reads its slew without wire and can keep a
+  weak driver. The long-net pass measures every net first for that
+  reason (`runs/release16.rst`, Section 2.2). The other two passes were
+  left as they were, since they set the layouts of the releases before.
+- The long-net pass sizes each driver once, for the ratio of its scaled
+  slew to the limit, from the drive numbers in the cell names. It cannot
+  estimate again between sizes in one session (EST-0104). In run r16b
+  its first call sized 619 of the 621 drivers over 75 ps, and its second,
+  after setup repair, still found 69 over and sized 62; the slew after
+  the second call is not measured again.
 
 - The reset assertion check is structural. No timed gate-level simulation
   puts `ring_rst_n` inside the window of an update edge, and no recovery,
@@ -179,7 +188,7 @@ Known weaknesses beyond the open item:
 - A presence compare looser than 512 rows is not caught by the bench, as
   it needs 2^20 shifts (`runs/verification.rst`).
 - The rows `canoas_tdl-941` of `runs/signoff.csv` hold the release 1.3
-  layout at 941 ps, and the layouts of releases 1.4 and 1.5 were not
+  layout at 941 ps, and the layouts of releases 1.4 to 1.6 were not
   judged at that period.
 
 ## Documents
@@ -203,8 +212,10 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 `$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff` command,
 configured in `signoff/canoas_tdl.toml`, which includes the
 specification's limits in `signoff/canoas_tdl.limits.toml` and the modes,
-ports and crossings of `signoff/canoas_tdl.common.toml`. Only its verdict
-SIGNOFF PASS counts as signed off.
+ports and crossings of `signoff/canoas_tdl.common.toml`. A design is signed
+off when its verdict is SIGNOFF PASS and every own check of `make signoff`
+passes on the same run, with every stage margin met; release 1.6 is not
+(Status).
 
 ## Use
 
