@@ -27,7 +27,7 @@ stamps      := $(BUILD)/stamps
 logs        := $(BUILD)/logs
 tech        := $(BUILD)/tech/files.tcl
 
-.PHONY: all tech synth hold-buffers clock-insertion scan-shift xcheck reset-assertion mutant-proofs mutant-proofs-all vt-mix check-floorplan check-bumps clock-slew correlation check-views test-cases early ci signoff clean FORCE
+.PHONY: all tech synth hold-buffers clock-insertion scan-shift xcheck reset-assertion mutant-proofs mutant-proofs-all vt-mix check-floorplan check-bumps clock-slew correlation correlation-nets check-views test-cases early ci signoff clean FORCE
 all: finish
 
 # ----------------------------------------------------------------------------
@@ -223,6 +223,10 @@ clock-slew: $(BUILD)/final.odb
 
 correlation: $(BUILD)/6_grt.odb $(BUILD)/7_route.odb
 	CORRELATE_ACTION=check $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/correlate.tcl 2>&1 | tee $(logs)/correlation.log
+
+# Wire delay of each net, estimate against extraction (a report, not a check)
+correlation-nets: $(BUILD)/6_grt.odb $(BUILD)/7_route.odb
+	CORRELATE_ACTION=nets $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/correlate.tcl 2>&1 | tee $(logs)/correlation_nets.log
 
 # Hold buffers of the final database, from the flow's own cell report
 hold_buffer_limit = 500

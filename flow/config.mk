@@ -53,6 +53,16 @@ export FLOORPLAN_SCAN_CHAINS  = 16
 
 export PLACE_MAX_WIRE         = 70
 
+# Broadcast nets (place.tcl): nets of this many loads or more are buffered
+# first, with wires cut at PLACE_BROADCAST_WIRE um. A routed net reads
+# about a sixth more wire delay than its global-route estimate, and a
+# broadcast puts several long nets in series on one path, so the cut
+# keeps the sum of their errors inside the 30 ps bound of the RC
+# correlation. A shorter cut adds buffers in series to the broadcast.
+# A net of fewer loads lies alone on its paths and keeps the 70 um cut.
+export PLACE_BROADCAST_LOADS  = 8
+export PLACE_BROADCAST_WIRE   = 50
+
 # Spare cells (spares.tcl): a cluster for each 30 um bin with 60 placed
 # cells or more, and more clusters until every placed cell lies within
 # 25 um of one, which leaves 5 um of the 30 um spread for legalization and
@@ -131,13 +141,13 @@ export ROUTE_SETUP_MARGIN     = 15
 
 # Area recovery at global route (area_recovery.tcl): cells whose setup
 # slack at SS is at least this many ps are sized down, and kept at it.
-# It lies more than twice the global-route margin above it, so no path
-# that it touches comes near the margins of the later stages, and it
-# leaves the drivers of the long nets below alone. At 150 ps the base of
-# release 1.5 kept 10 um2 over its cell area goal (run r15b), and release
-# 1.5 used 100 ps. The long-net drivers cost about 10 um2 of cells, which
-# 80 ps recovers (about 9 um2 more than 100 ps in trial r16c).
-export GRT_RECOVERY_SLACK     = 80
+# It lies twice the global-route margin above it, so no path that it
+# touches comes near the margins of the later stages, and it leaves the
+# drivers of the long nets below alone. The broadcast cut of placement
+# adds about 14 um2 of cells, buffers and the hold buffers that follow
+# them, and 70 ps takes back about 4 um2 more than 80 ps, which keeps the
+# cell area about 5 um2 under its goal of 6,880 um2 (runs/release17.rst).
+export GRT_RECOVERY_SLACK     = 70
 
 # Drivers of long nets (grt.tcl): a net with this much wire capacitance in
 # fF (about 25 um) or more on the kit's layer values, whose driver has

@@ -10,6 +10,10 @@
 # global-route estimates with 7_route.odb on extracted parasitics.
 # CORRELATE_RC names a file of set_layer_rc commands that check reads after
 # the flow's own set-up, in place of the fit.
+#   CORRELATE_ACTION=nets  openroad -exit -no_init scripts/correlate.tcl
+# nets compares the wire delay of each signal net, driver pin to its latest
+# load pin at SS, between the two sessions of check, and writes
+# reports/correlation_nets.rpt. It reports and does not judge.
 
 source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
 
@@ -340,6 +344,161 @@ if {$action eq "global"} {
   }
   close $routed
   close $out
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Wire delay by net
+# ----------------------------------------------------------------------------
+
+# Vias of a net by its layer lengths (grt:: or drt:: route_layer_lengths),
+# whose entries at cut layers count vias.
+proc via_count {counts} {
+  set total 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getNumber] < [llength $counts]} {
+      incr total [lindex $counts [$layer getNumber]]
+    }
+  }
+  return $total
+}
+
+# One line a signal net: name, loads, wire capacitance (fF), vias, and the
+# wire delay to the load pin of latest rising arrival (ps at SS), with that
+# pin. A net whose driver has no arrival is left out.
+proc write_net_delays {file routed} {
+  set out [open $file w]
+  set scene [sta::find_scene SS]
+  foreach net [signal_nets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[$iterm isOutputSignal]} {
+        set driver $pin
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $pin
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    set start [get_property $driver arrival_max_rise]
+    if {![string is double -strict $start] || abs($start) > 1e6} {
+      continue
+    }
+    set delay 0.0
+    set latest [get_full_name [lindex $loads 0]]
+    foreach pin $loads {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e6 && $arrival - $start > $delay} {
+        set delay [expr {$arrival - $start}]
+        set latest [get_full_name $pin]
+      }
+    }
+    if {$routed} {
+      set wire [$net getWire]
+      set vias [expr {$wire eq "NULL" ? 0 : [via_count [drt::route_layer_lengths $wire]]}]
+    } else {
+      set vias [via_count [grt::route_layer_lengths $net]]
+    }
+    puts $out [list [$net getName] [llength $loads] [format %.3f [wire_cap $net]] $vias [format %.2f $delay] $latest]
+  }
+  close $out
+}
+
+if {$action eq "net_routed"} {
+  load_routed
+  write_net_delays $work/nets_routed.txt 1
+  exit
+}
+
+if {$action eq "net_global"} {
+  set ::SIGNOFF_MODE func
+  load_design 6_grt.odb
+  if {![grt::have_routes]} {
+    error "correlate.tcl: 6_grt.odb holds no global route"
+  }
+  estimate_parasitics -global_routing
+  read_constraints
+  write_net_delays $work/nets_global.txt 0
+  exit
+}
+
+if {$action eq "nets"} {
+  run_step net_routed
+  run_step net_global
+  foreach side {global routed} {
+    set data [open $work/nets_$side.txt]
+    while {[gets $data line] >= 0} {
+      set figures($side,[lindex $line 0]) [lrange $line 1 end]
+    }
+    close $data
+  }
+  # Nets by their estimated wire delay, and the nets of most excess
+  set bins {0 2 5 10 20 30 50}
+  foreach low $bins {
+    foreach key {count global routed cap_global cap_routed vias_global vias_routed} {
+      set bin($low,$key) 0.0
+    }
+  }
+  set rows {}
+  foreach name [array names figures global,*] {
+    set net [string range $name 7 end]
+    if {![info exists figures(routed,$net)]} {
+      continue
+    }
+    lassign $figures(global,$net) loads cap_global vias_global delay_global
+    lassign $figures(routed,$net) ignored cap_routed vias_routed delay_routed
+    set low 0
+    foreach edge $bins {
+      if {$delay_global >= $edge} {
+        set low $edge
+      }
+    }
+    set bin($low,count) [expr {$bin($low,count) + 1}]
+    foreach key {global routed} value [list $delay_global $delay_routed] {
+      set bin($low,$key) [expr {$bin($low,$key) + $value}]
+    }
+    foreach key {cap_global cap_routed vias_global vias_routed} value [list $cap_global $cap_routed $vias_global $vias_routed] {
+      set bin($low,$key) [expr {$bin($low,$key) + $value}]
+    }
+    lappend rows [list $net $loads $cap_global $cap_routed $vias_global $vias_routed $delay_global $delay_routed \
+      [expr {$delay_routed - $delay_global}]]
+  }
+  if {[llength $rows] == 0} {
+    error "correlate.tcl: no net found in both sessions"
+  }
+  set report [open $build/reports/correlation_nets.rpt w]
+  puts $report "Wire delay of each signal net, driver pin to its latest load pin, rising, at SS:"
+  puts $report "global-route estimate of 6_grt.odb against extraction of 7_route.odb."
+  puts $report ""
+  puts $report [format "%-12s %7s %10s %10s %7s %9s %7s" "estimate ps" nets "estimate" routed ratio "C ratio" "vias"]
+  foreach low $bins {
+    if {$bin($low,count) == 0} {
+      continue
+    }
+    set index [lsearch $bins $low]
+    set high [expr {$index + 1 < [llength $bins] ? [lindex $bins $index+1] : "up"}]
+    puts $report [format "%-12s %7d %10.1f %10.1f %7.3f %9.3f %7.2f" "$low to $high" [expr {int($bin($low,count))}] \
+      $bin($low,global) $bin($low,routed) [expr {$bin($low,routed) / max($bin($low,global), 1e-9)}] \
+      [expr {$bin($low,cap_routed) / max($bin($low,cap_global), 1e-9)}] \
+      [expr {$bin($low,vias_routed) / max($bin($low,vias_global), 1.0)}]]
+  }
+  puts $report ""
+  puts $report "Columns: sums of wire delay (ps), routed over estimated delay, capacitance and vias."
+  puts $report ""
+  puts $report "Nets whose routed wire delay most exceeds the estimate:"
+  puts $report [format "%-44s %5s %8s %8s %5s %5s %8s %8s %7s" net loads "C est" "C rout" "v est" "v rout" "d est" "d rout" excess]
+  foreach row [lrange [lsort -real -decreasing -index 8 $rows] 0 24] {
+    lassign $row net loads cap_global cap_routed vias_global vias_routed delay_global delay_routed excess
+    puts $report [format "%-44s %5d %8.1f %8.1f %5d %5d %8.1f %8.1f %7.1f" $net $loads $cap_global $cap_routed \
+      $vias_global $vias_routed $delay_global $delay_routed $excess]
+  }
+  close $report
   exit
 }
 

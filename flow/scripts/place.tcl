@@ -153,8 +153,51 @@ spare_cells $spare_sites
 # group's broadcast ran 97 um from its driver at one end of the group, and
 # its far buffer read 50 ps of wire and a 152 ps edge (place5841 of run
 # r12W), which no driver size mends.
+#
+# Nets of PLACE_BROADCAST_LOADS loads or more are buffered first, on their
+# own, with wires cut at PLACE_BROADCAST_WIRE um. A routed net carries
+# about twice the vias of its global route, and its wire delay to the far
+# load reads 12 to 21% above the global-route estimate at about the same
+# capacitance, on nets of one load and of many alike (make
+# correlation-nets). The broadcasts have the longest wires of the block
+# and put several of them in series on one path, so their errors add up
+# there: cut at 70 um, the broadcast of a dose threshold grew by 33 ps
+# once routed over its five buffers, past the 30 ps bound of the RC
+# correlation (run r16b). Cut at 50 um, a quarter as many nets of 8 loads
+# or more read 20 ps of wire in the estimate (trial t17b). A shorter cut
+# puts more buffers in series on the same broadcast, whose total error
+# then does not shrink.
 estimate_parasitics -placement
 set_max_fanout 24 [current_design]
+set held_nets {}
+set broadcast_nets 0
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr sinks
+    }
+  }
+  if {[$net getSigType] eq "SIGNAL" && $sinks >= $::env(PLACE_BROADCAST_LOADS)} {
+    incr broadcast_nets
+  } else {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "place.tcl: $broadcast_nets broadcast nets of $::env(PLACE_BROADCAST_LOADS) loads or more, wires cut at $::env(PLACE_BROADCAST_WIRE) um"
+repair_design -max_wire_length $::env(PLACE_BROADCAST_WIRE)
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 repair_design -max_wire_length $::env(PLACE_MAX_WIRE)
 detailed_placement
 
