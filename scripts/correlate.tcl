@@ -14,6 +14,8 @@
 # nets compares the wire delay of each signal net, driver pin to its latest
 # load pin at SS, between the two sessions of check, and writes
 # reports/correlation_nets.rpt. It reports and does not judge.
+# CORRELATE_ACTION=nets_report writes the report again from the files of
+# those sessions in reports/correlation.
 
 source $::env(FLOW_ROOT)/flow/scripts/setup.tcl
 
@@ -431,6 +433,11 @@ if {$action eq "net_global"} {
 if {$action eq "nets"} {
   run_step net_routed
   run_step net_global
+  set action nets_report
+}
+
+# The report alone, from the files of the two sessions
+if {$action eq "nets_report"} {
   foreach side {global routed} {
     set data [open $work/nets_$side.txt]
     while {[gets $data line] >= 0} {
@@ -446,6 +453,8 @@ if {$action eq "nets"} {
     }
   }
   set rows {}
+  set by_loads [dict create]
+  set long_broadcasts 0
   foreach name [array names figures global,*] {
     set net [string range $name 7 end]
     if {![info exists figures(routed,$net)]} {
@@ -453,6 +462,19 @@ if {$action eq "nets"} {
     }
     lassign $figures(global,$net) loads cap_global vias_global delay_global
     lassign $figures(routed,$net) ignored cap_routed vias_routed delay_routed
+    if {$loads >= 8 && $delay_global >= 20.0} {
+      incr long_broadcasts
+    }
+    if {$delay_global >= 5.0} {
+      set group [expr {$loads == 1 ? "1" : $loads < 4 ? "2-3" : $loads < 8 ? "4-7" : $loads < 16 ? "8-15" : "16+"}]
+      foreach key {count global routed cap_global cap_routed vias_global vias_routed} \
+          value [list 1 $delay_global $delay_routed $cap_global $cap_routed $vias_global $vias_routed] {
+        if {![dict exists $by_loads $group,$key]} {
+          dict set by_loads $group,$key 0.0
+        }
+        dict set by_loads $group,$key [expr {[dict get $by_loads $group,$key] + $value}]
+      }
+    }
     set low 0
     foreach edge $bins {
       if {$delay_global >= $edge} {
@@ -490,6 +512,21 @@ if {$action eq "nets"} {
   }
   puts $report ""
   puts $report "Columns: sums of wire delay (ps), routed over estimated delay, capacitance and vias."
+  puts $report ""
+  puts $report "Nets of 5 ps of estimated wire delay or more, by their loads:"
+  puts $report [format "%-12s %7s %10s %10s %7s %9s %7s" loads nets "estimate" routed ratio "C ratio" "vias"]
+  foreach group {1 2-3 4-7 8-15 16+} {
+    if {![dict exists $by_loads $group,count]} {
+      continue
+    }
+    set value [lmap key {count global routed cap_global cap_routed vias_global vias_routed} {dict get $by_loads $group,$key}]
+    lassign $value count global routed cap_global cap_routed vias_global vias_routed
+    puts $report [format "%-12s %7d %10.1f %10.1f %7.3f %9.3f %7.2f" $group [expr {int($count)}] $global $routed \
+      [expr {$routed / max($global, 1e-9)}] [expr {$cap_routed / max($cap_global, 1e-9)}] \
+      [expr {$vias_routed / max($vias_global, 1.0)}]]
+  }
+  puts $report ""
+  puts $report "Nets of 8 loads or more with 20 ps of estimated wire delay or more: $long_broadcasts"
   puts $report ""
   puts $report "Nets whose routed wire delay most exceeds the estimate:"
   puts $report [format "%-44s %5s %8s %8s %5s %5s %8s %8s %7s" net loads "C est" "C rout" "v est" "v rout" "d est" "d rout" excess]
