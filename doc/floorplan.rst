@@ -379,11 +379,11 @@ they joined the free ring registers that the tree stage gathers on its
 delay chain, and the ring body then lost its clock lag behind the holding
 register (trial t1 of the release 1.4 record).
 
-The spares of release 1.4 (run r14a) and release 1.6 (run r16b, whose
-placement is that of release 1.5) are given in the following table.
+The spares of release 1.4 (run r14a) and release 1.7 (run r17b) are given
+in the following table.
 
 ==================================  ====================  ====================
-Figure                              Run r14a              Run r16b
+Figure                              Run r14a              Run r17b
 ==================================  ====================  ====================
 Clusters                            39                    38
 Spare cells                         585, 1.23% of cells   570, 1.17% of cells

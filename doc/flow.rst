@@ -42,13 +42,15 @@ Macros                  ``TECH_MACROS``                 ``fakeram_256x128``
 Layers                  ``TECH_*_LAYERS``               signals M2 to M7, power M8 and M9
 Synthesis               ``SYNTH_*``                     LANES=128, area script, Sklansky
                                                         carry chains in four modules
-Placement               ``PLACE_MAX_WIRE``              wires cut at 70 um
+Placement               ``PLACE_MAX_WIRE``,             wires cut at 70 um, and at 50 um on
+                        ``PLACE_BROADCAST_*``           the nets of 8 loads or more, which are
+                                                        buffered first
 Useful skew             ``FLOW_STAGE_SAMPLE_LAG``,      stage sample registers planned 15 ps
                         ``CTS_SAMPLE_*``                after the free registers as ideal
                                                         latency before the tree, and built at
                                                         the tree stage for the best slack into
                                                         and out of them, at most 32 ps after
-Area recovery           ``GRT_RECOVERY_SLACK``          cells with 80 ps of setup sized down
+Area recovery           ``GRT_RECOVERY_SLACK``          cells with 70 ps of setup sized down
                                                         at global route
 Long nets               ``GRT_LONG_NET_*``              drivers of nets with 4 fF of wire on
                                                         the kit's values and under 130 ps of
@@ -122,6 +124,19 @@ between sizes: a resized cell drops the estimate of its nets until the
 next incremental route, and a second round of incremental route and
 estimate before a repair stops that repair (EST-0104).
 
+The fit cannot mend a second error. A routed net reads 12 to 21% more
+wire delay than its global-route estimate, at about the same capacitance
+and with about twice the vias of its global route, on nets of one load
+and of many alike (``make correlation-nets``, ``runs/release17.rst``,
+Section 2). Scaling the fitted resistance moves every endpoint together
+and does not narrow their spread. A broadcast puts several long nets in
+series on one path, so placement buffers the nets of
+``PLACE_BROADCAST_LOADS`` loads or more first, with wires cut at
+``PLACE_BROADCAST_WIRE`` um, which took the correlation of this block
+from 4 of 500 endpoints beyond the bound to none (runs r16b and r17b).
+A block whose check fails on paths through long nets in series reads
+``reports/correlation_nets.rpt`` and shortens those nets.
+
 **Own checks.** ``make signoff`` runs the sign-off command and then the
 floorplan check, the scan shift simulation, the reset X-check, the Vt
 mix, the bump sources, the clock-path slew, the RC correlation, the
@@ -170,22 +185,23 @@ Detailed route  15 ps   +32.5 ps    +2.9 ps       met
 ECO and finish          +32.6 ps    +4.3 ps
 ==============  ======  ==========  ============  ============
 
-The release run of release 1.6 (run r16b, ``runs/release16.rst``) at
+The release run of release 1.7 (run r17b, ``runs/release17.rst``) at
 833 ps met every margin, as given in the following table. Release 1.3
 missed the placement margin by 0.1 ps, release 1.4 that of the tree
 stage, and release 1.5 those of the tree stage and global route on the
 stage inputs and that of detailed route on a weak driver of a long net,
 which the sample leaf built for slack and the long-net pass of global
-route now mend.
+route now mend. Release 1.6 met every margin and missed the RC
+correlation, which the broadcast cut of placement mends.
 
 ==============  ======  ==========  ============  ============
 Stage           Margin  Setup       Hold at FF    State
 ==============  ======  ==========  ============  ============
-Placement       75 ps   +80.2 ps    -14.9 ps      met
-Clock tree      50 ps   +54.3 ps    +0.0 ps       met
-Global route    35 ps   +40.4 ps    +5.9 ps       met
-Detailed route  15 ps   +19.7 ps    -0.8 ps       met
-ECO and finish          +19.7 ps    +4.2 ps
+Placement       75 ps   +80.0 ps    -14.9 ps      met
+Clock tree      50 ps   +55.0 ps    +0.0 ps       met
+Global route    35 ps   +40.1 ps    +5.5 ps       met
+Detailed route  15 ps   +32.1 ps    +2.6 ps       met
+ECO and finish          +32.1 ps    +4.6 ps
 ==============  ======  ==========  ============  ============
 
 Hold at FF is repaired from the clock tree on, so the placement figure is

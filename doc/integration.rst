@@ -44,24 +44,24 @@ blocks, or the difference must come out of the budgets.
 
 The chip balances its 32 slices against the block's clock insertion
 delay, the arrival at the register and macro clock pins measured from the
-block's clock pins. The figures of the final layout of release 1.6 (run
-r16b, ``make clock-insertion``) are given in the following table, as the
+block's clock pins. The figures of the final layout of release 1.7 (run
+r17b, ``make clock-insertion``) are given in the following table, as the
 mean of the early and late arrival with the 5% derates of sign-off, in
 ``func`` mode with one corner loaded in each session.
 
 ==============  =========  ======  ======  ======  ======
 Clock           Sinks      Corner  Min ps  Mean    Max ps
 ==============  =========  ======  ======  ======  ======
-``clk``         registers  SS      246.7   289.2   319.8
-``clk``         registers  FF      153.2   179.7   200.7
-``clk``         macros     SS      169.6   192.4   223.4
-``clk``         macros     FF      109.6   121.2   140.0
-``ring_clk``    registers  SS      243.9   289.9   332.7
-``ring_clk``    registers  FF      147.6   178.5   207.8
+``clk``         registers  SS      247.4   289.0   319.7
+``clk``         registers  FF      153.9   179.6   198.8
+``clk``         macros     SS      164.3   190.7   221.7
+``clk``         macros     FF      105.4   119.9   138.5
+``ring_clk``    registers  SS      237.1   275.3   301.3
+``ring_clk``    registers  FF      147.5   170.7   188.8
 ==============  =========  ======  ======  ======  ======
 
 The eight macros are clocked on purpose ahead of the registers, by 40 to
-67 ps at FF in run r16b. Their typical view asks 50 ps of hold on every
+67 ps at FF in run r17b. Their typical view asks 50 ps of hold on every
 input, and the lead also gives the read paths out of the macros that time.
 It is taken from the paths into the macro inputs, of which the address
 path from the sequencer was the worst of release 1.1
@@ -69,13 +69,13 @@ path from the sequencer was the worst of release 1.1
 at SS behind the other ``ring_clk`` registers, so that the holding
 register can copy it without hold buffers. The 33 stage sample registers
 are clocked behind the other ``clk`` registers, 30.9 ps at SS and 14.9 ps
-at FF in run r16b (``cts.rpt``). Placement plans 15 ps as ideal latency,
+at FF in run r17b (``cts.rpt``). Placement plans 15 ps as ideal latency,
 and the tree stage builds the lag for the best setup slack of the paths
 into and out of the registers (``runs/release16.rst``, Section 2.1),
 which gives the stage inputs from the south pins the time of their
 120 um (``runs/speed.rst``, Section 6). They are port registers, so the
 stage port budgets of Section 6 count from the mean arrival of the port
-registers: sign-off's port-register skew of ``clk`` is 28.3 ps at SS, set
+registers: sign-off's port-register skew of ``clk`` is 28.8 ps at SS, set
 by ``sample_row[0]``, against its bound of 41.65 ps, 5% of the period.
 
 In ``shift`` mode (``scan_en`` = 1) both clocks come from the tester at

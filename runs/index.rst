@@ -171,6 +171,22 @@ r16b            7f77bed   cts        +54.3     0         +2.9 / +0.0
 r16b            7f77bed   grt        +40.4     0         +6.0 / +5.9     0
 r16b            7f77bed   route      +19.7     0         +4.1 / -0.8     0         0
 r16b            7f77bed   finish     +19.7     0         +4.1 / +4.2     0         0      49,109
+t17a            trial     placement  +80.0     0         -0.5 / -14.9
+t17a            trial     cts        +51.2     0         +6.6 / +0.0
+t17a            trial     grt        +37.5     0         +7.7 / +6.1     0
+t17a            trial     route      +31.3     0         +2.6 / +1.0     0         0
+t17b            trial     placement  +80.0     0         -0.5 / -14.9
+t17b            trial     cts        +55.0     0         +2.9 / +0.0
+t17b            trial     grt        +40.1     0         +6.0 / +5.5     0
+t17b            trial     route      +33.5     0         +4.7 / +2.4     0         0
+t17b            trial     finish     +33.5     0         +4.7 / +4.5     0         0      49,294
+t17c            trial     grt        +40.1     0         +6.0 / +5.5     0
+t17c            trial     route      +32.1     0         +4.0 / +2.6     0         0
+r17b            23c155a   placement  +80.0     0         -0.5 / -14.9
+r17b            23c155a   cts        +55.0     0         +2.9 / +0.0
+r17b            23c155a   grt        +40.1     0         +6.0 / +5.5     0
+r17b            23c155a   route      +32.1     0         +4.0 / +2.6     0         0
+r17b            23c155a   finish     +32.1     0         +4.0 / +4.6     0         0      49,291
 ==============  ========  =========  ========  ========  ==============  ========  =====  ========
 
 Runs dev and dev2 were made in two build folders at once on eight threads
@@ -276,6 +292,7 @@ its build, run r13h is ``signoff run --record``, r13i the sign-off at
 - ``release14.rst``: release 1.4, the spare cells, the base trials and the row-blanking ECO.
 - ``release15.rst``: release 1.5, the pixel-ready and reset repairs, their tests and the new layout.
 - ``release16.rst``: release 1.6, the new layout of release 1.5 for the stage margins and the RC correlation, with its trials and release run.
+- ``release17.rst``: release 1.7, the new layout of release 1.6 for the RC correlation, its cause, trials and release run.
 
 Trials t1 to t6 are the base of release 1.4 in work trees of changed
 scripts, seeded with the synthesis, floorplan and grid of run r13g
@@ -301,3 +318,13 @@ to the tree stage from an empty build folder at commit 05372c6, whose
 tree script and settings are those of commit 7f77bed, and global route
 onwards at 7f77bed. Its final netlist, DEF, SPEF and GDS equal those of
 trial r16a7.
+
+Trials t17a to t17c are release 1.7 in work trees of changed scripts,
+seeded with the synthesis, floorplan and grid of run r16b: t17a and t17b
+from placement on, with the broadcast nets cut at 40 and 50 um, and t17c
+from global route on, on the placement and tree of t17b, with area
+recovery from 70 ps (``release17.rst``, Section 3). Run r17b is the
+release build: ``make signoff THREADS=8`` of commit 23c155a in a clean
+work tree, seeded with the synthesis, floorplan and grid of run r16b,
+whose scripts and settings for those stages are those of 23c155a. Its
+routed DEF and SPEF equal those of trial t17c.

@@ -1,19 +1,19 @@
 name,figure,value
 canoas_tdl,bench_sample_latency_cycles,8
 canoas_tdl,bench_shift_cycles,20
-canoas_tdl,cell_area_um2,6868.04
+canoas_tdl,cell_area_um2,6874.79
 canoas_tdl,core_area_um2,32360.6
 canoas_tdl,die_area_um2,33319.4
 canoas_tdl,excepted_endpoints,2936
 canoas_tdl,exceptions,10
-canoas_tdl,hold_slack_ns,0.004062
+canoas_tdl,hold_slack_ns,0.004019
 canoas_tdl,max_delays_ns,10.833
 canoas_tdl,period_ns,0.833
-canoas_tdl,power_mw,69.8074
-canoas_tdl,setup_slack_ns,0.019701
+canoas_tdl,power_mw,69.7691
+canoas_tdl,setup_slack_ns,0.032064
 canoas_tdl,synth_cells,42769
 canoas_tdl,timed_endpoints,32900
-canoas_tdl,wire_length_um,283863
+canoas_tdl,wire_length_um,276943
 canoas_tdl-941,bench_sample_latency_cycles,8
 canoas_tdl-941,bench_shift_cycles,20
 canoas_tdl-941,cell_area_um2,6773.18
