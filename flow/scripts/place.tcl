@@ -159,14 +159,14 @@ spare_cells $spare_sites
 # about twice the vias of its global route, and its wire delay to the far
 # load reads 12 to 21% above the global-route estimate at about the same
 # capacitance, on nets of one load and of many alike (make
-# correlation-nets). The broadcasts have the longest wires of the block
-# and put several of them in series on one path, so their errors add up
-# there: cut at 70 um, the broadcast of a dose threshold grew by 33 ps
-# once routed over its five buffers, past the 30 ps bound of the RC
-# correlation (run r16b). Cut at 50 um, a quarter as many nets of 8 loads
-# or more read 20 ps of wire in the estimate (trial t17b). A shorter cut
-# puts more buffers in series on the same broadcast, whose total error
-# then does not shrink.
+# correlation-nets). A broadcast puts several long nets in series on one
+# path, so their errors add up there: cut at 70 um, the broadcast of a
+# dose threshold grew by 34 ps once routed over its six buffers, and its
+# endpoint passed the 30 ps bound of the RC correlation (run r16b). Cut
+# at 50 um, a quarter as many nets of 8 loads or more read 20 ps of wire
+# or more in the estimate (trial t17b). A shorter cut puts more buffers
+# in series on the same broadcast, whose total error then does not
+# shrink.
 estimate_parasitics -placement
 set_max_fanout 24 [current_design]
 set held_nets {}
