@@ -327,4 +327,8 @@ recovery from 70 ps (``release17.rst``, Section 3). Run r17b is the
 release build: ``make signoff THREADS=8`` of commit 23c155a in a clean
 work tree, seeded with the synthesis, floorplan and grid of run r16b,
 whose scripts and settings for those stages are those of 23c155a. Its
-routed DEF and SPEF equal those of trial t17c.
+routed DEF and SPEF equal those of trial t17c. Run r17c is ``make finish
+views THREADS=8`` of commit a2876bb, which changes a comment of
+``place.tcl``, seeded in the same way: its netlist, DEF, SPEF, GDS and
+stage reports equal those of r17b (``scripts/compare_builds.sh``), so it
+has no rows of its own.

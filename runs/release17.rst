@@ -193,10 +193,17 @@ since the wire length of the new layout, 276,943 um, lies 2.4% under the
     SIGNOFF FAIL canoas_tdl (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     make signoff: failed:  signoff
 
-``signoff run --record`` of the same build (run r17r) ended with
+Run r17c, ``make finish views THREADS=8`` of commit a2876bb, whose
+``place.tcl`` differs from 23c155a in a comment, seeded in the same way,
+repeats the netlist, DEF, SPEF, GDS and stage reports of r17b
+(``scripts/compare_builds.sh``), and its ``make correlation`` gives the
+same figures.
+
+``signoff run --record`` of the build of r17b (run r17r) ended with
 SIGNOFF PASS (27 checks) and wrote ``runs/signoff.csv``, and
 ``signoff run --release`` of the same build with that record (run r17v)
-ended as given in Section 5. The correlation check gave::
+ended as given in Section 5. The correlation check of ``make signoff``
+on r17b gave::
 
     mean slack difference, estimate - extracted        -0.8 ps
     largest slack difference                           25.2 ps  entry_bits[97]$_DFF_P_/D
@@ -206,7 +213,7 @@ ended as given in Section 5. The correlation check gave::
     capacitance difference                              7.1 %
     correlate: PASS
 
-Its stage reports give the following.
+The stage reports of r17b give the following.
 
 ==============  ======  ==========  ============  ============
 Stage           Margin  Setup       Hold at FF    State

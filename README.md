@@ -38,8 +38,13 @@ failed the sign-off command's record alone, since the wire length of the
 new layout lay 2.4% under the record of release 1.6. `signoff run
 --record` of the same build (run r17r) ended with **SIGNOFF PASS** (27
 checks) and wrote `runs/signoff.csv`, and `signoff run --release` with
-that record (run r17v) ended with SIGNOFF PASS (29 checks, the lock and the record among them). The commits after 23c155a
-change the correlation report script, records and documents only.
+that record (run r17v) ended with SIGNOFF PASS (29 checks, the lock and
+the record among them). The commits after 23c155a change the correlation
+report script, a comment of `place.tcl`, records and documents only. Run
+r17c, `make finish views THREADS=8` of commit a2876bb seeded in the same
+way, repeats the netlist, DEF, SPEF, GDS and stage reports of r17b
+(`scripts/compare_builds.sh`; the database files differ as binaries), and
+its `make correlation` gives the same 0 of 500 at 25.2 ps.
 
 The flow changes two settings and adds one report.
 
@@ -123,7 +128,7 @@ buildable from its commit.
 | 1.4 | 833 ps | 2be8a0e (88b2e80) | 88b2e80 | t5, r14a to r14d | SIGNOFF PASS of the base and the ECO and every own check; tree-stage margin missed by 10.3 ps |
 | 1.5 | 833 ps | d91adb6 | 0d7139a | r15c to r15g | SIGNOFF PASS; own RC correlation check missed by 2 of 500 endpoints; tree, global-route and detailed-route margins missed |
 | 1.6 | 833 ps | 7f77bed | 9741179 | r16b, r16r | SIGNOFF PASS and every stage margin; own RC correlation check missed by 4 of 500 endpoints; not signed off |
-| 1.7 | 833 ps | 23c155a | e8ce13c | r17b, r17r, r17v | SIGNOFF PASS, every stage margin and every own check; signed off |
+| 1.7 | 833 ps | 23c155a (a2876bb) | e8ce13c | r17b, r17r, r17v, r17c | SIGNOFF PASS, every stage margin and every own check; signed off |
 
 The hand-off views of release 1.7 are written by `make views` into
 `build/flow/views` and read back by `make check-views`.
